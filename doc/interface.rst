@@ -1,0 +1,390 @@
+==========================================
+Bankside-CEU interface and register map
+==========================================
+
+1 Overview
+==========
+
+Bankside-CEU takes an STM-1 or OC-3 byte stream from the modem's Telecom Bus
+and delivers 63 E1 (SDH mode) or 84 DS1 (SONET mode) tributaries, each as a
+data bit with a gapped-clock strobe. Registers are reached through a
+request and acknowledge port. This document gives what is seen at the ports
+and registers of ``ceu_top`` and of its partition ``ceu_part``. The frame
+formats and the internal schedule are in the Bankside-CEU specification.
+
+All numbers are decimal unless written with ``0x``. Bit 7 of a byte is the
+first bit on the line, and tributary bits leave in the order in which they
+were mapped.
+
+2 Top-level ports
+=================
+
+The ports of ``ceu_top`` are listed below. Every input is sampled and every
+output is launched on the rising edge of the clock named for it.
+
+============================ ===== ========= ======================================================
+Port                         Dir   Clock     Function
+============================ ===== ========= ======================================================
+``core_clk``                 in    .         core clock, 115 MHz
+``core_rst_n``               in    async     core reset, active low
+``tbus_clk``                 in    .         Telecom Bus clock, 19.44 MHz
+``tbus_rst_n``               in    async     Telecom Bus reset, active low
+``tbus_data[7:0]``           in    tbus_clk  one byte of the STM-1/OC-3 frame on every rising edge
+``tbus_dp``                  in    tbus_clk  odd parity over ``tbus_data`` and ``tbus_dp``
+``tbus_fp``                  in    tbus_clk  high with the first A1 byte of a frame
+``reg_clk``                  in    .         register clock, 25 MHz
+``reg_rst_n``                in    async     register port reset, active low
+``reg_req``                  in    reg_clk   request, four-phase handshake
+``reg_we``                   in    reg_clk   1 write, 0 read
+``reg_addr[11:0]``           in    reg_clk   word address
+``reg_wdata[31:0]``          in    reg_clk   write data
+``reg_ack``                  out   reg_clk   acknowledge
+``reg_rdata[31:0]``          out   reg_clk   read data, valid while ``reg_ack`` is high
+``trib_data[83:0]``          out   core_clk  tributary data bit, bit ``21p+c`` is channel ``c`` of partition ``p``
+``trib_strobe[83:0]``        out   core_clk  one-cycle pulse for every tributary bit
+``scan_en``                  in    .         scan shift enable, 0 in functional mode
+``test_mode``                in    .         holds internal resets inactive, 0 in functional mode
+``scan_in[11:0]``            in    .         scan chain inputs
+``scan_out[11:0]``           out   .         scan chain outputs
+============================ ===== ========= ======================================================
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, so its effect ends on the second rising edge of that clock after the
+port rises.
+
+3 Telecom Bus
+=============
+
+3.1 Frame
+---------
+
+A frame has 9 rows of 270 bytes, sent row by row, 2430 bytes in 125 us. Row
+``r`` and column ``c`` are counted from 0. ``tbus_fp`` is high with byte
+(0, 0), the first A1 byte, and low otherwise. Columns 0 to 8 hold the section
+overhead, of which only the pointer bytes in row 3 are read. A byte whose
+parity is wrong is still used. It is counted in ``PARITY_COUNT`` and sets
+``ALARM.PARITY``.
+
+The bus is sampled on every rising edge of ``tbus_clk`` once the synchronized
+``tbus_rst_n`` has ended, which is from the third rising edge after the
+release.
+
+3.2 Frame alignment
+-------------------
+
+The frame position is kept by a row and column counter that advances with
+every byte. ``tbus_fp`` at any other position than (0, 0) restarts the
+counter at that byte and declares loss of frame (LOF). A frame start at which
+``tbus_fp`` is low also declares LOF. LOF ends with the second consecutive
+``tbus_fp`` that falls on the position that the counter expects. During LOF
+the counter keeps running, pointers are not interpreted, and every tributary
+carries AIS (section 6.4).
+
+4 Tributary outputs
+===================
+
+Each channel drives ``trib_data`` and ``trib_strobe``. When a bit is sent,
+``trib_strobe`` is high for one ``core_clk`` cycle and ``trib_data`` carries
+the bit in the same cycle. ``trib_data`` keeps its value until the next
+strobe. A channel serves at most one bit in every 24 ``core_clk`` cycles.
+
+A channel is silent (``trib_strobe`` low) from reset, from the clearing pass
+and in SDH mode for the unused channels, until its first recentre (section
+6.3). An active channel sends at the rate set by its digital PLL, which
+follows the mean rate of the mapped tributary. During AIS it sends all ones
+at the nominal rate.
+
+Channel ``c`` of partition ``p`` carries tributary ``t`` as below, where
+tributary numbers follow section 2.2 of the specification.
+
+============= ================== ======================
+Mode          Partition          Channel
+============= ================== ======================
+SDH, 63 E1    ``p = t / 16``     ``c = t mod 16``
+SONET, 84 DS1 ``p = t / 21``     ``c = t mod 21``
+============= ================== ======================
+
+In SDH mode channels 16 to 20 of every partition and channel 15 of
+partition 3 stay silent.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+A transfer is a four-phase handshake on ``reg_clk``. The master drives
+``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds
+all four until ``reg_ack`` is high. ``reg_rdata`` is valid while
+``reg_ack`` is high. The master then lowers ``reg_req``, and the port lowers
+``reg_ack``. A new request may be raised once ``reg_ack`` is low. Once
+``reg_ack`` has risen it stays high until ``reg_req`` falls, whatever
+happens in the core.
+
+The address, write flag and data are captured when ``reg_req`` is first seen
+high, and their registers have no reset. The request crosses into
+``core_clk`` through a synchronizer, the access is made there, and the
+acknowledge and read data return through a synchronizer. An access to a
+top-level register takes about 8 ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack``, and an access to a partition about 10.
+
+Every address is a 32-bit register. Reads of an unlisted address return 0,
+and writes to it are acknowledged and ignored. Reserved bits read as 0.
+
+5.2 Address map
+---------------
+
+The address space is split as below.
+
+=================== =========================================
+Address             Target
+=================== =========================================
+0x000 to 0x7FF      top-level registers (section 5.3)
+0x800 to 0x9FF      partition 0, local address ``addr - 0x800``
+0xA00 to 0xBFF      partition 1
+0xC00 to 0xDFF      partition 2
+0xE00 to 0xFFF      partition 3
+=================== =========================================
+
+5.3 Top-level registers
+-----------------------
+
+The top-level registers are listed below. RW1C bits are cleared by writing
+a 1.
+
+=============== ============== ======== ========== ==========================================================
+Address         Name           Access   Reset      Fields
+=============== ============== ======== ========== ==========================================================
+0x000           ``ID``         RO       0x43455531 identification
+0x001           ``CTRL``       RW       0          bit 0 ``MODE``: 0 SDH with 63 E1, 1 SONET with 84 DS1
+0x002           ``STATUS``     RO       .          bit 0 ``LOF``, bits 3:1 ``PATH_LOP[2:0]``, bits 6:4 ``PATH_AIS[2:0]``
+0x003           ``ALARM``      RW1C     0          bit 0 ``LOF`` seen, bit 1 ``PARITY`` error seen, bit 2 ``TU_LOP`` any tributary entered LOP
+0x004           ``PARITY_COUNT`` RO     0          bits 15:0 parity errors, saturating; a write of any value clears it
+0x005           ``PATH_PTR``   RO       0          bits 9:0, 19:10, 29:20: active pointer of path 0, 1, 2
+0x100 + t       ``TU_STATUS``  RO       .          bits 7:0 active pointer, bits 9:8 state (0 NORM, 1 LOP, 2 AIS), bit 10 tributary in AIS by any cause; ``t`` from 0 to 83
+=============== ============== ======== ========== ==========================================================
+
+In SDH mode path 0 is the AU-4 and paths 1 and 2 read as NORM with pointer
+0. In SONET mode paths 0 to 2 are STS-1 #1 to #3. ``TU_STATUS`` of a
+tributary above 62 reads 0 in SDH mode.
+
+A write to ``CTRL`` that changes ``MODE`` starts the clearing pass in the
+top and in every partition (section 7.2), writes the new mode to every
+partition's ``P_MODE`` and restarts frame alignment. A write of the same
+value changes nothing.
+
+5.4 Partition registers
+-----------------------
+
+Each partition has the registers below at its local address. ``N`` is
+``NCO_WIDTH`` (28).
+
+=============== =============== ======== ============ ============================================================
+Local address   Name            Access   Reset        Fields
+=============== =============== ======== ============ ============================================================
+0x000           ``P_MODE``      RW       0            bit 0: 0 E1, 1 DS1. Every write starts the partition's clearing pass and loads ``P_NOMINAL`` with the mode's default
+0x001           ``P_NOMINAL``   RW       E1 default   bits N-1:0 nominal frequency word
+0x002           ``P_GAIN``      RW       see below    bits 4:0 ``KP``, bits 12:8 ``KI``, bits 20:16 ``LEAK``
+0x004           ``P_LIVE``      RO       0            bits 20:0 channel is live
+0x005           ``P_SLIP``      RW1C     0            bits 20:0 channel slipped since last cleared
+0x006           ``P_RECENTRE``  RW1C     0            bits 20:0 channel received a recentre event since last cleared
+0x020 + c       ``P_FILL``      RO       .            bits 8:0 fill in bits, bits 31:16 leak offset in whole bits (signed, saturating)
+0x040 + c       ``P_INTEG``     RO       .            integrator, sign-extended to 32 bits (bits 31:N-1 all equal the sign)
+=============== =============== ======== ============ ============================================================
+
+``c`` runs from 0 to 20. The nominal defaults are the rate times 24 over
+115 MHz, scaled by ``2**N`` and rounded. At ``N = 28`` they are 114731648
+(0x6D6AA80) for E1 and 86496907 (0x527D68B) for DS1. ``P_GAIN`` resets to
+``KP = N - 9``, ``KI = N - 20`` and ``LEAK = N - 12``. ``KP`` and ``KI`` are
+used as written, and ``LEAK`` is limited to ``N - 4``.
+
+6 Tributary processing seen at the ports
+========================================
+
+6.1 Service and rate
+--------------------
+
+Every channel is served once in 24 ``core_clk`` cycles. A service runs the
+channel's loop filter and numerically controlled oscillator (NCO) and sends
+at most one bit. The NCO adds its frequency word to an ``N``-bit phase, and a
+carry out of the phase sends a bit. With the nominal word the mean rate is
+the tributary's nominal rate. The loop filter is described in section 3.4 of the specification.
+
+In each service of a live channel, with ``fill`` the bits written to its
+elastic store less the bits sent (modulo 512), ``Λ`` the leak offset in
+phase units, ``I`` the integrator and ``φ`` the phase:
+
+#. ``δ = sign(Λ) * min(|Λ|, 2**LEAK)``, and ``Λ = Λ - δ``.
+#. ``e = fill - 256 - (Λ >>> N)``, a whole number of bits.
+#. ``I = I + (e << KI)``, saturating at ``±(2**(N-1) - 1)``.
+#. ``f = P_NOMINAL + I + (e << KP)``, limited to ``2**(N-3)`` to ``2**(N-1)``.
+#. ``s = φ + f + δ``. A bit is sent if ``s ≥ 2**N``, and ``φ = s mod 2**N``.
+
+A shift by a negative amount is not possible, since ``KP`` and ``KI`` are
+unsigned.
+
+6.2 Justification and leak
+--------------------------
+
+Stuffing is decided by a majority of three C bits per multiframe, as in
+section 2.4 of the specification. A TU-12 or VT1.5 pointer increment removes
+one byte from the tributary and a decrement adds one. Each sets the channel's
+leak offset by -8 or +8 bits (``Λ ± 8 * 2**N``). The offset is then taken out
+in steps of ``2**LEAK`` phase units per service, so that the output absorbs
+the byte without a step in its rate.
+
+6.3 Recentre
+------------
+
+A recentre sets the channel's fill to 256 bits by moving its read position
+to 256 bits behind its write position, clears its leak offset, keeps its
+integrator and marks the channel live. The channel sends no bit until its
+output word has been loaded from the new read position, which takes at most
+one service. The top sends a recentre for a tributary at its next V2 byte
+after any of these events:
+
+* its TU-12 or VT1.5 pointer leaves LOP or AIS, or a new pointer is accepted
+  without NDF (three equal new values);
+* its pointer is changed by an enabled NDF;
+* its path (AU-4 or STS-1) leaves LOP or AIS, or the frame is found after LOF.
+
+A slip also recentres the channel and sets its ``P_SLIP`` bit. A slip is a
+service of a live channel that finds ``fill`` below 32 or above 480.
+
+6.4 AIS
+-------
+
+A tributary is in AIS while its own pointer is in LOP or AIS, while its path
+pointer is in LOP or AIS, and during LOF. Its bytes are then dealt with the
+roles that its last active pointer gives, with every data byte replaced by
+0xFF and every C-bit byte by 0xBF (C1 = 1, C2 = 0), and no pointer
+adjustment is passed on. The tributary then carries all ones at its nominal
+rate (1024 bits per multiframe for E1, 772 for DS1).
+
+7 Resets and the clearing pass
+==============================
+
+7.1 Each reset alone
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives what each reset does when it is asserted alone, and the first
+cycle after its release.
+
+=============== ================================================================ ===================================================================
+Reset           Effect while asserted                                            After release
+=============== ================================================================ ===================================================================
+``tbus_rst_n``  The crossing FIFO's write side holds its pointer at 0 and takes    The byte on the third rising edge of ``tbus_clk`` after the release
+                no byte. The core side sees the reset through a synchronizer,     is the first written. Frame alignment starts from LOF.
+                drops the byte in flight, and restarts frame alignment (LOF,
+                so every tributary goes to AIS).
+``core_rst_n``  The top's core logic and all partitions are reset.               The clearing pass runs (section 7.2). Until it ends no byte is dealt,
+                ``trib_strobe`` and ``trib_data`` are low. The FIFO's write        every ``trib_strobe`` stays low and no register access is
+                pointer is held at 0 through a synchronizer in the ``tbus_clk``   acknowledged. A request raised in the first cycle after the release
+                domain, so both pointers restart together. ``reg_ack`` keeps a    is acknowledged once the pass has ended. Pointers restart in LOP.
+                value already given and holds back one not yet given.
+``reg_rst_n``   The request flop and the acknowledge synchronizer are reset, so  A request that is high, or is raised in the first cycle after the
+                ``reg_ack`` is low and no request is taken. A request already    release, is taken from the third rising edge of ``reg_clk`` after
+                in the synchronizer completes in the core with its own           the release and completes normally. A request that was in progress
+                address, write flag and data, which have no reset.              at the reset and is still high is taken again, so a write may be
+                                                                                 made twice with the same value.
+=============== ================================================================ ===================================================================
+
+7.2 Clearing pass
+-----------------
+
+No reset clears an SRAM. After ``core_rst_n`` is released, and after a
+change of ``CTRL.MODE``, every SRAM is written with zero at every address.
+In the top the pass covers the 256 entries of the TU pointer store, and in
+each partition the 512 words of the elastic store together with the
+staging and DPLL stores. The top also writes ``P_MODE`` in every partition,
+which runs the partition's pass again (so a partition clears twice after a
+reset). The pass ends when the top's store is clear and every partition has
+acknowledged that write, about 1100 ``core_clk`` cycles after it starts.
+Until then no byte is dealt, no ``trib_strobe`` rises and no register access
+is acknowledged. After the pass every channel is silent and every pointer is
+in LOP with active value 0.
+
+A write to ``P_MODE`` through the register port runs that partition's pass
+alone. Its acknowledge comes when the pass ends.
+
+8 Requests that meet
+====================
+
+Where two requests can meet on one register, SRAM or port, the outcome is
+as below.
+
+============================================= ===========================================================================================
+Case                                          Outcome
+============================================= ===========================================================================================
+Register read of ``TU_STATUS`` against the    The interpreter has priority. The register read waits for a cycle in which the pointer store
+pointer interpreter                           is free (two in every four). If the tributary's entry is being updated in the same byte slot,
+                                              the read returns the value before or after that update, and either is correct.
+Register read of ``P_INTEG`` against the      The read is made in an idle slot of the 24-slot wheel in which the channel's bank is free,
+service wheel                                 within 24 cycles, and returns the value written by the channel's last service.
+Write to the elastic store against a refill   The write has priority. A refill waits for a cycle without a write. A refill never reads the
+read                                          word being written, because a live channel's fill stays between 32 and 480 bits.
+Register write against the clearing pass      The write is not acknowledged until the pass ends, and is then made. A write to ``P_MODE``
+                                              during a pass starts a new pass after the current one.
+Register write of a partition register        Registers take the written value from the cycle after the write. A service that has already
+against a service                             read the old value uses it.
+``CTRL.MODE`` change in mid-traffic           Every tributary stops at once (no strobe) and the pass runs. Frame alignment restarts from
+                                              LOF, pointers start in LOP, and each tributary restarts with a recentre when its pointer is
+                                              found in the new mode.
+Recentre against a pointer adjustment         Both are sent only at V2, so at most one of them reaches a channel in a multiframe.
+Two reads or writes of one register           The register port carries one access at a time, so accesses are made in the order of their
+                                              requests.
+============================================= ===========================================================================================
+
+9 Partition ports
+=================
+
+The partition ``ceu_part`` has the ports below. All are synchronous to
+``core_clk`` and registered at the partition edge on both sides.
+
+============================ ===== ==========================================================
+Port                         Dir   Function
+============================ ===== ==========================================================
+``core_clk``                 in    core clock
+``core_rst_n``               in    core reset, already synchronized by the top
+``deal_valid``               in    a byte or event for one channel
+``deal_chan[4:0]``           in    local channel, 0 to 20
+``deal_data[7:0]``           in    the byte
+``deal_kind[2:0]``           in    the byte's role (table below)
+``cfg_req``                  in    register request, four-phase
+``cfg_we``                   in    1 write, 0 read
+``cfg_addr[8:0]``            in    local word address
+``cfg_wdata[31:0]``          in    write data
+``cfg_ack``                  out   acknowledge
+``cfg_rdata[31:0]``          out   read data, valid while ``cfg_ack`` is high
+``trib_data[20:0]``          out   tributary data bits
+``trib_strobe[20:0]``        out   tributary strobes
+``scan_en``                  in    scan shift enable
+``test_mode``                in    test mode
+``scan_in[1:0]``             in    scan chain inputs
+``scan_out[1:0]``            out   scan chain outputs
+============================ ===== ==========================================================
+
+The kind codes on ``deal_kind`` are given below. Data bits are taken from
+the most significant bit down. ``deal_valid`` is high at most once in four
+cycles.
+
+====== ============ ==============================================================================
+Code   Name         Meaning
+====== ============ ==============================================================================
+0      ``DATA``     eight data bits
+1      ``CBYTE``    C1 in bit 7 and C2 in bit 6 are votes. DS1: bit 1 is a data bit. E1: no data
+2      ``CLAST``    the third votes, which decide S1 and S2 (stuff if two or more votes are 1).
+                    E1: bit 0 is S1. DS1: bit 2 is S1 and bit 1 is S2. Each is a data bit unless stuffed
+3      ``SBYTE``    E1: bit 7 is S2 (a data bit unless stuffed) and bits 6:0 are data.
+                    DS1: bit 1 is a data bit
+4      ``DEC``      pointer decrement, the leak offset rises by 8 bits
+5      ``INC``      pointer increment, the leak offset falls by 8 bits
+6      ``RECENTRE`` recentre the channel (section 6.3)
+7      .            reserved, ignored
+====== ============ ==============================================================================
+
+``cfg_req`` follows the same four-phase rule as ``reg_req``, in the
+``core_clk`` domain. A partition in reset neither takes a deal nor
+acknowledges a request.

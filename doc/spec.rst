@@ -1,0 +1,364 @@
+===============================
+Bankside-CEU specification
+===============================
+
+1 Design
+========
+
+Bankside-CEU is the tributary demapper and desynchronizer of a backhaul
+radio's baseband chip. It takes the STM-1 or OC-3 byte stream that the modem
+delivers on its Telecom Bus at 19.44 MHz and recovers 63 E1 tributaries (SDH
+mode) or 84 DS1 tributaries (SONET mode). Each tributary leaves as a data bit
+with a gapped-clock strobe, at a rate that a digital PLL smooths to the
+tributary's own clock. The block is built for IHP SG13G2 at 115 MHz, with
+about 74,000 placed cells and 17 SRAMs.
+
+The design has two levels. The top, ``ceu_top``, brings the Telecom Bus
+through a crossing FIFO, finds the frame, interprets the AU-4 or STS-1
+pointers and, in one time-shared interpreter, the TU-12 or VT1.5 pointers. It
+deals each tributary byte, with its role, to one of four copies of the
+hardened partition ``ceu_part``. A partition serves 21 channels (16 in SDH
+mode, 15 in the last partition). It resolves the justification bits, packs
+the tributary bits into words, holds them in an elastic store, and sends them
+out under the control of a time-shared loop filter and NCO.
+
+The ports, registers and reset behaviour are given in the Bankside-CEU
+interface and register map. This document gives the formats, the units and
+their schedule, and the physical plan.
+
+The main figures are listed below.
+
+=================================== ============================================
+Figure                              Value
+=================================== ============================================
+Core clock                          115 MHz (8.695 ns)
+Telecom Bus clock                   19.44 MHz, one byte per cycle
+Register clock                      25 MHz
+Tributaries                         63 E1 at 2.048 Mbit/s or 84 DS1 at 1.544 Mbit/s
+Service interval                    24 core cycles per channel, at most one bit
+Peak channel rate                   4.79 Mbit/s
+Fill lag, FIFO read to store write  13 cycles, fixed (limit 14)
+``NCO_WIDTH``                       28 bits (range 24 to 32)
+SRAMs                               17: one 256x32 in the top, one 512x32 and three 64x64 in each partition
+=================================== ============================================
+
+2 Frame formats and mapping
+===========================
+
+2.1 Frame and path pointers
+---------------------------
+
+A frame has 9 rows of 270 bytes. Row ``r`` and column ``c`` count from 0,
+and columns 0 to 8 are the section overhead. The path pointer bytes lie in
+row 3.
+
+============= ==================================== ==========================================
+Mode          Pointer bytes                        Payload positions
+============= ==================================== ==========================================
+SDH, AU-4     H1 (3,0), H2 (3,3), H3 (3,6..8)      ``L = ((r-3) mod 9) * 261 + (c-9)``, 0 to 2348
+SONET, STS k  H1 (3,k), H2 (3,3+k), H3 (3,6+k)     columns ``c = 9 + 3m + k``,
+                                                   ``L = ((r-3) mod 9) * 87 + m``, 0 to 782
+============= ==================================== ==========================================
+
+A pointer word is ``{H1, H2}``. ``N = H1[7:4]`` is the new data flag (0110
+normal, 1001 enabled), ``H1[3:2]`` is not read, and the value is
+``{H1[1:0], H2}``, of which bits 9, 7, 5, 3 and 1 are the I bits and bits 8,
+6, 4, 2 and 0 the D bits. The value counts in units of 3 bytes for the AU-4
+and 1 byte for an STS-1, and is valid from 0 to 782. With active pointer
+``p`` the byte at position ``L`` is byte ``v`` of the virtual container:
+``v = (L - 3p) mod 2349`` for the AU-4 and ``v = (L - p) mod 783`` for an
+STS-1.
+
+Each path pointer is interpreted once per frame, when H2 arrives, by the
+rules of section 2.3 with frames as the unit. In a frame with an increment
+the bytes at positions ``L`` = 0 to 2 (AU-4) or ``L = 0`` (STS-1) carry no
+payload and the active pointer becomes ``p + 1`` for the rest of the frame.
+In a frame with a decrement the H3 bytes carry payload: H3 byte ``j`` is
+taken as position ``L = 2346 + j`` (AU-4) or ``L = 782`` (STS-1) with the new
+pointer ``p - 1``, which also holds for the rest of the frame.
+
+2.2 Tributary positions
+-----------------------
+
+Virtual container byte ``v`` lies in row ``v / W`` and column ``v mod W``,
+with ``W`` = 261 for the VC-4 and 87 for an STS-1 SPE. Column 0 is the path
+overhead, whose row 5 is H4. The other columns map to tributaries as below,
+where ``t`` is the tributary number and ``b`` the byte's place in the
+tributary's share of the frame.
+
+======== ========================================================= ===================================
+Mode     Column ``x`` of the container                             Tributary
+======== ========================================================= ===================================
+SDH      1 and 2 fixed stuff. For ``x`` >= 3: TUG-3 ``j = (x-3)      ``t = 21j + 3g + u``,
+         mod 3``, column ``k = (x-3) / 3``. ``k`` = 0, 1 fixed      ``b = 4 * row + y``, 0 to 35
+         stuff. For ``k`` >= 2: TUG-2 ``g = (k-2) mod 7``,
+         ``u = ((k-2)/7) mod 3``, TU column ``y = (k-2)/21``
+SONET    29 and 58 fixed stuff. Otherwise ``q = x - 1`` less one     ``t = 28 * sts + 4g + u``,
+         for each stuff column below ``x``: group ``g = q mod 7``,   ``b = 3 * row + y``, 0 to 26
+         ``w = q / 7``, ``u = w mod 4``, VT column ``y = w / 4``
+======== ========================================================= ===================================
+
+The multiframe phase ``φ`` of a container counts 0 to 3. H4 bits 1:0 of
+container frame ``n`` give the phase of frame ``n + 1``, and the phase moves
+on by one at every container start (byte ``v = 0``) when H4 is lost. Byte
+``b = 0`` of a tributary is its V byte: V1, V2, V3 or V4 in phases 0 to 3.
+Every other byte has the offset
+
+``o = ((φ + 3) mod 4) * B + (b - 1)``
+
+with ``B`` = 35 for a TU-12 (``o`` from 0 to 139) and 26 for a VT1.5 (0 to
+103).
+
+2.3 Pointer interpretation
+--------------------------
+
+TU-12 and VT1.5 pointers use the format of the path pointer, with V1 in
+place of H1 and V2 in place of H2, and values from 0 to 139 (E1) or 103
+(DS1). A tributary pointer is interpreted once per multiframe, when V2
+arrives. Path and tributary pointers follow the same rules, evaluated on the
+pointer word ``w`` against the active pointer ``p``.
+
+============ ================================================================= ====================
+State        Event on ``w``                                                    Result
+============ ================================================================= ====================
+any          H1 = H2 = 0xFF for the third time in a row                        AIS
+NORM         normal flag, value ``p``                                          no change
+NORM         normal flag, three or more I bits inverted, two or fewer D bits   increment
+NORM         normal flag, three or more D bits inverted, two or fewer I bits   decrement
+NORM         enabled flag, valid value                                         new pointer (NDF)
+NORM         normal flag, valid value ``v ≠ p``, the third time in a row       new pointer ``v``
+NORM         neither flag, or value out of range, the eighth time in a row     LOP
+LOP or AIS   normal flag, valid value, the third time in a row                 NORM with that value
+AIS          enabled flag, valid value                                         NORM with that value
+============ ================================================================= ====================
+
+For a tributary, the increment makes the byte at offset ``B`` (the byte after
+V3) a stuff byte, and the active pointer becomes ``p + 1`` from there. The
+decrement makes V3 carry the byte before offset ``B``: V3 is taken as offset
+``B - 1`` with the new pointer ``p - 1``, which holds from there on. The
+tributary container byte is then
+
+``k = (o - p) mod 4B``.
+
+2.4 Byte roles
+--------------
+
+The byte roles of the asynchronous mappings are listed below by container
+byte ``k``. Each role is dealt to the partition with the kind code of the
+interface document, section 9.
+
+===== ================================ ===== ================================
+E1    (VC-12, 140 bytes)               DS1   (VT1.5, 104 bytes)
+===== ================================ ===== ================================
+0     V5, not dealt                    0     V5, not dealt
+1     fixed stuff, not dealt           1     ``SBYTE``: one data bit (bit 1)
+2-33  ``DATA``                         2-25  ``DATA``
+34    fixed stuff                      26    J2, not dealt
+35    J2, not dealt                    27    ``CBYTE`` with data bit 1
+36    ``CBYTE``                        28-51 ``DATA``
+37-68 ``DATA``                         52    Z6, not dealt
+69    fixed stuff                      53    ``CBYTE`` with data bit 1
+70    N2, not dealt                    54-77 ``DATA``
+71    ``CBYTE``                        78    Z7, not dealt
+72-103 ``DATA``                        79    ``CLAST``: S1 bit 2, S2 bit 1
+104   fixed stuff                      80-103 ``DATA``
+105   K4, not dealt
+106   ``CLAST``: S1 bit 0
+107   ``SBYTE``: S2 bit 7, data 6:0
+108-138 ``DATA``
+139   fixed stuff
+===== ================================ ===== ================================
+
+A multiframe carries 1023 to 1025 E1 bits (1024 nominal, S1 stuffed and S2
+data) and 771 to 773 DS1 bits (772 nominal). A stuff opportunity carries
+data when fewer than two of its three C bits are 1.
+
+3 Units and pipeline
+====================
+
+3.1 Top
+-------
+
+The top contains the units below, in data-flow order.
+
+================= ====================================================================== ==================
+Unit              Function                                                               Storage
+================= ====================================================================== ==================
+``tbus_fifo``     Telecom Bus to ``core_clk``, 16 entries of byte, frame pulse and         flops
+                  parity error, Gray pointers
+``frame_align``   frame position and LOF                                                 flops
+``au_ptr``        one AU-4 or three STS-1 pointer interpreters                           flops
+``payload_map``   H4 phase, tributary number, ``b`` and offset of each payload byte        flops
+``tu_ptr``        time-shared TU-12/VT1.5 interpreter, one read-modify-write per byte     256x32 SRAM
+``dealer``        partition and channel of each byte, output and repeater registers      flops
+``reg_if``        register port, crossing to ``core_clk``, top registers, ``cfg`` buses   flops
+``rst_ctrl``      reset synchronizers and cross-domain reset indications                 flops
+================= ====================================================================== ==================
+
+The core reads the FIFO at most once in four ``core_clk`` cycles (a byte
+slot). Bytes arrive once in 5.92 cycles on average, so the FIFO holds at
+most two bytes while the core runs. Consecutive bytes of one tributary are
+at least 63 bytes apart in both mappings, so the ``tu_ptr`` read-modify-write
+needs no bypass. The ``tu_ptr`` entry of tributary ``t`` is at address ``t``
+and holds the active pointer, the state, the saved V1 byte, the candidate
+pointer with its count, the pending justification and the AIS history.
+
+3.2 Partition
+-------------
+
+Each partition contains the units below.
+
+================= ====================================================================== ==================
+Unit              Function                                                               Storage
+================= ====================================================================== ==================
+``just``          C-bit votes, stuff decisions, data bits of each byte (0 to 8)          staging entry
+``assembler``     packs bits into 32-bit words, first bit in bit 31                      64x64 staging SRAM
+``estore``        elastic store, 16 words for each channel at ``{chan, word}``           512x32 SRAM
+``leak``          leak offset of each channel                                            flops
+``dpll``          loop filter on the fill error, gains as shifts                         two 64x64 SRAMs
+``nco``           ``NCO_WIDTH``-bit phase, adds frequency word and leak step             DPLL entry
+``out_buf``       output word, read position and live flag of each channel               flops
+``part_regs``     ``P_*`` registers                                                      flops
+================= ====================================================================== ==================
+
+Each channel has a write count (bits accepted, modulo 512) and a read count
+(bits sent). The fill is their difference. A completed word is written to
+the store at ``{chan, write_count[8:5]}``, and the output word is loaded from
+``{chan, read_count[8:5]}`` with the next bit at ``31 - read_count[4:0]``.
+
+3.3 Service wheel
+-----------------
+
+A 24-slot wheel runs in every partition. Slot ``s`` serves channel ``s`` for
+``s`` below 21, and slots 21 to 23 are idle. The DPLL entry of channel ``c``
+is at address ``c / 2`` of bank A (even ``c``) or bank B (odd ``c``) and
+holds the phase in bits 31:0 and the integrator in bits 63:32, each
+``NCO_WIDTH`` bits wide and right-aligned.
+
+A service reads its entry in cycle ``t`` and writes it back in cycle
+``t + 5``. Since 5 is odd, the bank that is written in any cycle is the one
+that is not read. The stages are listed below.
+
+===== =====================================================================
+Cycle Stage
+===== =====================================================================
+t     read the DPLL entry
+t+1   entry registered, fill and leak offset of the channel selected
+t+2   leak step, fill error
+t+3   integrator and frequency word
+t+4   NCO addition of frequency word and leak step, strobe and bit registered
+t+5   entry written back, output registers drive ``trib_*``
+===== =====================================================================
+
+Bank A is free of the wheel in slot 22 and bank B in slots 21 and 23. A
+``P_INTEG`` read uses these slots.
+
+3.4 Loop filter and NCO
+-----------------------
+
+The loop filter and NCO follow the steps in section 6.1 of the interface
+document. The error is the fill less 256 bits less the part of the leak
+offset not yet taken out, so a pointer adjustment leaves the error
+unchanged. The proportional term gives the loop its damping and the
+integrator follows a frequency offset without a standing error. With
+``KP = N - 9`` and ``KI = N - 20`` the loop gains are 2^-9 and 2^-20 bits
+per bit of error per service, which gives a critically damped loop with a
+time constant of about 1024 services (0.21 ms). A frequency offset of 50 ppm
+on an E1 moves the integrator by about 5,700 units at ``N = 28`` and leaves no
+standing fill error. The leak of 8 bits at ``LEAK = N - 12`` takes 32,768
+services (6.8 ms), during which the rate departs from the source by 244
+ppm at most.
+
+The frequency word is held between ``2**(N-3)`` and ``2**(N-1)`` (0.125 and
+0.5 bits per service) and the leak step to ``2**(N-4)``, so a service sends
+at most one bit and the phase sum never goes below zero.
+
+3.5 Fill lag
+------------
+
+The loop filter assumes a fixed fill lag, so the path from the FIFO read to
+the elastic-store write of a word's last byte has a fixed length. Its stages
+are listed below.
+
+=============================================== ======
+Stage                                           Cycles
+=============================================== ======
+FIFO read register                              1
+frame position and path pointer                 1
+``payload_map``                                 1
+``tu_ptr`` SRAM read, registered data, byte role 3
+dealer output and repeater to the partition edge 2
+partition input register                        1
+staging SRAM read, registered data, assembly    3
+elastic-store write                             1
+spare                                           1
+total                                           14
+=============================================== ======
+
+The dealer adds the same repeater stages for every partition, so the lag is
+equal in all four. Assertions in the RTL hold each level to its share: 8
+cycles from the FIFO read to the deal port, and 5 from the deal port to the
+store write.
+
+4 Memories
+==========
+
+Every SRAM is a single-port macro of the kit behind a wrapper
+(``ceu_sram_256x32``, ``ceu_sram_64x64``, ``ceu_sram_512x32``), which ties
+the BIST inputs off and ``A_DLY`` to 1. Every SRAM output goes straight into
+a register, because the slow-corner clock-to-output is 5.1 ns (256x32 and
+64x64) and 6.4 ns (512x32) of the 8.695 ns period.
+
+The SRAMs and their port schedules are listed below.
+
+================ ======== ====== ==========================================================================
+SRAM             Per      Count  Schedule
+================ ======== ====== ==========================================================================
+``tu_ptr`` store top      1      one read and one write per byte slot, register reads in free cycles,
+256x32                           clearing pass
+staging 64x64    part.    4      one read and one write per dealt byte (at most one per byte slot)
+elastic store    part.    4      word writes first, refill reads in cycles without a write
+512x32
+DPLL A and B     part.    8      one read and one write per cycle in opposite banks (section 3.3)
+64x64
+================ ======== ====== ==========================================================================
+
+A channel asks for its next output word when it sends the last bit of the
+current one, 24 cycles before the word is needed. Writes take at most one
+cycle in four, so the requests of all 21 channels are served within 7
+cycles.
+
+5 Clocks, resets and crossings
+==============================
+
+The three clocks (``core_clk`` 115 MHz, ``tbus_clk`` 19.44 MHz and
+``reg_clk`` 25 MHz) are asynchronous. Each reset is asserted asynchronously
+and released through a two-stage synchronizer (``ceu_sync``) in its own
+domain. ``test_mode`` holds every internal reset inactive so that scan can
+shift. The partitions take ``core_rst_n`` after the top's synchronizer.
+
+The clock-domain crossings are listed below.
+
+============================== ================ ================ =====================================
+Signal                         From             To               Scheme
+============================== ================ ================ =====================================
+FIFO write pointer (Gray)      ``tbus_clk``     ``core_clk``     two-stage synchronizer
+FIFO read pointer (Gray)       ``core_clk``     ``tbus_clk``     two-stage synchronizer
+FIFO entries                   ``tbus_clk``     ``core_clk``     held data, read behind the pointer
+``tbus`` reset indication      ``tbus_clk``     ``core_clk``     two-stage synchronizer
+``core`` reset indication      ``core_clk``     ``tbus_clk``     two-stage synchronizer
+register request               ``reg_clk``      ``core_clk``     two-stage synchronizer
+register address, data, write  ``reg_clk``      ``core_clk``     held data, qualified by the request
+register acknowledge           ``core_clk``     ``reg_clk``      two-stage synchronizer
+register read data             ``core_clk``     ``reg_clk``      held data, qualified by the acknowledge
+held acknowledge               ``reg_clk``      ``core_clk``     two-stage synchronizer
+============================== ================ ================ =====================================
+
+The core side of the register port starts an access when the request is
+high, the held acknowledge is low and no access or pass is running. It
+lowers its own acknowledge when the request falls. The ``reg_clk`` side
+raises ``reg_ack`` when the request flop and the synchronized core
+acknowledge are both high, and lowers it only when both are low. A core
+reset between the two therefore cannot drop the acknowledge, and the core,
+which sees the held acknowledge, does not repeat an access that it has
+already acknowledged.
