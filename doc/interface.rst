@@ -171,8 +171,8 @@ tributary above 62 reads 0 in SDH mode.
 
 A write to ``CTRL`` that changes ``MODE`` starts the clearing pass in the
 top and in every partition (section 7.2), writes the new mode to every
-partition's ``P_MODE`` and restarts frame alignment. A write of the same
-value changes nothing.
+partition's ``P_MODE`` and restarts frame alignment. It is acknowledged
+when that pass has ended. A write of the same value changes nothing.
 
 5.4 Partition registers
 -----------------------
@@ -241,13 +241,12 @@ A recentre sets the channel's fill to 256 bits by moving its read position
 to 256 bits behind its write position, clears its leak offset, keeps its
 integrator and marks the channel live. The channel sends no bit until its
 output word has been loaded from the new read position, which takes at most
-one service. The top sends a recentre for a tributary at its next V2 byte
-after any of these events:
-
-* its TU-12 or VT1.5 pointer leaves LOP or AIS, or a new pointer is accepted
-  without NDF (three equal new values);
-* its pointer is changed by an enabled NDF;
-* its path (AU-4 or STS-1) leaves LOP or AIS, or the frame is found after LOF.
+one service. The top sends a recentre for a tributary at the V2 byte whose
+pointer word leaves LOP or AIS, is the third equal new value, or carries an
+enabled NDF (also one with the active value). After its path leaves LOP or
+AIS, or the frame is found after LOF, the top sends one at the tributary's
+next V2. At a V2 that has both a recentre and an adjustment, only the
+recentre is sent. A path pointer jump by NDF sends no recentre.
 
 A slip also recentres the channel and sets its ``P_SLIP`` bit. A slip is a
 service of a live channel that finds ``fill`` below 32 or above 480.
@@ -281,8 +280,9 @@ Reset           Effect while asserted                                           
                 so every tributary goes to AIS).
 ``core_rst_n``  The top's core logic and all partitions are reset.               The clearing pass runs (section 7.2). Until it ends no byte is dealt,
                 ``trib_strobe`` and ``trib_data`` are low. The FIFO's write        every ``trib_strobe`` stays low and no register access is
-                pointer is held at 0 through a synchronizer in the ``tbus_clk``   acknowledged. A request raised in the first cycle after the release
-                domain, so both pointers restart together. ``reg_ack`` keeps a    is acknowledged once the pass has ended. Pointers restart in LOP.
+                pointer is held at 0 through a synchronizer in the ``tbus_clk``   acknowledged, and the FIFO's write pointer stays at 0. A request
+                domain until the pass after the release has ended, so both       raised in the first cycle after the release
+                pointers restart together. ``reg_ack`` keeps a value already      is acknowledged once the pass has ended. Pointers restart in LOP.
                 value already given and holds back one not yet given.
 ``reg_rst_n``   The request flop and the acknowledge synchronizer are reset, so  A request that is high, or is raised in the first cycle after the
                 ``reg_ack`` is low and no request is taken. A request already    release, is taken from the third rising edge of ``reg_clk`` after
@@ -301,7 +301,8 @@ each partition the 512 words of the elastic store together with the
 staging and DPLL stores. The top also writes ``P_MODE`` in every partition,
 which runs the partition's pass again (so a partition clears twice after a
 reset). The pass ends when the top's store is clear and every partition has
-acknowledged that write, about 1100 ``core_clk`` cycles after it starts.
+completed that handshake, acknowledge raised and lowered again: about 1,050
+``core_clk`` cycles after a core reset and about 530 after a mode change.
 Until then no byte is dealt, no ``trib_strobe`` rises and no register access
 is acknowledged. After the pass every channel is silent and every pointer is
 in LOP with active value 0.
@@ -384,6 +385,8 @@ Code   Name         Meaning
 6      ``RECENTRE`` recentre the channel (section 6.3)
 7      .            reserved, ignored
 ====== ============ ==============================================================================
+
+``deal_data`` is not read with kinds 4 to 6.
 
 ``cfg_req`` follows the same four-phase rule as ``reg_req``, in the
 ``core_clk`` domain. A partition in reset neither takes a deal nor

@@ -99,8 +99,10 @@ SONET    29 and 58 fixed stuff. Otherwise ``q = x - 1`` less one     ``t = 28 * 
 ======== ========================================================= ===================================
 
 The multiframe phase ``φ`` of a container counts 0 to 3. H4 bits 1:0 of
-container frame ``n`` give the phase of frame ``n + 1``, and the phase moves
-on by one at every container start (byte ``v = 0``) when H4 is lost. Byte
+container frame ``n`` give the phase of frame ``n + 1`` when the H4 byte
+arrives with the frame aligned and the path in NORM. When no such H4
+arrived, the phase moves on by one at the next container start (byte
+``v = 0``). Byte
 ``b = 0`` of a tributary is its V byte: V1, V2, V3 or V4 in phases 0 to 3.
 Every other byte has the offset
 
@@ -115,8 +117,16 @@ with ``B`` = 35 for a TU-12 (``o`` from 0 to 139) and 26 for a VT1.5 (0 to
 TU-12 and VT1.5 pointers use the format of the path pointer, with V1 in
 place of H1 and V2 in place of H2, and values from 0 to 139 (E1) or 103
 (DS1). A tributary pointer is interpreted once per multiframe, when V2
-arrives. Path and tributary pointers follow the same rules, evaluated on the
-pointer word ``w`` against the active pointer ``p``.
+arrives, and only while the frame is aligned and its path pointer is in
+NORM. Otherwise its state, pointer and counts are held, V1 is still saved,
+and a pending adjustment is still applied at V3 or offset ``B``. Path and
+tributary pointers follow the same rules, evaluated on the pointer word
+``w`` against the active pointer ``p``. "The third time in a row" means the
+same value in three consecutive words. The count of invalid words takes
+every word with neither flag or with its value out of range, 0xFFFF
+included. The rows are tried in table order after the AIS row, and a word
+that matches no row (an enabled flag in LOP, for example) restarts both
+counts.
 
 ============ ================================================================= ====================
 State        Event on ``w``                                                    Result
@@ -200,7 +210,8 @@ slot). Bytes arrive once in 5.92 cycles on average, so the FIFO holds at
 most two bytes while the core runs. Consecutive bytes of one tributary are
 at least 63 bytes apart in both mappings, so the ``tu_ptr`` read-modify-write
 needs no bypass. The ``tu_ptr`` entry of tributary ``t`` is at address ``t``
-and holds the active pointer, the state, the saved V1 byte, the candidate
+and holds the active pointer, the state, the flag class and value bits of
+the saved V1, the candidate
 pointer with its count, the pending justification and the AIS history.
 
 3.2 Partition
