@@ -19,37 +19,62 @@ The findings are listed below with the run or check that covers each. A
 cover marked *open* has not run yet, and the reason is given in the
 README's list of open items.
 
-===== ======== ====================================================== ========================================================= ===================================================
-Id    Severity Failing case                                           Fix                                                       Covered by
-===== ======== ====================================================== ========================================================= ===================================================
-R1    serious  After a core reset or power-up the DPLL entry of a      Every SRAM is written with zero at every address after     bench runs ``rst_core`` and ``mode``; four-state
-               channel is unknown. Its first service writes the        the release and on a mode change. No byte is dealt, no    reset simulation (*open*)
-               unknown value back and the channel never recovers.      strobe rises and no register access is acknowledged
-               Pointer and staging entries keep stale state.           until the pass ends (interface, section 7.2).
-R2    serious  A TU-12 NDF jump of 40 bytes moves an E1 fill by about  The top sends a recentre at V2 on NDF, on a new pointer,    bench runs ``tu_pointer`` and ``alarms``
-               290 bits, past the 512-bit store. Leaving LOP or AIS    and on leaving LOP, AIS or LOF. It sets the fill to 256
-               starts from an arbitrary fill that the loop cannot      bits, clears the leak offset and keeps the integrator
-               remove at 50 ppm.                                       (interface, section 6.3).
-R3    serious  The top's only power layer, TopMetal2, runs parallel   Vertical TopMetal1 straps in the top strip, tied to the   grid check of the top's flow; sign-off grid and ir
-               to the Metal1 rails, so most rows of the top strip      rails and to TopMetal2, and Metal5 straps over the        at the top (*open*)
-               reach no supply, and the 256x32 SRAM's Metal4 pins      256x32 (specification, section 7).
-               have no strap.
-R4    serious  The partitions launch ``trib_*`` and their scan         The partition instances are listed as clocked apart for   sign-off clocks at the top and the flat timing
-               outputs about 2 ns ahead of the top registers' mean,    port timing, because their registers sit at the top's     script (*open*)
-               so the port-register window fails for 168 outputs.      mean behind the pin.
-R5    serious  The partition clock runs about 2.3 mm around the SRAM   Clock pin at the foot of the west routing column. Budget  insertion and skew script on the flat design
-               strips to the farthest output register, 2.1 to 2.4 ns   2.4 ns top, 2.2 ns partition, 0.5 ns margin. Skew 0.15    (*open*)
-               against a budget of 1.6 ns.                             between copies, 0.35 inside a copy, 0.20 top against
-                                                                       partitions (specification, section 8).
-R6    minor    The fill-lag table gave ``payload_map`` no cycle, so    ``payload_map`` has its own cycle, and the table sums to   RTL assertions on each level's share of the lag,
-               its spare cycle did not exist.                          13 plus one spare (specification, section 3.5).           active in every bench run
-R7    minor    The 168 ``trib_*`` port buffers would sit in the south  A margin of about 30 um above the partitions holds the     floorplan check in CI; sign-off electrical at the
-               strip, 1.19 mm from their pins.                         port buffers and antenna diodes.                          top (*open*)
-R8    minor    A core reset alone reset the FIFO's read pointer but    The synchronized core reset indication also holds the     bench run ``rst_core``
-               left its write pointer, so stale entries were read      write pointer at zero.
-               after the release.
-R9    minor    A register reset during a write cleared address and     Only the request flop and the acknowledge synchronizer    bench run ``rst_reg``
-               data while the core was capturing them.                 are reset. Address, write flag and data have no reset.
-R10   minor    A core reset dropped ``reg_ack`` while ``reg_req`` was  ``reg_ack`` stays high until ``reg_req`` falls. A core     bench run ``rst_core``
-               still high, so the write was made twice.                reset only holds back an acknowledge not yet given.
-===== ======== ====================================================== ========================================================= ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - After a core reset or power-up the DPLL entry of a channel is unknown. Its first service writes the unknown value back and the channel never recovers. Pointer and staging entries keep stale state.
+     - Every SRAM is written with zero at every address after the release and on a mode change. No byte is dealt, no strobe rises and no register access is acknowledged until the pass ends (interface, section 7.2).
+     - bench runs ``rst_core`` and ``mode``; four-state reset simulation (*open*)
+   * - R2
+     - serious
+     - A TU-12 NDF jump of 40 bytes moves an E1 fill by about 290 bits, past the 512-bit store. Leaving LOP or AIS starts from an arbitrary fill that the loop cannot remove at 50 ppm.
+     - The top sends a recentre at V2 on NDF, on a new pointer, and on leaving LOP, AIS or LOF. It sets the fill to 256 bits, clears the leak offset and keeps the integrator (interface, section 6.3).
+     - bench runs ``tu_pointer`` and ``alarms``
+   * - R3
+     - serious
+     - The top's only power layer, TopMetal2, runs parallel to the Metal1 rails, so most rows of the top strip reach no supply, and the 256x32 SRAM's Metal4 pins have no strap.
+     - Vertical TopMetal1 straps in the top strip, tied to the rails and to TopMetal2, and Metal5 straps over the 256x32 (specification, section 7).
+     - grid check of the top's flow; sign-off grid and ir at the top (*open*)
+   * - R4
+     - serious
+     - The partitions launch ``trib_*`` and their scan outputs about 2 ns ahead of the top registers' mean, so the port-register window fails for 168 outputs.
+     - The partition instances are listed as clocked apart for port timing, because their registers sit at the top's mean behind the pin.
+     - sign-off clocks at the top and the flat timing script (*open*)
+   * - R5
+     - serious
+     - The partition clock runs about 2.3 mm around the SRAM strips to the farthest output register, 2.1 to 2.4 ns against a budget of 1.6 ns.
+     - Clock pin at the foot of the west routing column. Budget 2.4 ns top, 2.2 ns partition, 0.5 ns margin. Skew 0.15 between copies, 0.35 inside a copy, 0.20 top against partitions (specification, section 8).
+     - insertion and skew script on the flat design (*open*)
+   * - R6
+     - minor
+     - The fill-lag table gave ``payload_map`` no cycle, so its spare cycle did not exist.
+     - ``payload_map`` has its own cycle, and the table sums to 13 plus one spare (specification, section 3.5).
+     - RTL assertions on each level's share of the lag, active in every bench run
+   * - R7
+     - minor
+     - The 168 ``trib_*`` port buffers would sit in the south strip, 1.19 mm from their pins.
+     - A margin of about 30 um above the partitions holds the port buffers and antenna diodes.
+     - floorplan check in CI; sign-off electrical at the top (*open*)
+   * - R8
+     - minor
+     - A core reset alone reset the FIFO's read pointer but left its write pointer, so stale entries were read after the release.
+     - The synchronized core reset indication also holds the write pointer at zero.
+     - bench run ``rst_core``
+   * - R9
+     - minor
+     - A register reset during a write cleared address and data while the core was capturing them.
+     - Only the request flop and the acknowledge synchronizer are reset. Address, write flag and data have no reset.
+     - bench run ``rst_reg``
+   * - R10
+     - minor
+     - A core reset dropped ``reg_ack`` while ``reg_req`` was still high, so the write was made twice.
+     - ``reg_ack`` stays high until ``reg_req`` falls. A core reset only holds back an acknowledge not yet given.
+     - bench run ``rst_core``

@@ -153,17 +153,17 @@ Address             Target
 The top-level registers are listed below. RW1C bits are cleared by writing
 a 1.
 
-=============== ============== ======== ========== ==========================================================
-Address         Name           Access   Reset      Fields
-=============== ============== ======== ========== ==========================================================
-0x000           ``ID``         RO       0x43455531 identification
-0x001           ``CTRL``       RW       0          bit 0 ``MODE``: 0 SDH with 63 E1, 1 SONET with 84 DS1
-0x002           ``STATUS``     RO       .          bit 0 ``LOF``, bits 3:1 ``PATH_LOP[2:0]``, bits 6:4 ``PATH_AIS[2:0]``
-0x003           ``ALARM``      RW1C     0          bit 0 ``LOF`` seen, bit 1 ``PARITY`` error seen, bit 2 ``TU_LOP`` any tributary entered LOP
-0x004           ``PARITY_COUNT`` RO     0          bits 15:0 parity errors, saturating; a write of any value clears it
-0x005           ``PATH_PTR``   RO       0          bits 9:0, 19:10, 29:20: active pointer of path 0, 1, 2
-0x100 + t       ``TU_STATUS``  RO       .          bits 7:0 active pointer, bits 9:8 state (0 NORM, 1 LOP, 2 AIS), bit 10 tributary in AIS by any cause; ``t`` from 0 to 83
-=============== ============== ======== ========== ==========================================================
+=============== ================ ======== ========== ==========================================================
+Address         Name             Access   Reset      Fields
+=============== ================ ======== ========== ==========================================================
+0x000           ``ID``           RO       0x43455531 identification
+0x001           ``CTRL``         RW       0          bit 0 ``MODE``: 0 SDH with 63 E1, 1 SONET with 84 DS1
+0x002           ``STATUS``       RO       .          bit 0 ``LOF``, bits 3:1 ``PATH_LOP[2:0]``, bits 6:4 ``PATH_AIS[2:0]``
+0x003           ``ALARM``        RW1C     0          bit 0 ``LOF`` seen, bit 1 ``PARITY`` error seen, bit 2 ``TU_LOP`` any tributary entered LOP
+0x004           ``PARITY_COUNT`` RO       0          bits 15:0 parity errors, saturating; a write of any value clears it
+0x005           ``PATH_PTR``     RO       0          bits 9:0, 19:10, 29:20: active pointer of path 0, 1, 2
+0x100 + t       ``TU_STATUS``    RO       .          bits 7:0 active pointer, bits 9:8 state (0 NORM, 1 LOP, 2 AIS), bit 10 tributary in AIS by any cause; ``t`` from 0 to 83
+=============== ================ ======== ========== ==========================================================
 
 In SDH mode path 0 is the AU-4 and paths 1 and 2 read as NORM with pointer
 0. In SONET mode paths 0 to 2 are STS-1 #1 to #3. ``TU_STATUS`` of a
@@ -271,25 +271,41 @@ No port accepts a transfer while the logic behind it is in reset. The table
 below gives what each reset does when it is asserted alone, and the first
 cycle after its release.
 
-=============== ================================================================ ===================================================================
-Reset           Effect while asserted                                            After release
-=============== ================================================================ ===================================================================
-``tbus_rst_n``  The crossing FIFO's write side holds its pointer at 0 and takes    The byte on the third rising edge of ``tbus_clk`` after the release
-                no byte. The core side sees the reset through a synchronizer,     is the first written. Frame alignment starts from LOF.
-                drops the byte in flight, and restarts frame alignment (LOF,
-                so every tributary goes to AIS).
-``core_rst_n``  The top's core logic and all partitions are reset.               The clearing pass runs (section 7.2). Until it ends no byte is dealt,
-                ``trib_strobe`` and ``trib_data`` are low. The FIFO's write        every ``trib_strobe`` stays low and no register access is
-                pointer is held at 0 through a synchronizer in the ``tbus_clk``   acknowledged, and the FIFO's write pointer stays at 0. A request
-                domain until the pass after the release has ended, so both       raised in the first cycle after the release
-                pointers restart together. ``reg_ack`` keeps a value already      is acknowledged once the pass has ended. Pointers restart in LOP.
-                value already given and holds back one not yet given.
-``reg_rst_n``   The request flop and the acknowledge synchronizer are reset, so  A request that is high, or is raised in the first cycle after the
-                ``reg_ack`` is low and no request is taken. A request already    release, is taken from the third rising edge of ``reg_clk`` after
-                in the synchronizer completes in the core with its own           the release and completes normally. A request that was in progress
-                address, write flag and data, which have no reset.              at the reset and is still high is taken again, so a write may be
-                                                                                 made twice with the same value.
-=============== ================================================================ ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Effect while asserted
+     - After release
+   * - ``tbus_rst_n``
+     - The crossing FIFO's write side holds its pointer at 0 and takes no
+       byte. The core side sees the reset through a synchronizer, drops the
+       byte in flight, and restarts frame alignment (LOF, so every tributary
+       goes to AIS).
+     - The byte on the third rising edge of ``tbus_clk`` after the release
+       is the first written. Frame alignment starts from LOF.
+   * - ``core_rst_n``
+     - The top's core logic and all partitions are reset. ``trib_strobe``
+       and ``trib_data`` are low. The FIFO's write pointer is held at 0
+       through a synchronizer in the ``tbus_clk`` domain until the pass
+       after the release has ended, so both pointers restart together.
+       ``reg_ack`` keeps a value already given and holds back one not yet
+       given.
+     - The clearing pass runs (section 7.2). Until it ends no byte is dealt,
+       every ``trib_strobe`` stays low and no register access is
+       acknowledged. A request raised in the first cycle after the release
+       is acknowledged once the pass has ended. Pointers restart in LOP.
+   * - ``reg_rst_n``
+     - The request flop and the acknowledge synchronizer are reset, so
+       ``reg_ack`` is low and no request is taken. A request already in the
+       synchronizer completes in the core with its own address, write flag
+       and data, which have no reset.
+     - A request that is high, or is raised in the first cycle after the
+       release, is taken from the third rising edge of ``reg_clk`` after the
+       release and completes normally. A request that was in progress at
+       the reset and is still high is taken again, so a write may be made
+       twice with the same value.
 
 7.2 Clearing pass
 -----------------

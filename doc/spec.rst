@@ -86,17 +86,24 @@ overhead, whose row 5 is H4. The other columns map to tributaries as below,
 where ``t`` is the tributary number and ``b`` the byte's place in the
 tributary's share of the frame.
 
-======== ========================================================= ===================================
-Mode     Column ``x`` of the container                             Tributary
-======== ========================================================= ===================================
-SDH      1 and 2 fixed stuff. For ``x`` >= 3: TUG-3 ``j = (x-3)      ``t = 21j + 3g + u``,
-         mod 3``, column ``k = (x-3) / 3``. ``k`` = 0, 1 fixed      ``b = 4 * row + y``, 0 to 35
-         stuff. For ``k`` >= 2: TUG-2 ``g = (k-2) mod 7``,
-         ``u = ((k-2)/7) mod 3``, TU column ``y = (k-2)/21``
-SONET    29 and 58 fixed stuff. Otherwise ``q = x - 1`` less one     ``t = 28 * sts + 4g + u``,
-         for each stuff column below ``x``: group ``g = q mod 7``,   ``b = 3 * row + y``, 0 to 26
-         ``w = q / 7``, ``u = w mod 4``, VT column ``y = w / 4``
-======== ========================================================= ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Mode
+     - Column ``x`` of the container
+     - Tributary
+   * - SDH
+     - 1 and 2 fixed stuff. For ``x`` >= 3: TUG-3 ``j = (x-3) mod 3``,
+       column ``k = (x-3) / 3``. ``k`` = 0, 1 fixed stuff. For ``k`` >= 2:
+       TUG-2 ``g = (k-2) mod 7``, ``u = ((k-2)/7) mod 3``, TU column
+       ``y = (k-2)/21``
+     - ``t = 21j + 3g + u``, ``b = 4 * row + y``, 0 to 35
+   * - SONET
+     - 29 and 58 fixed stuff. Otherwise ``q = x - 1`` less one for each
+       stuff column below ``x``: group ``g = q mod 7``, ``w = q / 7``,
+       ``u = w mod 4``, VT column ``y = w / 4``
+     - ``t = 28 * sts + 4g + u``, ``b = 3 * row + y``, 0 to 26
 
 The multiframe phase ``φ`` of a container counts 0 to 3. H4 bits 1:0 of
 container frame ``n`` give the phase of frame ``n + 1`` when the H4 byte
@@ -157,27 +164,27 @@ The byte roles of the asynchronous mappings are listed below by container
 byte ``k``. Each role is dealt to the partition with the kind code of the
 interface document, section 9.
 
-===== ================================ ===== ================================
-E1    (VC-12, 140 bytes)               DS1   (VT1.5, 104 bytes)
-===== ================================ ===== ================================
-0     V5, not dealt                    0     V5, not dealt
-1     fixed stuff, not dealt           1     ``SBYTE``: one data bit (bit 1)
-2-33  ``DATA``                         2-25  ``DATA``
-34    fixed stuff                      26    J2, not dealt
-35    J2, not dealt                    27    ``CBYTE`` with data bit 1
-36    ``CBYTE``                        28-51 ``DATA``
-37-68 ``DATA``                         52    Z6, not dealt
-69    fixed stuff                      53    ``CBYTE`` with data bit 1
-70    N2, not dealt                    54-77 ``DATA``
-71    ``CBYTE``                        78    Z7, not dealt
-72-103 ``DATA``                        79    ``CLAST``: S1 bit 2, S2 bit 1
-104   fixed stuff                      80-103 ``DATA``
-105   K4, not dealt
-106   ``CLAST``: S1 bit 0
-107   ``SBYTE``: S2 bit 7, data 6:0
-108-138 ``DATA``
-139   fixed stuff
-===== ================================ ===== ================================
+====== ================================ ====== ================================
+E1     (VC-12, 140 bytes)               DS1    (VT1.5, 104 bytes)
+====== ================================ ====== ================================
+0      V5, not dealt                    0      V5, not dealt
+1      fixed stuff, not dealt           1      ``SBYTE``: one data bit (bit 1)
+2-33   ``DATA``                         2-25   ``DATA``
+34     fixed stuff                      26     J2, not dealt
+35     J2, not dealt                    27     ``CBYTE`` with data bit 1
+36     ``CBYTE``                        28-51  ``DATA``
+37-68  ``DATA``                         52     Z6, not dealt
+69     fixed stuff                      53     ``CBYTE`` with data bit 1
+70     N2, not dealt                    54-77  ``DATA``
+71     ``CBYTE``                        78     Z7, not dealt
+72-103 ``DATA``                         79     ``CLAST``: S1 bit 2, S2 bit 1
+104    fixed stuff                      80-10  3 ``DATA``
+105    K4, not dealt                           
+106    ``CLAST``: S1 bit 0                     
+107    ``SBYTE``: S2 bit 7, data 6:0           
+108-13 8 ``DATA``                              
+139    fixed stuff                             
+====== ================================ ====== ================================
 
 A multiframe carries 1023 to 1025 E1 bits (1024 nominal, S1 stuffed and S2
 data) and 771 to 773 DS1 bits (772 nominal). A stuff opportunity carries
@@ -291,20 +298,20 @@ The loop filter assumes a fixed fill lag, so the path from the FIFO read to
 the elastic-store write of a word's last byte has a fixed length. Its stages
 are listed below.
 
-=============================================== ======
-Stage                                           Cycles
-=============================================== ======
-FIFO read register                              1
-frame position and path pointer                 1
-``payload_map``                                 1
-``tu_ptr`` SRAM read, registered data, byte role 3
-dealer output and repeater to the partition edge 2
-partition input register                        1
-staging SRAM read, registered data, assembly    3
-elastic-store write                             1
-spare                                           1
-total                                           14
-=============================================== ======
+=================================================== ======
+Stage                                               Cycles
+=================================================== ======
+FIFO read register                                  1
+frame position and path pointer                     1
+``payload_map``                                     1
+``tu_ptr`` SRAM read, registered data, byte role    3
+dealer output and repeater to the partition edge    2
+partition input register                            1
+staging SRAM read, registered data, assembly        3
+elastic-store write                                 1
+spare                                               1
+total                                               14
+=================================================== ======
 
 The dealer adds the same repeater stages for every partition, so the lag is
 equal in all four. Assertions in the RTL hold each level to its share: 8
