@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------
+# tools.mk  synthesis, router, simulator and equivalence commands
+# ----------------------------------------------------------------
+
+SYNTH_TOOL      ?= gatesyn
+ROUTER_TOOL     ?= laypnr
+SIM_TOOL        ?= poppy
+EQUIV_TOOL      ?= eqcheck
+TOOL_THREADS    ?= 8
+
+KIT_CELL_LIB     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACKBOXES,MACROS)
+synthesize = env SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_BLACKBOX="$(5)" SYNTH_MACROS="$(6)" SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl
+
+# ================================================================
+# Router
+# ================================================================
+
+# $(call route,LEVEL,SCRIPT); FLOW_DIR and FLOW_CORNER pass through
+route = env FLOW_LEVEL=$(1) FLOW_THREADS=$(TOOL_THREADS) \
+	$(ROUTER_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(2)
+
+# ================================================================
+# Simulator
+# ================================================================
+
+# $(call simulate,FILES,TOP,SEED)
+simulate = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
+
+# ================================================================
+# Equivalence
+# ================================================================
+
+# The checker refuses a path through a link and inputs in its working
+# folder, so it runs in the real folder with its inputs one below.
+# Scan outputs leave both designs, and scan_en is held at 0. The RTL
+# reads past the end of its 21-entry arrays, which simulates as x, so
+# an x of the reference may take any value.
+
+# $(call equiv_reference,TOP,FILES,MACROS,DIR)
+equiv_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_CELL_LIB) \
+	$(foreach macro,$(3),--lib $(KIT_SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib) \
+	--remove-port scan_out --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(2)
+
+# $(call equiv_job,TOP,CLOCKS,MACROS,DIR)
+define equiv_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip '$(KIT_CELL_LIB)' $(foreach macro,$(3),'$(KIT_SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib')))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(strip $(2)))]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 900" \
+	  "threads: $(TOOL_THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equiv.log'" > $(4)/job.yaml
+endef
+
+# $(call equiv_check,DIR)
+equiv_check = cd $(1) && $(EQUIV_TOOL) --config job.yaml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
