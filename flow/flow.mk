@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------
+# flow.mk  technology, synthesis and layout stages of both levels
+# ----------------------------------------------------------------
+#
+# Targets: tech, tech-check, part, top, ci-flow and one per stage, such
+# as part-floorplan or top-global-place. A stage runs again only when
+# the content of its inputs changes (flow/stage.sh).
+
+TECH_DIR        = build/tech
+TECH_COMMITTED  = flow/tech/sg13g2
+TECH_FILES      = $(TECH_DIR)/cells.tcl $(TECH_DIR)/layers.tcl \
+                  $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layer_rc.tcl
+KIT_INPUTS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+STAGE           = flow/stage.sh
+PICTURE_TOOL   ?= openroad
+
+COMMON_RTL      = rtl/common/ceu_pkg.sv $(filter-out rtl/common/ceu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PART_RTL        = $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+TOP_RTL         = $(COMMON_RTL) rtl/part/ceu_part.sv $(sort $(wildcard rtl/top/*.sv))
+PART_MACROS     = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+TOP_MACROS      = RM_IHPSG13_1P_256x32_c2_bm_bist ceu_part
+PART_VIEWS      = build/part/views/ceu_part.lef build/part/views/ceu_part_slow.lib
+FLOW_COMMON     = flow/setup.tcl $(TECH_FILES)
+
+.PHONY: tech tech-check tech-commit part top part-views part-check top-check \
+        floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv
+
+# ================================================================
+# Technology set-up
+# ================================================================
+
+tech:
+	@$(STAGE) $(TECH_DIR)/layer_rc.tcl flow/tech/make_tech.tcl $(KIT_INPUTS) -- \
+	  tclsh flow/tech/make_tech.tcl $(TECH_DIR)
+
+# The committed set-up must equal what the script makes from the kit.
+tech-check: tech
+	@for file in $(notdir $(TECH_FILES)); do \
+	  cmp $(TECH_DIR)/$$file $(TECH_COMMITTED)/$$file || exit 1; \
+	done
+	@echo "tech-check: committed set-up equals the generated one"
+
+tech-commit: tech
+	@mkdir -p $(TECH_COMMITTED)
+	cp $(TECH_FILES) $(TECH_COMMITTED)/
+
+# ================================================================
+# Stages of one level
+# ================================================================
+
+# $(call level_stages,NAME,LEVEL,DIR,TOP,RTL,BLACKBOXES,MACROS,EXTRA)
+define level_stages
+
+$(1)-synth: tech $(8)
+	@$(STAGE) $(3)/synth/synth.v $(5) constraints/$(4).sdc tools/synth.tcl $(TECH_FILES) $(8) -- \
+	  $(call synthesize,$(4),$(5),constraints/$(4).sdc,$(3)/synth,$(6),$(7))
+
+$(1)-floorplan: $(1)-synth
+	@FLOW_DIR=$(3) $(STAGE) $(3)/1_floorplan.odb $(3)/synth/synth.v $(FLOW_COMMON) \
+	  flow/$(2)/plan.tcl flow/$(2)/floorplan.tcl constraints/$(4).sdc $(8) -- \
+	  $(call route,$(2),flow/$(2)/floorplan.tcl)
+
+$(1)-scan-swap: $(1)-floorplan
+	@FLOW_DIR=$(3) $(STAGE) $(3)/2_scan_swap.odb $(3)/1_floorplan.odb $(FLOW_COMMON) \
+	  flow/stages/scan_swap.tcl -- \
+	  $(call route,$(2),flow/stages/scan_swap.tcl)
+
+$(1)-power-grid: $(1)-scan-swap
+	@FLOW_DIR=$(3) $(STAGE) $(3)/3_power_grid.odb $(3)/2_scan_swap.odb $(FLOW_COMMON) \
+	  flow/$(2)/power_grid.tcl -- \
+	  $(call route,$(2),flow/$(2)/power_grid.tcl)
+
+$(1)-global-place: $(1)-power-grid
+	@FLOW_DIR=$(3) $(STAGE) $(3)/4_global_place.odb $(3)/3_power_grid.odb $(FLOW_COMMON) \
+	  flow/stages/global_place.tcl constraints/$(4).sdc -- \
+	  $(call route,$(2),flow/stages/global_place.tcl)
+
+$(1)-scan-stitch: $(1)-global-place
+	@FLOW_DIR=$(3) $(STAGE) $(3)/5_scan_stitch.odb $(3)/4_global_place.odb $(FLOW_COMMON) \
+	  flow/$(2)/plan.tcl flow/stages/scan_stitch.tcl -- \
+	  $(call route,$(2),flow/stages/scan_stitch.tcl)
+
+$(1)-detail-place: $(1)-scan-stitch
+	@FLOW_DIR=$(3) $(STAGE) $(3)/6_detail_place.odb $(3)/5_scan_stitch.odb $(FLOW_COMMON) \
+	  flow/stages/detail_place.tcl constraints/$(4).sdc -- \
+	  $(call route,$(2),flow/stages/detail_place.tcl)
+
+$(1)-picture: $(1)-detail-place
+	@$(STAGE) $(3)/6_detail_place.png $(3)/6_detail_place.def flow/stages/picture.tcl $(8) -- \
+	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(2) \
+	  $(PICTURE_TOOL) -no_splash -exit flow/stages/picture.tcl
+
+$(1)-check: $(1)-scan-stitch
+	python3 scripts/floorplan_check.py --level $(2) --def $(3)/5_scan_stitch.def --placed global \
+	  --plan flow/$(2)/plan.tcl --layers $(TECH_DIR)/layers.tcl
+
+endef
+
+# ================================================================
+# Partition
+# ================================================================
+
+$(eval $(call level_stages,part,part,build/part,ceu_part,$(PART_RTL),,$(PART_MACROS),))
+
+# One corner to a session, so that each view keeps its own clock-to-output.
+part-views: part-detail-place
+	@for corner in slow typ fast; do \
+	  FLOW_CORNER=$$corner $(STAGE) build/part/views/ceu_part_$$corner.lib \
+	    build/part/6_detail_place.odb $(FLOW_COMMON) flow/stages/part_views.tcl constraints/ceu_part.sdc -- \
+	    $(call route,part,flow/stages/part_views.tcl) || exit 1; \
+	done
+
+part: part-views part-picture
+	python3 scripts/floorplan_check.py --level part --def build/part/6_detail_place.def \
+	  --plan flow/part/plan.tcl --layers $(TECH_DIR)/layers.tcl
+
+# ================================================================
+# Top
+# ================================================================
+
+$(eval $(call level_stages,top,top,build/top,ceu_top,$(TOP_RTL),ceu_part,$(TOP_MACROS),$(PART_VIEWS)))
+
+$(PART_VIEWS): part-views
+
+top: top-picture
+	python3 scripts/floorplan_check.py --level top --def build/top/6_detail_place.def \
+	  --plan flow/top/plan.tcl --layers $(TECH_DIR)/layers.tcl
+
+# ================================================================
+# Floorplan check on a bad input
+# ================================================================
+
+# The committed case breaks a halo, a pin side and an orientation; the
+# check must fail on it.
+floorplan-check-fails: tech
+	@if python3 scripts/floorplan_check.py --level part \
+	    --def tests/cases/floorplan_check/bad_part.def \
+	    --plan flow/part/plan.tcl --layers $(TECH_DIR)/layers.tcl; then \
+	  echo "floorplan-check-fails: the check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "floorplan-check-fails: the check failed as it should"; \
+	fi
+
+# ================================================================
+# Continuous integration: the partition through global placement
+# ================================================================
+
+CI_DIR            = build/flow_ci/part
+CI_EQUIV          = build/flow_ci/equiv
+PART_PLACED_DEF   = $(CI_DIR)/5_scan_stitch.def
+TOP_SYNTH_NETLIST = build/top/synth/synth.v
+
+$(eval $(call level_stages,ci-part,part,$(CI_DIR),ceu_part,$(PART_RTL),,$(PART_MACROS),))
+
+ci-flow-checks: ci-part-scan-stitch
+	FLOW_DIR=$(CI_DIR) $(call route,part,flow/stages/ci_checks.tcl)
+
+ci-flow-equiv: ci-part-scan-stitch
+	rm -rf $(CI_EQUIV)
+	mkdir -p $(CI_EQUIV)/in
+	cp -r $(CI_DIR)/synth/stages $(CI_EQUIV)/in/stages
+	FLOW_DIR=$(CI_DIR) EQUIV_NETLIST=$(CI_EQUIV)/in/net.v $(call route,part,flow/stages/equiv_netlist.tcl)
+	$(call equiv_reference,ceu_part,$(PART_RTL),$(PART_MACROS),$(CI_EQUIV))
+	$(call equiv_job,ceu_part,core_clk,$(PART_MACROS),$(CI_EQUIV))
+	$(call equiv_check,$(realpath build)/flow_ci/equiv)
+
+ci-flow: tech-check ci-flow-checks ci-part-check ci-flow-equiv
+	@echo "ci-flow: partition placed, checked and proved equal to its RTL"

@@ -1,0 +1,57 @@
+#!/bin/sh
+# ----------------------------------------------------------------
+# stage.sh  run a stage when the content of its inputs changed
+# ----------------------------------------------------------------
+#
+# flow/stage.sh OUTPUT INPUT... -- COMMAND...
+#
+# The stage is skipped when OUTPUT exists and the SHA-256 of its inputs
+# and command equals the one recorded at its last good run. The log goes
+# to logs/NAME.log beside OUTPUT.
+
+output=$1
+shift
+inputs=""
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+    inputs="$inputs $1"
+    shift
+done
+if [ "$1" != "--" ]; then
+    echo "stage.sh: no command after --" >&2
+    exit 2
+fi
+shift
+
+name=$(basename "$output")
+name=${name%.*}
+log_dir=$(dirname "$output")/logs
+stamp=$(dirname "$output")/.$name.inputs
+mkdir -p "$log_dir"
+
+# A missing input fails the stage rather than hashing to a new value.
+for input in $inputs; do
+    if [ ! -f "$input" ]; then
+        echo "stage.sh: $name: input $input is missing" >&2
+        exit 1
+    fi
+done
+sum=$( { sha256sum $inputs; echo "$*"; } | sha256sum | cut -d' ' -f1)
+
+if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ]; then
+    echo "stage $name: inputs unchanged, kept"
+    exit 0
+fi
+
+rm -f "$stamp"
+start=$(date +%s)
+if ! "$@" > "$log_dir/$name.log" 2>&1; then
+    echo "stage $name: FAILED, see $log_dir/$name.log" >&2
+    tail -20 "$log_dir/$name.log" >&2
+    exit 1
+fi
+if [ ! -f "$output" ]; then
+    echo "stage $name: FAILED, $output was not written" >&2
+    exit 1
+fi
+echo "$sum" > "$stamp"
+echo "stage $name: done in $(( $(date +%s) - start )) s"

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------
+# detail_place.tcl  port buffers, repair and legal placement
+# ----------------------------------------------------------------
+
+source flow/setup.tcl
+read_db $build_dir/5_scan_stitch.odb
+read_constraints
+set_dont_use [get_lib_cells -quiet $tech_dont_use]
+
+# ----------------------------------------------------------------
+# Buffers and repair
+# ----------------------------------------------------------------
+
+# Every switching port gets a buffer of its own. Repair then builds the
+# scan_en and reset trees and mends slew, capacitance and fanout.
+buffer_ports -inputs -outputs -buffer_cell $tech_port_buffer
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# ----------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+set reports $build_dir/reports
+file mkdir $reports
+report_worst_slack -max -digits 3 > $reports/6_wns.rpt
+report_tns -digits 3 > $reports/6_tns.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/6_paths.rpt
+report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end -digits 3 > $reports/6_endpoints.rpt
+check_setup -verbose -unconstrained_endpoints > $reports/6_check_setup.rpt
+report_design_area > $reports/6_area.rpt
+
+# Cell counts by kind, macros apart.
+set counts [dict create placed 0 macros 0 flops 0 clock_gates 0 buffers 0 inverters 0 ties 0 logic 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} { dict incr counts macros; continue }
+    dict incr counts placed
+    switch -glob -- $master {
+        sg13g2_sdf*   { dict incr counts flops }
+        sg13g2_df*    { dict incr counts flops }
+        sg13g2_slgcp* { dict incr counts clock_gates }
+        sg13g2_buf_*  { dict incr counts buffers }
+        sg13g2_inv_*  { dict incr counts inverters }
+        sg13g2_tie*   { dict incr counts ties }
+        default       { dict incr counts logic }
+    }
+}
+set count_file [open $reports/6_cells.rpt w]
+dict for {kind count} $counts { puts $count_file [format "%-12s %7d" $kind $count] }
+close $count_file
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 6_detail_place
+write_def $build_dir/6_detail_place.def
+write_verilog $build_dir/6_detail_place.v
