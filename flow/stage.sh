@@ -7,7 +7,7 @@
 #
 # The stage is skipped when OUTPUT exists and the SHA-256 of its inputs
 # and command equals the one recorded at its last good run. The log goes
-# to logs/NAME.log beside OUTPUT.
+# to logs/OUTPUT.log beside OUTPUT.
 
 output=$1
 shift
@@ -23,7 +23,6 @@ fi
 shift
 
 name=$(basename "$output")
-name=${name%.*}
 log_dir=$(dirname "$output")/logs
 stamp=$(dirname "$output")/.$name.inputs
 mkdir -p "$log_dir"
