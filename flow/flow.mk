@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------
 #
 # Targets: tech, tech-check, part, top, ci-flow and one per stage, such
-# as part-floorplan or top-global-place. A stage runs again only when
+# as part-floorplan or top-global-place; part-timing and top-timing time
+# the placed level in the sign-off modes. A stage runs again only when
 # the content of its inputs changes (flow/stage.sh).
 
 TECH_DIR        = build/tech
@@ -92,6 +93,13 @@ $(1)-picture: $(1)-detail-place
 	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(2) \
 	  $(PICTURE_TOOL) -no_splash -exit flow/stages/picture.tcl
 
+$(1)-timing: $(1)-detail-place
+	@for mode in func shift; do \
+	  FLOW_DIR=$(3) FLOW_MODE=$$$$mode $(STAGE) $(3)/reports/6_wns_$$$$mode.rpt $(3)/6_detail_place.odb \
+	    $(FLOW_COMMON) flow/stages/mode_timing.tcl constraints/$(4).sdc -- \
+	    $(call route,$(2),flow/stages/mode_timing.tcl) || exit 1; \
+	done
+
 $(1)-check: $(1)-scan-stitch
 	python3 scripts/floorplan_check.py --level $(2) --def $(3)/5_scan_stitch.def --placed global \
 	  --plan flow/$(2)/plan.tcl --layers $(TECH_DIR)/layers.tcl
@@ -112,7 +120,7 @@ part-views: part-detail-place
 	    $(call route,part,flow/stages/part_views.tcl) || exit 1; \
 	done
 
-part: part-views part-picture
+part: part-views part-picture part-timing
 	python3 scripts/floorplan_check.py --level part --def build/part/6_detail_place.def \
 	  --plan flow/part/plan.tcl --layers $(TECH_DIR)/layers.tcl
 
@@ -124,7 +132,7 @@ $(eval $(call level_stages,top,top,build/top,ceu_top,$(TOP_RTL),ceu_part,$(TOP_M
 
 $(PART_VIEWS): part-views
 
-top: top-picture
+top: top-picture top-timing
 	python3 scripts/floorplan_check.py --level top --def build/top/6_detail_place.def \
 	  --plan flow/top/plan.tcl --layers $(TECH_DIR)/layers.tcl
 
