@@ -80,9 +80,12 @@ source /opt/signoff/sdc.tcl
 # tbus_clk: Telecom Bus, from the clock at its pin
 # ----------------------------------------------------------------
 
+# The shift mode's budgets count from the mean arrival, as sign-off
+# judges them there.
 set tbus_inputs [get_ports {tbus_data* tbus_dp tbus_fp}]
-set_input_delay -clock tbus_clk -max 20.0 $tbus_inputs
-set_input_delay -clock tbus_clk -min 0.0  $tbus_inputs
+set tbus_launch [expr {$ceu_mode eq "shift" ? [at_mean_arrival tbus_clk] : {-clock tbus_clk}}]
+set_input_delay {*}$tbus_launch -max 20.0 $tbus_inputs
+set_input_delay {*}$tbus_launch -min 0.0  $tbus_inputs
 
 # ----------------------------------------------------------------
 # reg_clk: register port, from the clock at its pin
@@ -90,10 +93,11 @@ set_input_delay -clock tbus_clk -min 0.0  $tbus_inputs
 
 set reg_inputs  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay  -clock reg_clk -max 16.0 $reg_inputs
-set_input_delay  -clock reg_clk -min 0.0  $reg_inputs
-set_output_delay -clock reg_clk -max 16.0 $reg_outputs
-set_output_delay -clock reg_clk -min 0.0  $reg_outputs
+set reg_launch  [expr {$ceu_mode eq "shift" ? [at_mean_arrival reg_clk] : {-clock reg_clk}}]
+set_input_delay  {*}$reg_launch -max 16.0 $reg_inputs
+set_input_delay  {*}$reg_launch -min 0.0  $reg_inputs
+set_output_delay {*}$reg_launch -max 16.0 $reg_outputs
+set_output_delay {*}$reg_launch -min 0.0  $reg_outputs
 
 # ----------------------------------------------------------------
 # core_clk: tributaries, after the clock's insertion
