@@ -380,3 +380,246 @@ acknowledge are both high, and lowers it only when both are low. A core
 reset between the two therefore cannot drop the acknowledge, and the core,
 which sees the held acknowledge, does not repeat an access that it has
 already acknowledged.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+The partition outline follows from its synthesized netlist. Standard cells,
+grown by the scan flops and by an allowance of 18% for the clock tree,
+repair and hold cells, and the four SRAMs fill 53% of the outline. The
+width is held to at least the 784 um of a 64x64 strip, its 40 um halo and a
+200 um west column, plus a 4.8 um gap at the east edge that keeps the SRAM
+straps off the boundary. The figures of the present netlist are given below.
+
+============================================ ======================
+Quantity                                     Value
+============================================ ======================
+standard cells at synthesis                  221,950 um2
+scan flops over plain flops                  45,592 um2
+cells expected after repair (x 1.18)         315,700 um2
+SRAMs (three 64x64, one 512x32)              231,187 um2
+outline                                      1029.60 x 1009.26 um
+utilization at placement                     50.2%
+============================================ ======================
+
+The SRAMs are horizontal strips against the east edge, in data-flow order
+from south to north. Each pin edge faces the logic that uses it, and every
+strip keeps a halo of 40 um, cut from the rows and covered by a placement
+blockage.
+
+=========== ======================================== =========== ========== =================
+Strip       Instance                                 Macro       Turn       Faces
+=========== ======================================== =========== ========== =================
+staging     ``u_assembler.u_stage_ram.u_macro``      64x64       MX         assembler band
+store       ``u_estore.u_store_ram.u_macro``         512x32      R0         assembler band
+bank A      ``u_dpll.u_bank_a.u_macro``              64x64       MX         DPLL band
+bank B      ``u_dpll.u_bank_b.u_macro``              64x64       R0         DPLL band
+=========== ======================================== =========== ========== =================
+
+The height left by the strips is shared among the logic bands as below. The
+input registers and justification logic lie south of the staging strip, the
+assembler between the staging strip and the elastic store, the DPLL and NCO
+between the two banks and the output registers north of bank B. Only the
+two halos separate the elastic store from bank A. Vertical traffic uses the
+west column, since the strips block Metal1 to Metal4 and Metal5 runs
+horizontally.
+
+=========== ======== ===============================================
+Band        Share    Logic
+=========== ======== ===============================================
+input       0.17     input registers, justification, registers
+assembler   0.22     word assembly, elastic-store writes
+DPLL        0.36     loop filter, NCO, leak engine
+output      0.25     output words and tributary registers
+=========== ======== ===============================================
+
+The partition pins lie on Metal4 at its edges, grouped by interface as the
+table below gives.
+
+================================ ======= ==============================================
+Pins                             Edge    Place
+================================ ======= ==============================================
+``core_clk``, ``core_rst_n``     south   foot of the west column, x = 100 um
+``scan_*``, ``test_mode``        south   west of the clock pin
+``deal_*``                       south   from the clock pin to 100 um past the column
+``cfg_*``                        south   east of the byte stream
+``trib_data[c]``                 north   channel c at x = c x 48.96 um + 24.48 um
+``trib_strobe[c]``               north   3.84 um east of ``trib_data[c]``
+================================ ======= ==============================================
+
+6.2 Partition port budgets
+--------------------------
+
+Every partition port is registered on both sides, and the top's repeater
+and register-port flops are clocked at the partition registers' mean
+arrival. Each side of the edge therefore gets about half of the 8.695 ns
+period, counted from the mean clock arrival. The input and output delay of
+4.3 ns leaves the partition 4.1 ns for its own path after the 0.26 ns
+uncertainty, and the top 4.3 ns for its flop, the wire of up to 1.2 mm and
+its buffers. The least input delay of 0.1 ns is the repeater flop's
+clock-to-output at the fast corner.
+
+========== ====================================================== ========== ==========
+Direction  Ports                                                  Min (ns)   Max (ns)
+========== ====================================================== ========== ==========
+input      ``deal_*``, ``cfg_*``, ``core_rst_n``, test, scan      0.1        4.3
+output     ``cfg_ack``, ``cfg_rdata``, ``trib_*``, ``scan_out``   0.0        4.3
+========== ====================================================== ========== ==========
+
+Both count from the mean clock arrival. Every input is driven by an
+``sg13g2_buf_4`` and every output carries 10 fF.
+
+6.3 Top
+-------
+
+The four partitions stand in a row along the north edge, ``u_part0`` in the
+west to ``u_part3`` in the east, with plain channels of 29.76 um (62 sites)
+that hold neither rows nor cells. A strip of 200.34 um along the south edge
+holds the top logic and the pointer SRAM, and a margin of 30.24 um above the
+partitions holds rows for the tributary buffers and antenna diodes. A few
+rows under each partition stay clear for its pins. The outline is 4248.00
+by 1239.84 um.
+
+======================= ============================================= ===========================
+Item                    Place                                         Note
+======================= ============================================= ===========================
+``u_part0`` to ``3``    x = 20.16, 1079.52, 2138.88, 3198.24 um       y = 200.34 um, R0
+pointer SRAM            x = 600.00 um on the south edge               MX, pins face north
+``core_clk``            south edge, x = 20 um                         southwest corner
+``tbus_*``              west edge, beside the strip
+``reg_*``               south edge, x = 1200 to 2400 um
+``scan_*``, test        south edge, x = 2600 to 3000 um
+``trib_*[21p+c]``       north edge, above the partition pin
+======================= ============================================= ===========================
+
+7 Power grid
+============
+
+The partition grid uses Metal5 and TopMetal1, with its supply pins on
+TopMetal1, and the top's grid carries power on TopMetal2. Widths, gaps and
+pitches are whole routing pitches of their layers, and the straps are
+snapped to the track grid.
+
+============ ============ ================= ========= ========= ========= ===============================
+Level        Layer        Direction         Width     Gap       Pitch     Extent
+============ ============ ================= ========= ========= ========= ===============================
+partition    Metal1       horizontal        0.44      rails               cell rows
+partition    TopMetal1    vertical          6.56      13.12     65.60     whole outline, supply pins
+partition    Metal5       horizontal        1.68      3.36      16.80     over each SRAM
+top          Metal1       horizontal        0.44      rails               rows of the strip and margin
+top          TopMetal1    vertical          6.56      13.12     65.60     strip and margin, not over partitions
+top          TopMetal2    horizontal        8.00      16.00     64.00     whole die, supply pins
+top          Metal5       horizontal        1.68      3.36      16.80     over the pointer SRAM
+============ ============ ================= ========= ========= ========= ===============================
+
+The rails join TopMetal1 through via stacks. The SRAMs' supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4 and are joined by
+the Metal5 straps, which rise to TopMetal1. At the top, TopMetal2 joins the
+partitions' TopMetal1 pins and the strip's TopMetal1 straps. The static
+IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% in
+the top.
+
+8 Clock
+=======
+
+The partition's clock pin stands at the foot of its west routing column, so
+that its tree can rise along the column and spread along each logic band,
+the same in all four copies. The latency and skew budget of the
+architecture applies: 2.4 ns for the top trunk and H-tree to a partition
+pin, 2.2 ns for the partition tree, 0.5 ns of margin, and skews of 0.15 ns
+between copies, 0.35 ns inside a copy and 0.20 ns between the top's and the
+partitions' registers.
+
+Placement is timed with ideal clocks. The setup uncertainty is 0.26 ns and
+the hold uncertainty 0.05 ns, with derates of 0.95 early and 1.05 late on
+cells and nets. At the top, each partition's registers sit about 2 ns
+behind its clock pin, at the mean arrival of the top's own registers, so
+the partition instances are clocked apart for port timing.
+
+The crossings of section 5 are bounded, not timed against an edge. Each
+path from one clock to another has a maximum delay of 8.0 ns, below one
+``core_clk`` period, counted without clock latency, and no hold check. The
+asynchronous resets are bounded from their pins in the same way: 8.0 ns for
+``core_rst_n``, 20.0 ns for ``tbus_rst_n`` and 16.0 ns for ``reg_rst_n``.
+The shift mode runs every clock at 40 ns with ``scan_en`` and ``test_mode``
+held at 1.
+
+9 Flow and margins
+==================
+
+9.1 Technology set-up
+---------------------
+
+The technology set-up is made from the installed kit by a script, and only
+removes cells or layers. It bars the physical-only cells (antenna diode,
+fill, decap, bus keeper), the delay cells except in hold repair, the
+latches, the three-state drivers, the clock gate without test enable, the
+set-and-reset scan flop and the drive-2 flops, and the pads. Clock trees use
+``sg13g2_buf_4``, ``_8`` and ``_16``. Hold repair uses ``sg13g2_buf_1``,
+``_2`` and the three delay cells. The routing tracks follow the cells' grid
+of 0.48 um across and 0.42 um up on Metal1 to Metal5.
+
+The first per-layer RC table is taken from the kit's extraction rules. A
+layer's capacitance is that of a minimum wire over the layer below with a
+neighbour one track away on each side, and its resistance that of the
+rules' plain wire. It is to be correlated with extraction once the levels
+are routed, within 10% of the extracted wire capacitance.
+
+=========== ======================== =========================
+Layer       Resistance (kohm/um)     Capacitance (pF/um)
+=========== ======================== =========================
+Metal1      6.88e-4                  1.69e-4
+Metal2      4.40e-4                  1.76e-4
+Metal3      4.40e-4                  1.72e-4
+Metal4      4.40e-4                  1.73e-4
+Metal5      4.40e-4                  1.72e-4
+TopMetal1   1.10e-5                  1.83e-4
+TopMetal2   5.50e-6                  1.30e-4
+=========== ======================== =========================
+
+9.2 Stages
+----------
+
+Each stage reads the database of the one before and saves its own, and is
+run again only when the content of its inputs changes. The stages are the
+same for both levels.
+
+======================== ================================ =====================================
+Stage                    Script                           Does
+======================== ================================ =====================================
+synthesis                ``tools/synth.tcl``              netlist, registers kept by name
+floorplan                ``flow/LEVEL/floorplan.tcl``     outline, macros, halos, pins
+scan swap                ``flow/stages/scan_swap.tcl``    plain flops become scan flops
+power grid               ``flow/LEVEL/power_grid.tcl``    rails, straps, SRAM and block grids
+global placement         ``flow/stages/global_place.tcl`` timing-driven placement
+scan stitch              ``flow/stages/scan_stitch.tcl``  chains by clock and location
+detailed placement       ``flow/stages/detail_place.tcl`` port buffers, repair, legal placement
+======================== ================================ =====================================
+
+The scan flops are swapped in before the power grid is built. The chains
+are stitched after the first global placement, along a serpentine of 40 um
+bands, into equal chains of one clock each (chains 0 and 1 in a partition,
+8 and 9 on ``core_clk``, 10 on ``tbus_clk`` and 11 on ``reg_clk`` at the
+top). A chain that would end on a synchronizer's first stage swaps that flop
+with the nearest one before it.
+
+9.3 Margins
+-----------
+
+Each stage from placement through routing carries a setup margin, so that
+its estimated worst slack less the margin is no better than the extracted
+one. The margins below are the planned starting values. They are to be set
+from the first routed and extracted run of each level, and until then they
+are not calibrated.
+
+=========================== ==================
+Stage                       Setup margin (ns)
+=========================== ==================
+detailed placement          0.30
+clock tree                  0.20
+global routing              0.10
+detailed routing            0.05
+=========================== ==================
