@@ -172,7 +172,10 @@ ci-flow-equiv: ci-part-scan-stitch
 	FLOW_DIR=$(CI_DIR) EQUIV_NETLIST=$(CI_EQUIV)/in/net.v $(call route,part,flow/stages/equiv_netlist.tcl)
 	$(call equiv_reference,ceu_part,$(PART_RTL),$(PART_MACROS),$(CI_EQUIV))
 	$(call equiv_job,ceu_part,core_clk,$(PART_MACROS),$(CI_EQUIV))
-	$(call equiv_check,$(realpath build)/flow_ci/equiv)
+	$(call equiv_check,"$$(realpath $(CI_EQUIV))")
+
+$(PART_PLACED_DEF): ci-part-scan-stitch
+$(TOP_SYNTH_NETLIST): top-synth
 
 ci-flow: tech-check ci-flow-checks ci-part-check ci-flow-equiv
 	@echo "ci-flow: partition placed, checked and proved equal to its RTL"
