@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------
 # synth.tcl  gatesyn synthesis of one level
 # ----------------------------------------------------------------
-#
-# gatesyn tools/synth.tcl, with SYNTH_TOP, SYNTH_FILES, SYNTH_SDC,
-# SYNTH_OUT, SYNTH_BLACKBOX, SYNTH_MACROS and SYNTH_THREADS set by
-# tools/tools.mk.
 
 set top        $env(SYNTH_TOP)
 set files      $env(SYNTH_FILES)
