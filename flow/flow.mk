@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------
 # flow.mk  technology, synthesis and layout stages of both levels
 # ----------------------------------------------------------------
-#
-# Targets: tech, tech-check, part, top, ci-flow and one per stage, such
-# as part-floorplan or top-global-place; part-timing and top-timing time
-# the placed level in the sign-off modes. A stage runs again only when
-# the content of its inputs changes (flow/stage.sh).
 
 TECH_DIR        = build/tech
 TECH_COMMITTED  = flow/tech/sg13g2

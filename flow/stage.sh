@@ -1,13 +1,7 @@
 #!/bin/sh
 # ----------------------------------------------------------------
-# stage.sh  run a stage when the content of its inputs changed
+# stage.sh  rerun a stage only when its inputs change
 # ----------------------------------------------------------------
-#
-# flow/stage.sh OUTPUT INPUT... -- COMMAND...
-#
-# The stage is skipped when OUTPUT exists and the SHA-256 of its inputs
-# and command equals the one recorded at its last good run. The log goes
-# to logs/OUTPUT.log beside OUTPUT.
 
 output=$1
 shift
@@ -34,6 +28,8 @@ for input in $inputs; do
         exit 1
     fi
 done
+# Content, not dates: the stage is kept while its output exists and the
+# hash of its inputs and command equals that of its last good run.
 sum=$( { sha256sum $inputs; echo "$*"; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ]; then

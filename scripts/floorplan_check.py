@@ -2,11 +2,6 @@
 # ----------------------------------------------------------------
 # floorplan_check.py  placed layout against floorplan and scan targets
 # ----------------------------------------------------------------
-#
-# python3 scripts/floorplan_check.py --level part --def D.def
-#     --plan flow/part/plan.tcl --layers build/tech/layers.tcl
-#
-# Exits 1 on any miss, and prints each.
 
 import argparse
 import fnmatch

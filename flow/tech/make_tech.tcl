@@ -1,12 +1,6 @@
 # ----------------------------------------------------------------
 # make_tech.tcl  technology set-up from the installed kit
 # ----------------------------------------------------------------
-#
-# tclsh flow/tech/make_tech.tcl OUT_DIR
-#
-# Reads the kit's slow Liberty, technology LEF and extraction rules, and
-# writes cells.tcl, layers.tcl, tracks.tcl and layer_rc.tcl into OUT_DIR.
-# Every list only removes cells or layers from what the kit allows.
 
 set out_dir [lindex $argv 0]
 if {$out_dir eq ""} {
