@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------
+# ceu_top.toml  sign-off settings of the top level
+# ----------------------------------------------------------------
+include = "signoff/ceu_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/top/synth/synth.v"
+def   = "build/top/6_detail_place.def"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ceu_top.sdc"]
+vars = { ceu_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ceu_top.sdc"]
+vars = { ceu_mode = "shift" }
+
+# ----------------------------------------------------------------
+# Macros and the hardened partition
+# ----------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "ceu_part"
+lef  = "build/part/views/ceu_part.lef"
+lib  = { slow = "build/part/views/ceu_part_slow.lib", typical = "build/part/views/ceu_part_typ.lib", fast = "build/part/views/ceu_part_fast.lib" }
+
+# ----------------------------------------------------------------
+# Port timing
+# ----------------------------------------------------------------
+[[timing.offset]]
+name   = ["u_part0", "u_part1", "u_part2", "u_part3"]
+reason = "each partition's registers sit about 2 ns behind its clock pin, at the mean arrival of the top's own registers, and launch the trib outputs and the partition scan ports"
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+input_ns  = [0.1, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name     = ["tbus_*"]
+modes    = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = ["trib_*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------
+[[rebuilt]]
+committed = "flow/tech/sg13g2/*.tcl"
+built     = "build/tech/*.tcl"
