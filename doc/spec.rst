@@ -164,27 +164,27 @@ The byte roles of the asynchronous mappings are listed below by container
 byte ``k``. Each role is dealt to the partition with the kind code of the
 interface document, section 9.
 
-====== ================================ ====== ================================
-E1     (VC-12, 140 bytes)               DS1    (VT1.5, 104 bytes)
-====== ================================ ====== ================================
-0      V5, not dealt                    0      V5, not dealt
-1      fixed stuff, not dealt           1      ``SBYTE``: one data bit (bit 1)
-2-33   ``DATA``                         2-25   ``DATA``
-34     fixed stuff                      26     J2, not dealt
-35     J2, not dealt                    27     ``CBYTE`` with data bit 1
-36     ``CBYTE``                        28-51  ``DATA``
-37-68  ``DATA``                         52     Z6, not dealt
-69     fixed stuff                      53     ``CBYTE`` with data bit 1
-70     N2, not dealt                    54-77  ``DATA``
-71     ``CBYTE``                        78     Z7, not dealt
-72-103 ``DATA``                         79     ``CLAST``: S1 bit 2, S2 bit 1
-104    fixed stuff                      80-10  3 ``DATA``
-105    K4, not dealt                           
-106    ``CLAST``: S1 bit 0                     
-107    ``SBYTE``: S2 bit 7, data 6:0           
-108-13 8 ``DATA``                              
-139    fixed stuff                             
-====== ================================ ====== ================================
+======= ================================ ======= ================================
+E1      (VC-12, 140 bytes)               DS1     (VT1.5, 104 bytes)
+======= ================================ ======= ================================
+0       V5, not dealt                    0       V5, not dealt
+1       fixed stuff, not dealt           1       ``SBYTE``: one data bit (bit 1)
+2-33    ``DATA``                         2-25    ``DATA``
+34      fixed stuff                      26      J2, not dealt
+35      J2, not dealt                    27      ``CBYTE`` with data bit 1
+36      ``CBYTE``                        28-51   ``DATA``
+37-68   ``DATA``                         52      Z6, not dealt
+69      fixed stuff                      53      ``CBYTE`` with data bit 1
+70      N2, not dealt                    54-77   ``DATA``
+71      ``CBYTE``                        78      Z7, not dealt
+72-103  ``DATA``                         79      ``CLAST``: S1 bit 2, S2 bit 1
+104     fixed stuff                      80-103  ``DATA``
+105     K4, not dealt
+106     ``CLAST``: S1 bit 0
+107     ``SBYTE``: S2 bit 7, data 6:0
+108-138 ``DATA``
+139     fixed stuff
+======= ================================ ======= ================================
 
 A multiframe carries 1023 to 1025 E1 bits (1024 nominal, S1 stuffed and S2
 data) and 771 to 773 DS1 bits (772 nominal). A stuff opportunity carries
