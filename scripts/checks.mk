@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# checks.mk  scan shift checks of both levels
+# checks.mk  scan shift and reset checks of both levels
 # ----------------------------------------------------------------
 
 CHECKS_DIR        = build/checks
@@ -21,16 +21,23 @@ CHECK_SRAMS       = $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                     $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
+CHECK_COMMON_RTL  = rtl/common/ceu_pkg.sv $(filter-out rtl/common/ceu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+CHECK_PART_RTL    = $(CHECK_COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+CHECK_TOP_RTL     = $(CHECK_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
+
 # Simulator options of each step. The simulator runs the placed
 # netlists with the kit's own cell models in a few seconds, so no models
 # are built from the Liberty. Netlists run without the cell models'
 # specify blocks, which hold only zero delays.
 SCAN_SHIFT_SIM_FLAGS    = -nospecify --threads $(CHECK_THREADS)
+RESET_RTL_SIM_FLAGS     = --threads $(CHECK_THREADS)
+RESET_NETLIST_SIM_FLAGS = -nospecify --threads $(CHECK_THREADS)
 
 # $(call check_sim,DIR,HARNESS,FLAGS)
 check_sim = $(call simulate,-f $(1)/files.f $(3),$(2),1)
 
-.PHONY: scan-shift-part scan-shift-top checks checks-fail-demo
+.PHONY: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-rtl-part reset-xcheck-rtl-top \
+        reset-xcheck-part reset-xcheck-top checks checks-fail-demo
 
 # ================================================================
 # Netlists of the placed or routed levels
@@ -64,14 +71,37 @@ scan-shift-top: $(TOP_NETLIST) $(PART_NETLIST)
 	  --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --out $(CHECKS_DIR)/scan_shift_top \
 	  --simulate "$(call check_sim,$(CHECKS_DIR)/scan_shift_top,scan_shift_tb,$(SCAN_SHIFT_SIM_FLAGS))"
 
-checks: scan-shift-part scan-shift-top
+# ================================================================
+# Four-state reset
+# ================================================================
+
+# $(call reset_xcheck,LEVEL,NAME,SOURCES,FLAGS,EXTRA)
+reset_xcheck = python3 scripts/reset_xcheck.py --level $(1) --design $(2) --sources $(3) \
+	--models $(CHECK_SRAMS) $(CHECK_CELLS) --out $(CHECKS_DIR)/reset_xcheck_$(2) $(5) \
+	--simulate "$(call check_sim,$(CHECKS_DIR)/reset_xcheck_$(2),reset_xcheck_tb,$(4))"
+
+reset-xcheck-rtl-part:
+	@$(call reset_xcheck,part,rtl-part,$(CHECK_PART_RTL),$(RESET_RTL_SIM_FLAGS))
+
+reset-xcheck-rtl-top:
+	@$(call reset_xcheck,top,rtl-top,$(CHECK_TOP_RTL),$(RESET_RTL_SIM_FLAGS))
+
+reset-xcheck-rtl: reset-xcheck-rtl-part reset-xcheck-rtl-top
+
+reset-xcheck-part: $(PART_NETLIST)
+	@$(call reset_xcheck,part,part,$(PART_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+
+reset-xcheck-top: $(TOP_NETLIST) $(PART_NETLIST)
+	@$(call reset_xcheck,top,top,$(TOP_NETLIST) $(PART_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+
+checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top
 
 # ================================================================
-# Checks on bad inputs
+# Both checks on bad inputs
 # ================================================================
 
 # The scan case cuts one partition chain and ties a scan enable low on
-# the other.
+# the other. The reset case never asserts the core reset of the top.
 checks-fail-demo: $(PART_NETLIST)
 	@if python3 scripts/scan_shift.py --level part --netlist $(PART_NETLIST) \
 	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --out $(CHECKS_DIR)/scan_shift_bad \
@@ -79,4 +109,7 @@ checks-fail-demo: $(PART_NETLIST)
 	    --simulate "$(call check_sim,$(CHECKS_DIR)/scan_shift_bad,scan_shift_tb,$(SCAN_SHIFT_SIM_FLAGS))"; then \
 	  echo "checks-fail-demo: FAIL, the scan shift passed broken chains"; exit 1; \
 	fi
-	@echo "checks-fail-demo: PASS, the checks fail on their bad inputs"
+	@if $(call reset_xcheck,top,rtl-top-bad,$(CHECK_TOP_RTL),$(RESET_RTL_SIM_FLAGS),--skip-reset core); then \
+	  echo "checks-fail-demo: FAIL, the reset check passed a core that was never reset"; exit 1; \
+	fi
+	@echo "checks-fail-demo: PASS, both checks fail on their bad inputs"
