@@ -2,28 +2,28 @@
 # checks.mk  scan shift and reset checks of both levels
 # ----------------------------------------------------------------
 
-CHECKS_DIR        = build/checks
-CHECK_THREADS     = 2
+CHECKS_DIR          = build/checks
+CHECK_THREADS       = 2
 
 # Placed levels by default; point these at the routed DEFs, or set the
 # netlists directly, to check a later stage.
-PART_CHECK_DEF   ?= build/part/6_detail_place.def
-TOP_CHECK_DEF    ?= build/top/6_detail_place.def
-PART_CHECK_LEF   ?= build/part/views/ceu_part.lef
-PART_NETLIST     ?= $(CHECKS_DIR)/part.v
-TOP_NETLIST      ?= $(CHECKS_DIR)/top.v
+PART_CHECK_DEF     ?= build/part/6_detail_place.def
+TOP_CHECK_DEF      ?= build/top/6_detail_place.def
+PART_CHECK_LEF     ?= build/part/views/ceu_part.lef
+PART_CHECK_NETLIST ?= $(CHECKS_DIR)/part.v
+TOP_CHECK_NETLIST  ?= $(CHECKS_DIR)/top.v
 
-CHECK_SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CHECK_CELL_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-CHECK_CELLS       = $(CHECK_CELL_DIR)/sg13g2_udp.v $(CHECK_CELL_DIR)/sg13g2_stdcell.v
-CHECK_SRAMS       = $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-                    $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                    $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+CHECK_SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_CELL_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_CELLS         = $(CHECK_CELL_DIR)/sg13g2_udp.v $(CHECK_CELL_DIR)/sg13g2_stdcell.v
+CHECK_SRAMS         = $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                      $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                      $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-CHECK_COMMON_RTL  = rtl/common/ceu_pkg.sv $(filter-out rtl/common/ceu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-CHECK_PART_RTL    = $(CHECK_COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
-CHECK_TOP_RTL     = $(CHECK_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
+CHECK_COMMON_RTL    = rtl/common/ceu_pkg.sv $(filter-out rtl/common/ceu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+CHECK_PART_RTL      = $(CHECK_COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+CHECK_TOP_RTL       = $(CHECK_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 # Simulator options of each step. The simulator runs the placed
 # netlists with the kit's own cell models in a few seconds, so no models
@@ -61,13 +61,13 @@ $(CHECKS_DIR)/top.v: $(TOP_CHECK_DEF) $(PART_CHECK_LEF) scripts/netlist_from_def
 # Scan shift
 # ================================================================
 
-scan-shift-part: $(PART_NETLIST)
-	@python3 scripts/scan_shift.py --level part --netlist $(PART_NETLIST) \
+scan-shift-part: $(PART_CHECK_NETLIST)
+	@python3 scripts/scan_shift.py --level part --netlist $(PART_CHECK_NETLIST) \
 	  --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --out $(CHECKS_DIR)/scan_shift_part \
 	  --simulate "$(call check_sim,$(CHECKS_DIR)/scan_shift_part,scan_shift_tb,$(SCAN_SHIFT_SIM_FLAGS))"
 
-scan-shift-top: $(TOP_NETLIST) $(PART_NETLIST)
-	@python3 scripts/scan_shift.py --level top --netlist $(TOP_NETLIST) $(PART_NETLIST) \
+scan-shift-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
+	@python3 scripts/scan_shift.py --level top --netlist $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST) \
 	  --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --out $(CHECKS_DIR)/scan_shift_top \
 	  --simulate "$(call check_sim,$(CHECKS_DIR)/scan_shift_top,scan_shift_tb,$(SCAN_SHIFT_SIM_FLAGS))"
 
@@ -88,11 +88,11 @@ reset-xcheck-rtl-top:
 
 reset-xcheck-rtl: reset-xcheck-rtl-part reset-xcheck-rtl-top
 
-reset-xcheck-part: $(PART_NETLIST)
-	@$(call reset_xcheck,part,part,$(PART_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+reset-xcheck-part: $(PART_CHECK_NETLIST)
+	@$(call reset_xcheck,part,part,$(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
-reset-xcheck-top: $(TOP_NETLIST) $(PART_NETLIST)
-	@$(call reset_xcheck,top,top,$(TOP_NETLIST) $(PART_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+reset-xcheck-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
+	@$(call reset_xcheck,top,top,$(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
 checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top
 
@@ -102,8 +102,8 @@ checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-
 
 # The scan case cuts one partition chain and ties a scan enable low on
 # the other. The reset case never asserts the core reset of the top.
-checks-fail-demo: $(PART_NETLIST)
-	@if python3 scripts/scan_shift.py --level part --netlist $(PART_NETLIST) \
+checks-fail-demo: $(PART_CHECK_NETLIST)
+	@if python3 scripts/scan_shift.py --level part --netlist $(PART_CHECK_NETLIST) \
 	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --out $(CHECKS_DIR)/scan_shift_bad \
 	    --case tests/cases/scan_shift/bad_links.txt \
 	    --simulate "$(call check_sim,$(CHECKS_DIR)/scan_shift_bad,scan_shift_tb,$(SCAN_SHIFT_SIM_FLAGS))"; then \
