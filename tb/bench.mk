@@ -44,7 +44,7 @@ BENCH_FILES   = model/ceu_model_pkg.sv tb/ceu_tb_pkg.sv tb/ceu_tb.sv
 BENCH_DEPS    = $(BENCH_FILES) tb/ceu_tb_sequences.svh
 BENCH_FLAGS   = --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
                 -Itb --top ceu_tb -j $(BENCH_THREADS)
-BENCH_RUNS    = workload
+BENCH_RUNS    = workload sdh resets regs
 PERIOD_NS     = 8.695
 BENCH_BIN     = $(BENCH_BUILD)/verilator/Vceu_tb
 
