@@ -80,7 +80,7 @@ $(1)-scan-stitch: $(1)-global-place
 
 $(1)-detail-place: $(1)-scan-stitch
 	@FLOW_DIR=$(3) $(STAGE) $(3)/6_detail_place.odb $(3)/5_scan_stitch.odb $(FLOW_COMMON) \
-	  flow/stages/detail_place.tcl constraints/$(4).sdc -- \
+	  flow/margins.tcl flow/stages/detail_place.tcl constraints/$(4).sdc -- \
 	  $(call route,$(2),flow/stages/detail_place.tcl)
 
 $(1)-picture: $(1)-detail-place

@@ -21,17 +21,27 @@ set sram_masters {
     top  {RM_IHPSG13_1P_256x32_c2_bm_bist}
 }
 
-# Placement is timed at the slow corner; the partition's views are
-# written one corner to a session.
+# Placement is timed at the slow corner. Repair after the tree loads the
+# slow and fast corners together (its script sets flow_corners first),
+# and the partition's views are written one corner to a session.
 set corner [expr {[info exists env(FLOW_CORNER)] ? $env(FLOW_CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach master [dict get $sram_masters $level] {
-    read_liberty $sram_dir/lib/${master}_$sram_corner.lib
+if {![info exists flow_corners]} {
+    set flow_corners [list $corner]
 }
-if {$level eq "top"} {
-    read_liberty build/part/views/ceu_part_$corner.lib
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach corner_name $flow_corners {
+    set scene       [expr {[llength $flow_corners] > 1 ? [list -corner $corner_name] : {}}]
+    set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner_name]
+    set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner_name]
+    read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master [dict get $sram_masters $level] {
+        read_liberty {*}$scene $sram_dir/lib/${master}_$sram_corner.lib
+    }
+    if {$level eq "top"} {
+        read_liberty {*}$scene build/part/views/ceu_part_$corner_name.lib
+    }
 }
 
 # ----------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/margins.tcl
 read_db $build_dir/5_scan_stitch.odb
 read_constraints
 set_dont_use [get_lib_cells -quiet $tech_dont_use]
@@ -16,7 +17,7 @@ set_dont_use [get_lib_cells -quiet $tech_dont_use]
 buffer_ports -inputs -outputs -buffer_cell $tech_port_buffer
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $margin(detail_place) -skip_pin_swap
 
 # ----------------------------------------------------------------
 # Legal placement
