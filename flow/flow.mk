@@ -19,6 +19,7 @@ PART_MACROS     = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP_MACROS      = RM_IHPSG13_1P_256x32_c2_bm_bist ceu_part
 PART_VIEWS      = build/part/views/ceu_part.lef build/part/views/ceu_part_slow.lib
 FLOW_COMMON     = flow/setup.tcl $(TECH_FILES)
+ROUTE_COMMON    = flow/margins.tcl flow/stages/reports.tcl
 
 .PHONY: tech tech-check tech-commit part top part-views part-check top-check \
         floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv
@@ -102,10 +103,30 @@ $(1)-check: $(1)-scan-stitch
 endef
 
 # ================================================================
+# Clock tree of one level
+# ================================================================
+
+# $(call level_route,NAME,LEVEL,DIR,TOP,EXTRA)
+define level_route
+
+$(1)-clock-tree: $(1)-detail-place
+	@FLOW_DIR=$(3) $(STAGE) $(3)/7_clock_tree.odb $(3)/6_detail_place.odb $(FLOW_COMMON) \
+	  flow/$(2)/plan.tcl flow/$(2)/clock_tree.tcl constraints/$(4).sdc $(5) -- \
+	  $(call route,$(2),flow/$(2)/clock_tree.tcl)
+
+$(1)-clock-repair: $(1)-clock-tree
+	@FLOW_DIR=$(3) $(STAGE) $(3)/8_clock_repair.odb $(3)/7_clock_tree.odb $(FLOW_COMMON) $(ROUTE_COMMON) \
+	  flow/stages/clock_repair.tcl constraints/$(4).sdc $(5) -- \
+	  $(call route,$(2),flow/stages/clock_repair.tcl)
+
+endef
+
+# ================================================================
 # Partition
 # ================================================================
 
 $(eval $(call level_stages,part,part,build/part,ceu_part,$(PART_RTL),,$(PART_MACROS),))
+$(eval $(call level_route,part,part,build/part,ceu_part,))
 
 # One corner to a session, so that each view keeps its own clock-to-output.
 part-views: part-detail-place
