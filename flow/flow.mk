@@ -22,7 +22,8 @@ FLOW_COMMON     = flow/setup.tcl $(TECH_FILES)
 ROUTE_COMMON    = flow/margins.tcl flow/stages/reports.tcl
 
 .PHONY: tech tech-check tech-commit part top part-views part-check top-check \
-        floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv
+        floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv \
+        part-route
 
 # ================================================================
 # Technology set-up
@@ -103,7 +104,7 @@ $(1)-check: $(1)-scan-stitch
 endef
 
 # ================================================================
-# Clock tree of one level
+# Clock tree and routing of one level
 # ================================================================
 
 # $(call level_route,NAME,LEVEL,DIR,TOP,EXTRA)
@@ -118,6 +119,24 @@ $(1)-clock-repair: $(1)-clock-tree
 	@FLOW_DIR=$(3) $(STAGE) $(3)/8_clock_repair.odb $(3)/7_clock_tree.odb $(FLOW_COMMON) $(ROUTE_COMMON) \
 	  flow/stages/clock_repair.tcl constraints/$(4).sdc $(5) -- \
 	  $(call route,$(2),flow/stages/clock_repair.tcl)
+
+$(1)-global-route: $(1)-clock-repair
+	@FLOW_DIR=$(3) $(STAGE) $(3)/9_global_route.odb $(3)/8_clock_repair.odb $(FLOW_COMMON) $(ROUTE_COMMON) \
+	  flow/$(2)/plan.tcl flow/stages/global_route.tcl $(wildcard flow/$(2)/block_diodes.tcl) \
+	  constraints/$(4).sdc $(5) -- \
+	  $(call route,$(2),flow/stages/global_route.tcl)
+
+$(1)-antenna: $(1)-global-route
+	@FLOW_DIR=$(3) $(STAGE) $(3)/10_antenna.odb $(3)/9_global_route.odb $(FLOW_COMMON) \
+	  flow/stages/antenna_repair.tcl $(5) -- \
+	  $(call route,$(2),flow/stages/antenna_repair.tcl)
+
+$(1)-detail-route: $(1)-antenna
+	@FLOW_DIR=$(3) $(STAGE) $(3)/11_detail_route.odb $(3)/10_antenna.odb $(FLOW_COMMON) $(ROUTE_COMMON) \
+	  flow/stages/detail_route.tcl constraints/$(4).sdc $(5) -- \
+	  $(call route,$(2),flow/stages/detail_route.tcl)
+
+$(1)-route: $(1)-detail-route
 
 endef
 
