@@ -20,10 +20,14 @@ TOP_MACROS      = RM_IHPSG13_1P_256x32_c2_bm_bist ceu_part
 PART_VIEWS      = build/part/views/ceu_part.lef build/part/views/ceu_part_slow.lib
 FLOW_COMMON     = flow/setup.tcl $(TECH_FILES)
 ROUTE_COMMON    = flow/margins.tcl flow/stages/reports.tcl
+STREAM_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_GDS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 .PHONY: tech tech-check tech-commit part top part-views part-check top-check \
         floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv \
-        part-route
+        part-route part-final
 
 # ================================================================
 # Technology set-up
@@ -104,10 +108,10 @@ $(1)-check: $(1)-scan-stitch
 endef
 
 # ================================================================
-# Clock tree and routing of one level
+# Clock tree, routing and outputs of one level
 # ================================================================
 
-# $(call level_route,NAME,LEVEL,DIR,TOP,EXTRA)
+# $(call level_route,NAME,LEVEL,DIR,TOP,EXTRA,STREAM_LEF,STREAM_GDS)
 define level_route
 
 $(1)-clock-tree: $(1)-detail-place
@@ -136,7 +140,38 @@ $(1)-detail-route: $(1)-antenna
 	  flow/stages/detail_route.tcl constraints/$(4).sdc $(5) -- \
 	  $(call route,$(2),flow/stages/detail_route.tcl)
 
+$(1)-fill: $(1)-detail-route
+	@FLOW_DIR=$(3) $(STAGE) $(3)/12_fill.odb $(3)/11_detail_route.odb $(FLOW_COMMON) \
+	  flow/stages/fill.tcl $(5) -- \
+	  $(call route,$(2),flow/stages/fill.tcl)
+
+$(1)-final-db: $(1)-fill
+	@FLOW_DIR=$(3) $(STAGE) $(3)/13_final.odb $(3)/12_fill.odb $(FLOW_COMMON) $(ROUTE_COMMON) \
+	  flow/stages/final.tcl constraints/$(4).sdc $(5) -- \
+	  $(call route,$(2),flow/stages/final.tcl)
+
+$(1)-final-timing: $(1)-final-db
+	@for corner in slow fast; do \
+	  FLOW_DIR=$(3) FLOW_CORNER=$$$$corner $(STAGE) $(3)/reports/13_timing_$$$$corner.rpt \
+	    $(3)/13_final.odb $(3)/13_final.spef $(FLOW_COMMON) flow/stages/final_timing.tcl \
+	    constraints/$(4).sdc $(5) -- \
+	    $(call route,$(2),flow/stages/final_timing.tcl) || exit 1; \
+	done
+
+$(1)-gds: $(1)-final-db
+	@$(STAGE) $(3)/13_final.gds $(3)/13_final.def flow/stages/stream_gds.py $(6) $(7) -- \
+	  $(STREAM_PYTHON) flow/stages/stream_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --def $(3)/13_final.def $(foreach lef,$(6),--lef $(lef)) $(foreach gds,$(7),--gds $(gds)) \
+	  --out $(3)/13_final.gds
+
+$(1)-final-picture: $(1)-final-db
+	@$(STAGE) $(3)/13_final.png $(3)/13_final.def flow/stages/final_picture.tcl $(5) -- \
+	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(2) \
+	  $(PICTURE_TOOL) -no_splash -exit flow/stages/final_picture.tcl
+
 $(1)-route: $(1)-detail-route
+
+$(1)-final: $(1)-gds $(1)-final-timing $(1)-final-picture
 
 endef
 
@@ -144,8 +179,12 @@ endef
 # Partition
 # ================================================================
 
+PART_STREAM_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+PART_STREAM_GDS = $(CELL_GDS) $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
 $(eval $(call level_stages,part,part,build/part,ceu_part,$(PART_RTL),,$(PART_MACROS),))
-$(eval $(call level_route,part,part,build/part,ceu_part,))
+$(eval $(call level_route,part,part,build/part,ceu_part,,$(PART_STREAM_LEF),$(PART_STREAM_GDS)))
 
 # One corner to a session, so that each view keeps its own clock-to-output.
 part-views: part-detail-place
