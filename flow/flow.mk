@@ -17,7 +17,9 @@ PART_RTL        = $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL         = $(COMMON_RTL) rtl/part/ceu_part.sv $(sort $(wildcard rtl/top/*.sv))
 PART_MACROS     = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP_MACROS      = RM_IHPSG13_1P_256x32_c2_bm_bist ceu_part
-PART_VIEWS      = build/part/views/ceu_part.lef build/part/views/ceu_part_slow.lib
+PART_VIEWS      = build/part/views/ceu_part.lef build/part/views/ceu_part_slow.lib \
+                  build/part/views/ceu_part_typ.lib build/part/views/ceu_part_fast.lib \
+                  build/part/views/ceu_part_clock_slow.tcl
 FLOW_COMMON     = flow/setup.tcl $(TECH_FILES)
 ROUTE_COMMON    = flow/margins.tcl flow/stages/reports.tcl
 STREAM_PYTHON  ?= $(or $(PYTHON_EXE),python3)
@@ -186,11 +188,13 @@ PART_STREAM_GDS = $(CELL_GDS) $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/gds/$(m
 $(eval $(call level_stages,part,part,build/part,ceu_part,$(PART_RTL),,$(PART_MACROS),))
 $(eval $(call level_route,part,part,build/part,ceu_part,,$(PART_STREAM_LEF),$(PART_STREAM_GDS)))
 
-# One corner to a session, so that each view keeps its own clock-to-output.
-part-views: part-detail-place
+# The views come from the routed partition, one corner to a session, so
+# that each keeps its own clock-to-output.
+part-views: part-final-db
 	@for corner in slow typ fast; do \
 	  FLOW_CORNER=$$corner $(STAGE) build/part/views/ceu_part_$$corner.lib \
-	    build/part/6_detail_place.odb $(FLOW_COMMON) flow/stages/part_views.tcl constraints/ceu_part.sdc -- \
+	    build/part/13_final.odb build/part/13_final.spef $(FLOW_COMMON) flow/stages/part_views.tcl \
+	    constraints/ceu_part.sdc -- \
 	    $(call route,part,flow/stages/part_views.tcl) || exit 1; \
 	done
 
