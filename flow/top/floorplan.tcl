@@ -98,7 +98,11 @@ if {$part_count != [llength $plan_partitions]} {
 # Rows, channels and keep-outs
 # ----------------------------------------------------------------
 
-cut_rows -halo_width_x 0 -halo_width_y 0
+# The rows leave the channels, the side margins and one row height
+# above and below each partition: a Metal1 rail that ends on or runs
+# along a partition's edge touches the abstract's obstruction, which
+# the router's check counts as a short.
+cut_rows -halo_width_x $plan_channel -halo_width_y $row_height
 
 # Channels and side margins stay plain, the SRAM keeps its halo, and a
 # few rows under each partition stay clear for its pins.
