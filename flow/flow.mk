@@ -29,7 +29,7 @@ CELL_GDS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
 
 .PHONY: tech tech-check tech-commit part top part-views part-check top-check \
         floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv \
-        part-route part-final
+        part-route part-final top-route top-final layout
 
 # ================================================================
 # Technology set-up
@@ -206,13 +206,26 @@ part: part-views part-picture part-timing
 # Top
 # ================================================================
 
+TOP_STREAM_LEF  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/part/views/ceu_part.lef
+TOP_STREAM_GDS  = $(CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds build/part/13_final.gds
+
 $(eval $(call level_stages,top,top,build/top,ceu_top,$(TOP_RTL),ceu_part,$(TOP_MACROS),$(PART_VIEWS)))
+$(eval $(call level_route,top,top,build/top,ceu_top,$(PART_VIEWS),$(TOP_STREAM_LEF),$(TOP_STREAM_GDS)))
 
 $(PART_VIEWS): part-views
+build/part/13_final.gds: part-gds
+top-gds: part-gds
 
 top: top-picture top-timing
 	python3 scripts/floorplan_check.py --level top --def build/top/6_detail_place.def \
 	  --plan flow/top/plan.tcl --layers $(TECH_DIR)/layers.tcl
+
+# ================================================================
+# Both levels to GDS
+# ================================================================
+
+layout: part-final top-final
 
 # ================================================================
 # Floorplan check on a bad input
