@@ -535,9 +535,10 @@ partitions' registers.
 
 Placement is timed with ideal clocks. The setup uncertainty is 0.26 ns and
 the hold uncertainty 0.05 ns, with derates of 0.95 early and 1.05 late on
-cells and nets. At the top, each partition's registers sit about 2 ns
-behind its clock pin, at the mean arrival of the top's own registers, so
-the partition instances are clocked apart for port timing.
+cells and nets. At the top, each partition's registers sit behind its clock
+pin (1.3 ns at the slow corner in the routed partition, against the 2 ns
+first planned), at the mean arrival of the top's own registers, so the
+partition instances are clocked apart for port timing.
 
 The crossings of section 5 are bounded, not timed against an edge. Each
 path from one clock to another has a maximum delay of 8.0 ns, below one
@@ -546,6 +547,56 @@ asynchronous resets are bounded from their pins in the same way: 8.0 ns for
 ``core_rst_n``, 20.0 ns for ``tbus_rst_n`` and 16.0 ns for ``reg_rst_n``.
 The shift mode runs every clock at 40 ns with ``scan_en`` and ``test_mode``
 held at 1.
+
+8.1 Partition tree
+------------------
+
+The router builds the partition's tree from the clock pin. Liberty's fanout
+limit of 8 binds the clock nets too, so no sink cluster holds more than
+eight registers, and the tree uses ``sg13g2_buf_4``, ``_8`` and ``_16`` on
+Metal3 to Metal5. The tree builder is held to a skew of 0.25 ns, which
+leaves 0.10 ns of the copy's 0.35 ns for routing and derates. Each timing
+view of the routed partition records the registers' mean clock arrival
+behind the pin at its corner, and the top's register tap is matched to it.
+
+8.2 Top trunk and H-tree
+------------------------
+
+The top's ``core_clk`` network up to the partition pins is placed by script
+rather than by the tree builder. It consists of ``sg13g2_buf_16`` buffers on
+whole sites, fixed and kept out of later repair, and no run between two of
+them is longer than 270 um. Its nets carry a rule of double width and
+spacing. The H-tree's centre lies midway between the outer partitions'
+clock pins (x = 1709 um), so that every branch has the same length. The
+rows that each part keeps to are given below.
+
+================== ============================================== ===========================================
+Part               Row                                            Span
+================== ============================================== ===========================================
+trunk riser        from the pin's row to the trunk row            x = 20 um, above the ``core_clk`` pin
+trunk              first row above the pointer SRAM's halo        from x = 20 um east to the H-tree's centre
+H-tree, level 1    two rows above the trunk                       1059 um to each pair of partitions
+H-tree, level 2    two rows above level 1                         530 um to each partition's pin
+leaf               last row below the partitions' pin keep-out    up to the partition's clock pin
+register tap       two rows below the trunk, at the centre        top registers and pointer SRAM
+================== ============================================== ===========================================
+
+The router chooses each run's layer within the clock layers (Metal3 to
+TopMetal1). It takes about 60% of the horizontal runs on Metal5 and the
+rest on Metal3, and the short vertical runs on Metal4, so TopMetal1
+carries no riser. The antenna diodes beside the partitions' pins leave out
+the clock pins, whose leaf nets are about 11 um long.
+
+8.3 Top registers and local trees
+---------------------------------
+
+The top's ``core_clk`` registers and the pointer SRAM hang from a tap at
+the H-tree's centre, below which the tree builder makes their tree with a
+skew bound of 0.15 ns. Buffers (``sg13g2_buf_4``) are added to the tap,
+one at a time at the slow corner, until the top's registers come within
+half a buffer's delay of the partitions' mean register arrival, which is
+the pin's arrival plus the partition view's figure. ``tbus_clk`` and
+``reg_clk`` get local trees from their pins with the same bound.
 
 9 Flow and margins
 ==================
@@ -587,17 +638,24 @@ Each stage reads the database of the one before and saves its own, and is
 run again only when the content of its inputs changes. The stages are the
 same for both levels.
 
-======================== ================================ =====================================
-Stage                    Script                           Does
-======================== ================================ =====================================
-synthesis                ``tools/synth.tcl``              netlist, registers kept by name
-floorplan                ``flow/LEVEL/floorplan.tcl``     outline, macros, halos, pins
-scan swap                ``flow/stages/scan_swap.tcl``    plain flops become scan flops
-power grid               ``flow/LEVEL/power_grid.tcl``    rails, straps, SRAM and block grids
-global placement         ``flow/stages/global_place.tcl`` timing-driven placement
-scan stitch              ``flow/stages/scan_stitch.tcl``  chains by clock and location
-detailed placement       ``flow/stages/detail_place.tcl`` port buffers, repair, legal placement
-======================== ================================ =====================================
+=========================== =================================== =========================================
+Stage                       Script                              Does
+=========================== =================================== =========================================
+synthesis                   ``tools/synth.tcl``                 netlist, registers kept by name
+floorplan                   ``flow/LEVEL/floorplan.tcl``        outline, macros, halos, pins
+scan swap                   ``flow/stages/scan_swap.tcl``       plain flops become scan flops
+power grid                  ``flow/LEVEL/power_grid.tcl``       rails, straps, SRAM and block grids
+global placement            ``flow/stages/global_place.tcl``    timing-driven placement
+scan stitch                 ``flow/stages/scan_stitch.tcl``     chains by clock and location
+detailed placement          ``flow/stages/detail_place.tcl``    port buffers, repair, legal placement
+clock tree                  ``flow/LEVEL/clock_tree.tcl``       trees, the top's trunk, H-tree and tap
+clock repair                ``flow/stages/clock_repair.tcl``    setup and hold repair at both corners
+global routing              ``flow/stages/global_route.tcl``    routes, repair on their wires
+antenna repair              ``flow/stages/antenna_repair.tcl``  diodes on the global routes
+detailed routing            ``flow/stages/detail_route.tcl``    routes, repair on extracted wires
+fill                        ``flow/stages/fill.tcl``            filler cells
+final                       ``flow/stages/final.tcl``           database, DEF, netlist, parasitics
+=========================== =================================== =========================================
 
 The scan flops are swapped in before the power grid is built. The chains
 are stitched after the first global placement, along a serpentine of 40 um
@@ -606,14 +664,31 @@ bands, into equal chains of one clock each (chains 0 and 1 in a partition,
 top). A chain that would end on a synchronizer's first stage swaps that flop
 with the nearest one before it.
 
+From the clock tree on, repair loads the slow and fast corners together
+and repairs hold at both with a margin of 0.10 ns, which hold into the
+SRAMs needs at the fast corner. The final database is then timed at each corner
+in a session of its own (``flow/stages/final_timing.tcl``). KLayout merges
+the final DEF with the cells' and SRAMs' layouts into GDS
+(``flow/stages/stream_gds.py``), and OpenROAD draws the routed picture. The
+partition's abstract and its three timing views are written from the
+routed partition, one corner to a session (``flow/stages/part_views.tcl``).
+
+At the top, global routing starts after a diode (``sg13g2_antennanp``) is
+placed beside each partition input and beside each gate that a partition
+output drives (``flow/top/block_diodes.tcl``), since the partition's
+abstract carries no antenna values. Metal2 and Metal3 give up 65% and 50%
+of their capacity at global routing, the layers above 15%, which leaves
+room for pin access in detailed routing.
+
 9.3 Margins
 -----------
 
 Each stage from placement through routing carries a setup margin, so that
 its estimated worst slack less the margin is no better than the extracted
-one. The margins below are the planned starting values. They are to be set
-from the first routed and extracted run of each level, and until then they
-are not calibrated.
+one. Each stage repairs setup to its margin, which ``flow/margins.tcl``
+holds. The margins below are the planned starting values. They are to be
+set from the first routed and extracted run of each level, and until then
+they are not calibrated.
 
 =========================== ==================
 Stage                       Setup margin (ns)
