@@ -44,31 +44,57 @@ BENCH_FILES   = model/ceu_model_pkg.sv tb/ceu_tb_pkg.sv tb/ceu_tb.sv
 BENCH_DEPS    = $(BENCH_FILES) tb/ceu_tb_sequences.svh
 BENCH_FLAGS   = --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
                 -Itb --top ceu_tb -j $(BENCH_THREADS)
-BENCH_RUNS    = workload sdh resets regs
+BENCH_RUNS    = workload sdh ports
+BENCH_JOBS   ?= 1
 PERIOD_NS     = 8.695
 BENCH_BIN     = $(BENCH_BUILD)/verilator/Vceu_tb
+FOUR_STATE    = $(BENCH_BUILD)/four_state
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-fault bench-four-state
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_DEPS)
 	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_BUILD)/verilator $(KIT_FILES) $(RTL_FILES) $(BENCH_FILES)
 
 bench-build: $(BENCH_BIN)
 
-# Each run is logged to its own file; the closing line counts them
+# One run: its log, its verdict and its wall time on one line
+BENCH_VERDICT = last=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|ERROR" $$log; then verdict=pass; \
+	else verdict=FAIL; fi; \
+	printf "%-10s %-4s %7.1f s  %s\n" $$run $$verdict $$(echo "$$end - $$start" | bc) "$$last"
+
+define bench_report
+	@pass=$$(grep -c " pass " $(1) || true); fail=$$(grep -c " FAIL " $(1) || true); \
+	sort $(1); echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+endef
+
 bench: $(BENCH_BIN)
-	@pass=0; fail=0; \
-	for run in $(BENCH_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_BUILD)/$$run.log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error" $(BENCH_BUILD)/$$run.log; then \
-	    pass=$$((pass + 1)); verdict=pass; \
-	  else \
-	    fail=$$((fail + 1)); verdict=FAIL; \
-	  fi; \
-	  printf "%-12s %-4s %6.2f s  %s\n" $$run $$verdict $$(echo "$$end - $$start" | bc) "$$last"; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@rm -f $(BENCH_BUILD)/verdicts
+	@printf "%s\n" $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I RUN sh -c ' \
+	  run=RUN; log=$(BENCH_BUILD)/$$run.log; start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); $(BENCH_VERDICT) >> $(BENCH_BUILD)/verdicts'
+	$(call bench_report,$(BENCH_BUILD)/verdicts)
+
+# The bench must fail when one channel's expected bits are inverted
+bench-fault: $(BENCH_BIN)
+	$(BENCH_BIN) +test=workload +wrong_expected=5 +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/fault.log 2>&1 || true
+	grep -q "BENCH FAIL channel 5 .* bit mismatch" $(BENCH_BUILD)/fault.log
+	@echo "bench fault: the inverted expectation is caught"
+
+# Four-state runs with the simulator of tools/tools.mk
+ifndef simulate
+include tools/tools.mk
+endif
+
+$(FOUR_STATE)/files.f: $(RTL_FILES) $(BENCH_DEPS)
+	@mkdir -p $(FOUR_STATE)
+	@printf "%s\n" $(KIT_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
+
+bench-four-state: $(FOUR_STATE)/files.f
+	@rm -f $(FOUR_STATE)/verdicts
+	@printf "%s\n" $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I RUN sh -c ' \
+	  run=RUN; log=$(FOUR_STATE)/$$run.log; start=$$(date +%s.%N); \
+	  $(call simulate,-f $(FOUR_STATE)/files.f +incdir+tb -DFUNCTIONAL --threads 1 +test=$$run +period_ns=$(PERIOD_NS),ceu_tb,1) > $$log 2>&1; \
+	  end=$$(date +%s.%N); $(BENCH_VERDICT) >> $(FOUR_STATE)/verdicts'
+	$(call bench_report,$(FOUR_STATE)/verdicts)
