@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------
+# timing.mk  flat timing, clock split, RC correlation and margins
+# ----------------------------------------------------------------
+
+TIMING_DIR          = build/timing
+TIMING_THREADS      = 2
+TIMING_PARTITIONS   = u_part0 u_part1 u_part2 u_part3
+
+# Routed levels by default; point these at another run's outputs.
+TIMING_PART_NETLIST ?= build/part/13_final.v
+TIMING_TOP_NETLIST  ?= build/top/13_final.v
+TIMING_PART_SPEF    ?= build/part/13_final.spef
+TIMING_TOP_SPEF     ?= build/top/13_final.spef
+
+# The kit's extraction rules hold one nominal model, so the max and min
+# RC corners scale its capacitance, by the same factors as sign-off.
+RC_slow             = max
+RC_fast             = min
+RC_SCALE_max        = 1.12
+RC_SCALE_min        = 0.88
+
+# ================================================================
+# Flat design of both levels
+# ================================================================
+
+# $(call timing_parasitics,DIR,PART_SPEF,TOP_SPEF)
+timing_parasitics = rm -rf $(1) && mkdir -p $(1) && \
+	python3 scripts/flat_timing_spef.py $(2) $(1)/part_max.spef --capacitance $(RC_SCALE_max) > /dev/null && \
+	python3 scripts/flat_timing_spef.py $(3) $(1)/top_max.spef --capacitance $(RC_SCALE_max) > /dev/null && \
+	python3 scripts/flat_timing_spef.py $(2) $(1)/part_min.spef --capacitance $(RC_SCALE_min) > /dev/null && \
+	python3 scripts/flat_timing_spef.py $(3) $(1)/top_min.spef --capacitance $(RC_SCALE_min) > /dev/null
+
+# A session that stops early leaves an Error line in its log, which the
+# table scripts read as a run that failed.
+# $(call timing_session,RUN,SCRIPT,DIR,MODE,CORNER,LOG,CASE)
+timing_session = { env TIMING_MODE=$(4) TIMING_CORNER=$(5) TIMING_PARTITIONS="$(TIMING_PARTITIONS)" \
+	TIMING_THREADS=$(TIMING_THREADS) TIMING_PART_NETLIST=$(TIMING_PART_NETLIST) \
+	TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_PART_SPEF=$(3)/part_$(RC_$(5)).spef \
+	TIMING_TOP_SPEF=$(3)/top_$(RC_$(5)).spef TIMING_OUT=$(3) TIMING_CASE=$(7) \
+	$(1) $(2) > $(3)/$(6).log 2>&1 || echo "Error: the timer exited with $$?" >> $(3)/$(6).log; }
+
+# ================================================================
+# Flat timing
+# ================================================================
+
+FLAT_TIMING_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exit
+FLAT_DIR            = $(TIMING_DIR)/flat
+
+.PHONY: flat-timing
+
+flat-timing:
+	@$(call timing_parasitics,$(FLAT_DIR),$(TIMING_PART_SPEF),$(TIMING_TOP_SPEF)) || \
+	  { echo "flat-timing: FAIL, cannot run: no parasitics from $(TIMING_PART_SPEF) and $(TIMING_TOP_SPEF)"; exit 1; }
+	@$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call timing_session,$(FLAT_TIMING_RUN),scripts/flat_timing.tcl,$(FLAT_DIR),$(mode),$(corner),$(mode)_$(corner));))
+	@python3 scripts/flat_timing_table.py --dir $(FLAT_DIR)
