@@ -54,3 +54,19 @@ flat-timing:
 	@$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  $(call timing_session,$(FLAT_TIMING_RUN),scripts/flat_timing.tcl,$(FLAT_DIR),$(mode),$(corner),$(mode)_$(corner));))
 	@python3 scripts/flat_timing_table.py --dir $(FLAT_DIR)
+
+# ================================================================
+# Clock insertion, skew and budget split
+# ================================================================
+
+CLOCK_CHECK_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exit
+CLOCK_DIR           = $(TIMING_DIR)/clock
+
+.PHONY: clock-check
+
+clock-check:
+	@$(call timing_parasitics,$(CLOCK_DIR),$(TIMING_PART_SPEF),$(TIMING_TOP_SPEF)) || \
+	  { echo "clock-check: FAIL, cannot run: no parasitics from $(TIMING_PART_SPEF) and $(TIMING_TOP_SPEF)"; exit 1; }
+	@$(foreach corner,slow fast, \
+	  $(call timing_session,$(CLOCK_CHECK_RUN),scripts/clock_check.tcl,$(CLOCK_DIR),func,$(corner),clock_$(corner));)
+	@python3 scripts/clock_check.py --dir $(CLOCK_DIR)
