@@ -70,3 +70,19 @@ clock-check:
 	@$(foreach corner,slow fast, \
 	  $(call timing_session,$(CLOCK_CHECK_RUN),scripts/clock_check.tcl,$(CLOCK_DIR),func,$(corner),clock_$(corner));)
 	@python3 scripts/clock_check.py --dir $(CLOCK_DIR)
+
+# ================================================================
+# RC correlation
+# ================================================================
+
+TIMING_PART_DEF     ?= build/part/13_final.def
+TIMING_TOP_DEF      ?= build/top/13_final.def
+RC_TABLE            ?= flow/tech/sg13g2/layer_rc.tcl
+RC_DIR              = $(TIMING_DIR)/rc
+
+.PHONY: rc-correlation
+
+rc-correlation:
+	@mkdir -p $(RC_DIR)
+	@python3 scripts/rc_correlation.py --table $(RC_TABLE) --report $(RC_DIR)/rc_correlation.rpt \
+	  --level part $(TIMING_PART_DEF) $(TIMING_PART_SPEF) --level top $(TIMING_TOP_DEF) $(TIMING_TOP_SPEF)

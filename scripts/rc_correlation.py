@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# rc_correlation.py  per-layer RC table against extracted capacitance
+# ----------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+LIMIT = 0.10
+
+
+class CannotRun(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ----------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------
+
+def read_table(path):
+    table = {}
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#")[0].strip()
+        if not text.startswith("set_layer_rc") or " -via " in f" {text} ":
+            continue
+        match = re.fullmatch(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text)
+        if not match:
+            raise CannotRun(f"{path}:{number}: unparsed line: {text}")
+        table[match[1]] = float(match[3])
+    if not table:
+        raise CannotRun(f"{path}: no set_layer_rc line for a layer")
+    return table
+
+
+def read_routes(path):
+    """{net: ({layer: length um}, is_clock)} from the regular wiring of a DEF."""
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not units or not section:
+        raise CannotRun(f"{path}: no units or NETS section")
+    units = float(units[1])
+    nets = {}
+    for entry in section[2].split(";\n"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise CannotRun(f"{path}: unparsed net entry: {entry[:80]}")
+        name = unescape(words[1])
+        clock = "NONDEFAULTRULE" in words or re.search(r"\+\s+USE\s+CLOCK\b", entry) is not None
+        lengths = {}
+        layer = None
+        points = []
+        position = 2
+        while position < len(words):
+            word = words[position]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer = words[position + 1]
+                points = []
+                position += 2
+                continue
+            if word == "(" and layer:
+                close = words.index(")", position)
+                coordinates = words[position + 1:close]
+                if len(coordinates) < 2:
+                    raise CannotRun(f"{path}: net {name}: unparsed point {' '.join(coordinates)}")
+                last = points[-1] if points else (None, None)
+                x = last[0] if coordinates[0] == "*" else float(coordinates[0])
+                y = last[1] if coordinates[1] == "*" else float(coordinates[1])
+                if points:
+                    length = (abs(x - last[0]) + abs(y - last[1])) / units
+                    lengths[layer] = lengths.get(layer, 0.0) + length
+                points.append((x, y))
+                position = close + 1
+                continue
+            if word == "RECT":
+                position = words.index(")", position) + 1
+                continue
+            position += 1
+        if lengths:
+            nets[name] = (lengths, clock)
+    return nets
+
+
+def read_spef(path):
+    """{net: total capacitance pF}."""
+    names = {}
+    totals = {}
+    scale = None
+    in_map = False
+    for line in open(path):
+        if line.startswith("*C_UNIT"):
+            value, unit = line.split()[1:3]
+            scale = float(value) * {"PF": 1.0, "FF": 1e-3}[unit.upper()]
+        elif line.startswith("*NAME_MAP"):
+            in_map = True
+        elif in_map and line.startswith("*") and not line.startswith("*D_NET") and len(line.split()) == 2:
+            key, name = line.split()
+            names[key] = unescape(name)
+        elif line.startswith("*D_NET"):
+            in_map = False
+            words = line.split()
+            if len(words) != 3:
+                raise CannotRun(f"{path}: unparsed line: {line.strip()}")
+            totals[names.get(words[1], unescape(words[1]))] = float(words[2])
+    if scale is None or not totals:
+        raise CannotRun(f"{path}: no C_UNIT or no D_NET")
+    return {name: value * scale for name, value in totals.items()}
+
+
+# ----------------------------------------------------------------
+# Fit of the extracted capacitance per layer
+# ----------------------------------------------------------------
+
+def solve(matrix, vector):
+    size = len(vector)
+    rows = [matrix[i][:] + [vector[i]] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
+        if abs(rows[pivot][column]) < 1e-30:
+            raise CannotRun("the layers' lengths do not determine a capacitance each")
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for row in range(size):
+            if row != column:
+                factor = rows[row][column] / rows[column][column]
+                rows[row] = [a - factor * b for a, b in zip(rows[row], rows[column])]
+    return [rows[i][size] / rows[i][i] for i in range(size)]
+
+
+def fit_layers(samples, layers):
+    """Least-squares capacitance per um of each layer, from each net's lengths and extracted total."""
+    normal = [[0.0] * len(layers) for _ in layers]
+    right = [0.0] * len(layers)
+    for lengths, extracted in samples:
+        row = [lengths.get(layer, 0.0) for layer in layers]
+        for i, a in enumerate(row):
+            right[i] += a * extracted
+            for j, b in enumerate(row):
+                normal[i][j] += a * b
+    return dict(zip(layers, solve(normal, right)))
+
+
+# ----------------------------------------------------------------
+# One level
+# ----------------------------------------------------------------
+
+def correlate(level, def_path, spef_path, table, share_floor):
+    routes = read_routes(def_path)
+    extracted = read_spef(spef_path)
+    missing = [name for name in routes if name not in extracted]
+    if missing:
+        raise CannotRun(f"{level}: {len(missing)} routed nets have no extracted capacitance, such as {missing[0]}")
+    unknown = sorted({layer for lengths, _ in routes.values() for layer in lengths} - set(table))
+    if unknown:
+        raise CannotRun(f"{level}: routed layers {' '.join(unknown)} have no set_layer_rc entry")
+
+    signal = [(lengths, extracted[name]) for name, (lengths, is_clock) in routes.items() if not is_clock]
+    clock = [(lengths, extracted[name]) for name, (lengths, is_clock) in routes.items() if is_clock]
+    if not signal:
+        raise CannotRun(f"{level}: no routed signal net in {def_path}")
+    layers = [layer for layer in table if any(layer in lengths for lengths, _ in signal)]
+    fitted = fit_layers(signal, layers)
+    wire = sum(sum(lengths.values()) for lengths, _ in signal)
+
+    rows = []
+    for layer in layers:
+        length = sum(lengths.get(layer, 0.0) for lengths, _ in signal)
+        estimate = length * table[layer]
+        fit = length * fitted[layer]
+        error = estimate / fit - 1 if fit > 0 else float("inf")
+        rows.append((level, "signal", layer, length, length / wire, estimate, fit, error, length / wire >= share_floor))
+    explained = sum(row[6] for row in rows) / sum(value for _, value in signal)
+
+    def total(kind, samples):
+        length = sum(sum(lengths.values()) for lengths, _ in samples)
+        estimate = sum(sum(table[layer] * value for layer, value in lengths.items()) for lengths, _ in samples)
+        extracted_sum = sum(value for _, value in samples)
+        return (level, kind, "total", length, 1.0, estimate, extracted_sum, estimate / extracted_sum - 1, kind != "clock")
+
+    rows.append(total("signal", signal))
+    if clock:
+        rows.append(total("clock", clock))
+    rows.append(total("all", signal + clock))
+    return rows, explained
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "SPEF"))
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--share", type=float, default=0.02)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        table = read_table(args.table)
+        rows = []
+        explained = {}
+        for level, def_path, spef_path in args.level:
+            level_rows, explained[level] = correlate(level, def_path, spef_path, table, args.share)
+            rows += level_rows
+    except (CannotRun, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"rc-correlation: FAIL, cannot run: {error}")
+        return 1
+
+    lines = ["level  nets    layer       length um  share   estimate pF  extracted pF  error   judged"]
+    for level, kind, layer, length, share, estimate, extracted, error, judged in rows:
+        mark = ("over" if abs(error) > LIMIT else "within") if judged else "-"
+        lines.append(f"{level:<6} {kind:<7} {layer:<10} {length:11.0f} {share:6.1%} {estimate:12.3f} "
+                     f"{extracted:13.3f} {error:+7.1%}  {mark}")
+    fits = ", ".join(f"{level} {share:.1%}" for level, share in explained.items())
+    lines += ["",
+              "A layer's extracted pF is a least-squares fit of the signal nets' extracted totals to their",
+              f"routed lengths, and it holds {fits} of the extracted signal capacitance.",
+              f"Layers under {args.share:.0%} of the wire are not judged. Clock nets, some on non-default rules,",
+              "are shown apart and judged within all nets."]
+    failed = [row for row in rows if row[8] and abs(row[7]) > LIMIT]
+    verdict = ("FAIL, beyond 10%: " + ", ".join(
+        f"{row[0]} {row[2] if row[2] != 'total' else row[1] + ' nets'} {row[7]:+.1%}" for row in failed) if failed else
+               "PASS, estimated wire capacitance within 10% of extraction at every level")
+    with open(args.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print(f"rc-correlation: {verdict}")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
