@@ -86,3 +86,36 @@ rc-correlation:
 	@mkdir -p $(RC_DIR)
 	@python3 scripts/rc_correlation.py --table $(RC_TABLE) --report $(RC_DIR)/rc_correlation.rpt \
 	  --level part $(TIMING_PART_DEF) $(TIMING_PART_SPEF) --level top $(TIMING_TOP_DEF) $(TIMING_TOP_SPEF)
+
+# ================================================================
+# Stage margins
+# ================================================================
+
+TIMING_PART_REPORTS ?= build/part/reports
+TIMING_TOP_REPORTS  ?= build/top/reports
+MARGIN_TABLE        ?= flow/margins.tcl
+MARGIN_DIR          = $(TIMING_DIR)/margin
+
+.PHONY: margin-check
+
+margin-check:
+	@mkdir -p $(MARGIN_DIR)
+	@python3 scripts/margin_check.py --margins $(MARGIN_TABLE) --report $(MARGIN_DIR)/margin_check.rpt \
+	  --level part $(TIMING_PART_REPORTS) --level top $(TIMING_TOP_REPORTS)
+
+# ================================================================
+# All four checks
+# ================================================================
+
+# Sub-makes read the same files as this one, also where this file is
+# given with -f beside the Makefile.
+TIMING_MAKE         := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: timing-checks
+
+timing-checks:
+	@status=0; \
+	for check in flat-timing clock-check rc-correlation margin-check; do \
+	  $(TIMING_MAKE) $$check || status=1; \
+	done; \
+	exit $$status

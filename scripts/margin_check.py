@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# margin_check.py  stage setup margins against the extracted slack
+# ----------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+# Each margin's stage and the report of its repaired result. The clock
+# tree's margin is spent by the repair that follows the tree.
+STAGE_REPORTS = {
+    "detail_place": "6_wns.rpt",
+    "clock_tree":   "8_clock_repair.rpt",
+    "global_route": "9_global_route.rpt",
+    "detail_route": "11_detail_route.rpt",
+}
+HOLD_ONLY = {"hold"}
+EXTRACTED_REPORTS = ("13_timing_slow.rpt", "13_timing_fast.rpt")
+ROUNDING = 0.0005
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_margins(path):
+    margins = {}
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#")[0].strip()
+        if not text:
+            continue
+        match = re.fullmatch(r"set\s+margin\((\w+)\)\s+(-?\d+(?:\.\d+)?)", text)
+        if not match:
+            raise CannotRun(f"{path}:{number}: unparsed line: {text}")
+        margins[match[1]] = float(match[2])
+    setup = {stage: value for stage, value in margins.items() if stage not in HOLD_ONLY}
+    unknown = sorted(set(setup) - set(STAGE_REPORTS))
+    if unknown:
+        raise CannotRun(f"{path}: no stage report is known for the margin of {' '.join(unknown)}")
+    missing = sorted(set(STAGE_REPORTS) - set(setup))
+    if missing:
+        raise CannotRun(f"{path}: no setup margin for {' '.join(missing)}")
+    return setup
+
+
+def worst_setup(path):
+    if not os.path.exists(path):
+        raise CannotRun(f"{path} is missing")
+    for line in open(path):
+        match = re.match(r"^worst slack (?:max )?(-?\d+(?:\.\d+)?)\s*$", line)
+        if match:
+            return float(match[1])
+    raise CannotRun(f"{path}: no worst setup slack line")
+
+
+def check_level(level, reports, margins):
+    extracted = min(worst_setup(os.path.join(reports, name)) for name in EXTRACTED_REPORTS)
+    rows = []
+    for stage in STAGE_REPORTS:
+        estimate = worst_setup(os.path.join(reports, STAGE_REPORTS[stage]))
+        held = estimate - margins[stage] <= extracted + ROUNDING
+        rows.append((level, stage, margins[stage], estimate, estimate - margins[stage], extracted,
+                     max(0.0, estimate - extracted), held))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--margins", required=True)
+    parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "REPORTS"))
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        margins = read_margins(args.margins)
+        rows = []
+        for level, reports in args.level:
+            rows += check_level(level, reports, margins)
+    except (CannotRun, OSError, ValueError) as error:
+        print(f"margin-check: FAIL, cannot run: {error}")
+        return 1
+
+    lines = ["worst setup slack (ns): each stage's estimate less its margin against the extracted final figure",
+             "(worst of the slow and fast corners); 'needs' is the least margin that would hold",
+             "",
+             "level  stage          margin  estimate  less margin  extracted   needs  verdict"]
+    for level, stage, margin, estimate, less, extracted, needs, held in rows:
+        lines.append(f"{level:<6} {stage:<13} {margin:7.2f} {estimate:9.3f} {less:12.3f} {extracted:10.3f} "
+                     f"{needs:7.3f}  {'holds' if held else 'FAILS'}")
+    failed = [row for row in rows if not row[7]]
+
+    with open(args.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    if failed:
+        print("margin-check: FAIL, estimate less margin better than extracted at " +
+              ", ".join(f"{row[0]} {row[1]} ({row[4]:.3f} > {row[5]:.3f} ns)" for row in failed))
+    else:
+        print("margin-check: PASS, every stage's estimate less its margin is no better than the extracted slack")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
