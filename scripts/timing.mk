@@ -119,3 +119,67 @@ timing-checks:
 	  $(TIMING_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# ================================================================
+# Each check on a bad input and on a missing file
+# ================================================================
+
+# $(call expect_failure,NAME,VERDICT,COMMAND): COMMAND must exit non-zero
+# and print VERDICT, so that it failed for the reason intended.
+define expect_failure
+	@if $(3) > $(DEMO_DIR)/$(1).out 2>&1; then \
+	  echo "timing-fail-demo: FAIL, $(1) passed"; head -1 $(DEMO_DIR)/$(1).out; exit 1; \
+	elif ! grep -q "$(2)" $(DEMO_DIR)/$(1).out; then \
+	  echo "timing-fail-demo: FAIL, $(1) failed without '$(2)'"; head -3 $(DEMO_DIR)/$(1).out; exit 1; \
+	else \
+	  printf '%-26s %s\n' "$(1)" "$$(grep -m1 ': FAIL' $(DEMO_DIR)/$(1).out | cut -c1-110)"; \
+	fi
+endef
+
+DEMO_DIR            = $(TIMING_DIR)/demo
+DEMO_MISSING        = $(DEMO_DIR)/missing
+
+.PHONY: timing-fail-demo
+
+timing-fail-demo:
+	@rm -rf $(DEMO_DIR) && mkdir -p $(DEMO_DIR)
+	$(call expect_failure,flat-timing-bad,FAIL. negative slack,\
+	  $(TIMING_MAKE) flat-timing-case FLAT_CASE=tests/cases/flat_timing/tight_uncertainty.sdc)
+	$(call expect_failure,flat-timing-missing,FAIL. cannot run,\
+	  $(TIMING_MAKE) flat-timing TIMING_PART_SPEF=$(DEMO_MISSING).spef FLAT_DIR=$(DEMO_DIR)/flat_missing)
+	$(call expect_failure,flat-timing-unannotated,FAIL. cannot run,\
+	  $(TIMING_MAKE) flat-timing-case TIMING_PARTITIONS="u_part0 u_part1 u_part2")
+	$(call expect_failure,clock-check-bad,FAIL. insertion,\
+	  $(TIMING_MAKE) clock-check-case CLOCK_CASE=tests/cases/clock_check/late_source.sdc)
+	$(call expect_failure,clock-check-missing,FAIL. cannot run,\
+	  $(TIMING_MAKE) clock-check TIMING_TOP_NETLIST=$(DEMO_MISSING).v CLOCK_DIR=$(DEMO_DIR)/clock_missing)
+	$(call expect_failure,rc-correlation-bad,top Metal5,\
+	  $(TIMING_MAKE) rc-correlation RC_TABLE=tests/cases/rc_correlation/layer_rc_metal5.tcl \
+	  RC_DIR=$(DEMO_DIR)/rc_bad)
+	$(call expect_failure,rc-correlation-missing,FAIL. cannot run,\
+	  $(TIMING_MAKE) rc-correlation TIMING_TOP_DEF=$(DEMO_MISSING).def RC_DIR=$(DEMO_DIR)/rc_missing)
+	$(call expect_failure,margin-check-bad,case global_route,\
+	  $(TIMING_MAKE) margin-check-case)
+	$(call expect_failure,margin-check-missing,FAIL. cannot run,\
+	  $(TIMING_MAKE) margin-check TIMING_TOP_REPORTS=$(DEMO_MISSING) MARGIN_DIR=$(DEMO_DIR)/margin_missing)
+	@echo "timing-fail-demo: PASS, every check fails on its bad input and on a missing file"
+
+# One mode and corner is enough to show each timing check failing.
+.PHONY: flat-timing-case clock-check-case margin-check-case
+
+flat-timing-case:
+	@$(call timing_parasitics,$(DEMO_DIR)/flat,$(TIMING_PART_SPEF),$(TIMING_TOP_SPEF)) || \
+	  { echo "flat-timing: FAIL, cannot run: no parasitics"; exit 1; }
+	@$(call timing_session,$(FLAT_TIMING_RUN),scripts/flat_timing.tcl,$(DEMO_DIR)/flat,func,slow,func_slow,$(FLAT_CASE))
+	@python3 scripts/flat_timing_table.py --dir $(DEMO_DIR)/flat --modes func --corners slow
+
+clock-check-case:
+	@$(call timing_parasitics,$(DEMO_DIR)/clock,$(TIMING_PART_SPEF),$(TIMING_TOP_SPEF)) || \
+	  { echo "clock-check: FAIL, cannot run: no parasitics"; exit 1; }
+	@$(call timing_session,$(CLOCK_CHECK_RUN),scripts/clock_check.tcl,$(DEMO_DIR)/clock,func,slow,clock_slow,$(CLOCK_CASE))
+	@python3 scripts/clock_check.py --dir $(DEMO_DIR)/clock --corners slow
+
+margin-check-case:
+	@mkdir -p $(DEMO_DIR)/margin
+	@python3 scripts/margin_check.py --margins $(MARGIN_TABLE) --report $(DEMO_DIR)/margin/margin_check.rpt \
+	  --level case tests/cases/margin_check/reports
