@@ -209,11 +209,14 @@ def main():
         print(f"rc-correlation: FAIL, cannot run: {error}")
         return 1
 
-    lines = ["level  nets    layer       length um  share   estimate pF  extracted pF  error   judged"]
+    lines = ["level  nets    layer       length um  share   estimate pF  extracted pF  error   judged   "
+             "table fF/um  extracted fF/um"]
     for level, kind, layer, length, share, estimate, extracted, error, judged in rows:
         mark = ("over" if abs(error) > LIMIT else "within") if judged else "-"
+        per_length = (f"{1000 * estimate / length:12.4f} {1000 * extracted / length:16.4f}"
+                      if layer != "total" else "")
         lines.append(f"{level:<6} {kind:<7} {layer:<10} {length:11.0f} {share:6.1%} {estimate:12.3f} "
-                     f"{extracted:13.3f} {error:+7.1%}  {mark}")
+                     f"{extracted:13.3f} {error:+7.1%}  {mark:<7}{per_length}".rstrip())
     fits = ", ".join(f"{level} {share:.1%}" for level, share in explained.items())
     lines += ["",
               "A layer's extracted pF is a least-squares fit of the signal nets' extracted totals to their",
