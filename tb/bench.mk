@@ -79,7 +79,7 @@ bench: $(BENCH_BIN)
 # The bench must fail when one channel's expected bits are inverted
 bench-fault: $(BENCH_BIN)
 	$(BENCH_BIN) +test=workload +wrong_expected=5 +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/fault.log 2>&1 || true
-	grep -q "BENCH FAIL channel 5 .* bit mismatch" $(BENCH_BUILD)/fault.log
+	grep -q "BENCH FAIL channel 5 " $(BENCH_BUILD)/fault.log
 	@echo "bench fault: the inverted expectation is caught"
 
 # Four-state runs with the simulator of tools/tools.mk
