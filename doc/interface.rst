@@ -178,7 +178,7 @@ when that pass has ended. A write of the same value changes nothing.
 -----------------------
 
 Each partition has the registers below at its local address. ``N`` is
-``NCO_WIDTH`` (28).
+``NCO_WIDTH`` (32).
 
 =============== =============== ======== ============ ============================================================
 Local address   Name            Access   Reset        Fields
@@ -194,10 +194,11 @@ Local address   Name            Access   Reset        Fields
 =============== =============== ======== ============ ============================================================
 
 ``c`` runs from 0 to 20. The nominal defaults are the rate times 24 over
-115 MHz, scaled by ``2**N`` and rounded. At ``N = 28`` they are 114731648
-(0x6D6AA80) for E1 and 86496907 (0x527D68B) for DS1. ``P_GAIN`` resets to
+115 MHz, scaled by ``2**N`` and rounded. At ``N = 32`` they are 1835706370
+(0x6D6AA802) for E1 and 1383950505 (0x527D68A9) for DS1. ``P_GAIN`` resets to
 ``KP = N - 9``, ``KI = N - 20`` and ``LEAK = N - 12``. ``KP`` and ``KI`` are
-used as written, and ``LEAK`` is limited to ``N - 4``.
+used as written. ``LEAK`` reads back as written and is limited to ``N - 4``
+in use.
 
 6 Tributary processing seen at the ports
 ========================================
@@ -232,7 +233,12 @@ section 2.4 of the specification. A TU-12 or VT1.5 pointer increment removes
 one byte from the tributary and a decrement adds one. Each sets the channel's
 leak offset by -8 or +8 bits (``Λ ± 8 * 2**N``). The offset is then taken out
 in steps of ``2**LEAK`` phase units per service, so that the output absorbs
-the byte without a step in its rate.
+the byte without a step in its rate. ``Λ`` holds 16 whole bits and ``N``
+fraction bits and saturates. An adjustment or recentre takes effect at the
+channel's next service, within 24 cycles, and an adjustment changes ``Λ``
+after that service's leak step, so it enters the error from the following
+service. A channel that is not live runs no leak step or loop update, but
+adjustments still change its ``Λ``.
 
 6.3 Recentre
 ------------
@@ -241,7 +247,9 @@ A recentre sets the channel's fill to 256 bits by moving its read position
 to 256 bits behind its write position, clears its leak offset, keeps its
 integrator and marks the channel live. The channel sends no bit until its
 output word has been loaded from the new read position, which takes at most
-one service. The top sends a recentre for a tributary at the V2 byte whose
+one service. The service that recentres a channel, for a recentre or a
+slip, sends no bit and keeps the phase and integrator. The top sends a
+recentre for a tributary at the V2 byte whose
 pointer word leaves LOP or AIS, is the third equal new value, or carries an
 enabled NDF (also one with the active value). After its path leaves LOP or
 AIS, or the frame is found after LOF, the top sends one at the tributary's
@@ -323,8 +331,10 @@ Until then no byte is dealt, no ``trib_strobe`` rises and no register access
 is acknowledged. After the pass every channel is silent and every pointer is
 in LOP with active value 0.
 
-A write to ``P_MODE`` through the register port runs that partition's pass
-alone. Its acknowledge comes when the pass ends.
+The partition's pass also clears ``P_LIVE``, ``P_SLIP``, ``P_RECENTRE`` and
+every channel's positions, leak offset and pending events. A write to
+``P_MODE`` through the register port runs that partition's pass alone. Its
+acknowledge comes when the pass ends.
 
 8 Requests that meet
 ====================
@@ -338,10 +348,12 @@ Case                                          Outcome
 Register read of ``TU_STATUS`` against the    The interpreter has priority. The register read waits for a cycle in which the pointer store
 pointer interpreter                           is free (two in every four). If the tributary's entry is being updated in the same byte slot,
                                               the read returns the value before or after that update, and either is correct.
+Register read of ``P_FILL`` against the       The read is made at the channel's next service, within 24 cycles, and
+service wheel                                 returns the fill and offset as that service samples them.
 Register read of ``P_INTEG`` against the      The read is made in an idle slot of the 24-slot wheel in which the channel's bank is free,
 service wheel                                 within 24 cycles, and returns the value written by the channel's last service.
-Write to the elastic store against a refill   The write has priority. A refill waits for a cycle without a write. A refill never reads the
-read                                          word being written, because a live channel's fill stays between 32 and 480 bits.
+Write to the elastic store against a refill   The write has priority. A refill waits for a cycle without a write, and until the store
+read                                          holds the whole word at the read position, so it never reads a word being written.
 Register write against the clearing pass      The write is not acknowledged until the pass ends, and is then made. A write to ``P_MODE``
                                               during a pass starts a new pass after the current one.
 Register write of a partition register        Registers take the written value from the cycle after the write. A service that has already
@@ -402,7 +414,10 @@ Code   Name         Meaning
 7      .            reserved, ignored
 ====== ============ ==============================================================================
 
-``deal_data`` is not read with kinds 4 to 6.
+``deal_data`` is not read with kinds 4 to 6. C-bit votes are counted from
+each ``CBYTE``, decided at ``CLAST`` and cleared there, and the E1 S2
+decision is held from ``CLAST`` to ``SBYTE``. ``deal_chan`` values 21 to 31
+are never sent and their effect is not defined.
 
 ``cfg_req`` follows the same four-phase rule as ``reg_req``, in the
 ``core_clk`` domain. A partition in reset neither takes a deal nor

@@ -38,7 +38,7 @@ Tributaries                         63 E1 at 2.048 Mbit/s or 84 DS1 at 1.544 Mbi
 Service interval                    24 core cycles per channel, at most one bit
 Peak channel rate                   4.79 Mbit/s
 Fill lag, FIFO read to store write  13 cycles, fixed (limit 14)
-``NCO_WIDTH``                       28 bits (range 24 to 32)
+``NCO_WIDTH``                       32 bits (range 24 to 32)
 SRAMs                               17: one 256x32 in the top, one 512x32 and three 64x64 in each partition
 =================================== ============================================
 
@@ -282,7 +282,7 @@ integrator follows a frequency offset without a standing error. With
 ``KP = N - 9`` and ``KI = N - 20`` the loop gains are 2^-9 and 2^-20 bits
 per bit of error per service, which gives a critically damped loop with a
 time constant of about 1024 services (0.21 ms). A frequency offset of 50 ppm
-on an E1 moves the integrator by about 5,700 units at ``N = 28`` and leaves no
+on an E1 moves the integrator by about 91,800 units at ``N = 32`` and leaves no
 standing fill error. The leak of 8 bits at ``LEAK = N - 12`` takes 32,768
 services (6.8 ms), during which the rate departs from the source by 244
 ppm at most.
@@ -316,7 +316,9 @@ total                                               14
 The dealer adds the same repeater stages for every partition, so the lag is
 equal in all four. Assertions in the RTL hold each level to its share: 8
 cycles from the FIFO read to the deal port, and 5 from the deal port to the
-store write.
+store write, counted as register stages (input register, staging read,
+staging register, assembly, store write). A byte on the deal port in cycle
+``c`` is written at the end of cycle ``c + 4``.
 
 4 Memories
 ==========
