@@ -81,7 +81,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sdh",
+      "+test=ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,7 +60,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sdh",
+      "+test=ports"
     ],
     "instance": "dut.u_part0"
   },
