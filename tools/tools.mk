@@ -24,6 +24,10 @@ synthesize = env SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4)
 # Router
 # ================================================================
 
+# Timer sessions of the flat timing and clock checks
+FLAT_TIMING_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exit
+CLOCK_CHECK_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exit
+
 # $(call route,LEVEL,SCRIPT); FLOW_DIR and FLOW_CORNER pass through
 route = env FLOW_LEVEL=$(1) FLOW_THREADS=$(TOOL_THREADS) \
 	$(ROUTER_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(2)
@@ -31,6 +35,13 @@ route = env FLOW_LEVEL=$(1) FLOW_THREADS=$(TOOL_THREADS) \
 # ================================================================
 # Simulator
 # ================================================================
+
+# The simulator runs netlists with the kit's own cell models in a few
+# seconds, so no models are built from the Liberty. Netlists run without
+# the cell models' specify blocks, which hold only zero delays.
+SCAN_SHIFT_SIM_FLAGS    = -nospecify --threads $(CHECK_THREADS)
+RESET_RTL_SIM_FLAGS     = --threads $(CHECK_THREADS)
+RESET_NETLIST_SIM_FLAGS = -nospecify --threads $(CHECK_THREADS)
 
 # $(call simulate,FILES,TOP,SEED)
 simulate = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
