@@ -8,6 +8,8 @@ JOBS    ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include scripts/checks.mk
+include scripts/timing.mk
 
 .PHONY: ci ci-signoff ci-early ci-checks signoff clean
 

@@ -25,13 +25,7 @@ CHECK_COMMON_RTL    = rtl/common/ceu_pkg.sv $(filter-out rtl/common/ceu_pkg.sv,$
 CHECK_PART_RTL      = $(CHECK_COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 CHECK_TOP_RTL       = $(CHECK_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-# Simulator options of each step. The simulator runs the placed
-# netlists with the kit's own cell models in a few seconds, so no models
-# are built from the Liberty. Netlists run without the cell models'
-# specify blocks, which hold only zero delays.
-SCAN_SHIFT_SIM_FLAGS    = -nospecify --threads $(CHECK_THREADS)
-RESET_RTL_SIM_FLAGS     = --threads $(CHECK_THREADS)
-RESET_NETLIST_SIM_FLAGS = -nospecify --threads $(CHECK_THREADS)
+# Simulator options of each step come from tools/tools.mk.
 
 # $(call check_sim,DIR,HARNESS,FLAGS)
 check_sim = $(call simulate,-f $(1)/files.f $(3),$(2),1)

@@ -43,7 +43,6 @@ timing_session = { env TIMING_MODE=$(4) TIMING_CORNER=$(5) TIMING_PARTITIONS="$(
 # Flat timing
 # ================================================================
 
-FLAT_TIMING_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exit
 FLAT_DIR            = $(TIMING_DIR)/flat
 
 .PHONY: flat-timing
@@ -59,7 +58,6 @@ flat-timing:
 # Clock insertion, skew and budget split
 # ================================================================
 
-CLOCK_CHECK_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exit
 CLOCK_DIR           = $(TIMING_DIR)/clock
 
 .PHONY: clock-check
