@@ -29,7 +29,7 @@ CELL_GDS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
 
 .PHONY: tech tech-check tech-commit part top part-views part-check top-check \
         floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv \
-        part-route part-final top-route top-final layout
+        part-route part-final top-route top-final layout stream-check-fails
 
 # ================================================================
 # Technology set-up
@@ -240,6 +240,22 @@ floorplan-check-fails: tech
 	  echo "floorplan-check-fails: the check passed a bad floorplan"; exit 1; \
 	else \
 	  echo "floorplan-check-fails: the check failed as it should"; \
+	fi
+
+# ================================================================
+# GDS merge check on a bad input
+# ================================================================
+
+# The top merged without the partition's layout leaves a macro with no
+# GDS; the merge must fail on it.
+stream-check-fails: top-final-db
+	@if $(STREAM_PYTHON) flow/stages/stream_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --def build/top/13_final.def $(foreach lef,$(TOP_STREAM_LEF),--lef $(lef)) \
+	    $(foreach gds,$(filter-out build/part/13_final.gds,$(TOP_STREAM_GDS)),--gds $(gds)) \
+	    --out build/top/stream_check.gds; then \
+	  echo "stream-check-fails: the merge passed without the partition's layout"; exit 1; \
+	else \
+	  echo "stream-check-fails: the merge failed as it should"; \
 	fi
 
 # ================================================================

@@ -36,11 +36,15 @@ def main():
     config = options.lefdef_config
     config.map_file = os.path.join(os.path.dirname(os.path.abspath(args.tech)), config.map_file)
 
-    # LEF paths are given whole, so the vias do not depend on where the
-    # DEF lies; the cells' own layouts replace their LEF abstracts.
+    # The reader takes relative paths from the DEF's folder, and skips a
+    # LEF that it can't find with a warning only, so every path is made
+    # absolute. The cells' own layouts replace their LEF abstracts.
+    for path in args.lef + args.gds:
+        if not os.path.isfile(path):
+            sys.exit(f"stream_gds: {path} is missing")
     config.read_lef_with_def = False
-    config.lef_files = args.lef
-    config.macro_layout_files = args.gds
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     config.macro_resolution_mode = 0
 
     layout = db.Layout()
@@ -50,16 +54,21 @@ def main():
         sys.exit(f"stream_gds: {len(top)} top cells in {args.def_file}")
     top = top[0]
 
-    # Every macro that the DEF places must come from a layout file.
+    # Every macro that the DEF places must come from a layout file, and
+    # none may be left empty.
     laid = set()
     for path in args.gds:
         library = db.Layout()
         library.read(path)
         laid.update(cell.name for cell in library.each_cell())
     used = {layout.cell(index).name for index in top.each_child_cell()}
-    missing = sorted((used & macro_names(args.lef)) - laid)
+    macros = used & macro_names(args.lef)
+    missing = sorted(macros - laid)
     if missing:
         sys.exit("stream_gds: no layout for " + ", ".join(missing))
+    empty = sorted(name for name in macros if layout.cell(name).bbox().empty())
+    if empty:
+        sys.exit("stream_gds: empty layout for " + ", ".join(empty))
 
     # Only layers with a GDS number are written.
     for index in layout.layer_indexes():
