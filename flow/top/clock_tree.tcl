@@ -164,8 +164,9 @@ estimate_parasitics -placement
 
 # The partitions' registers sit part_register_arrival behind their
 # pins (from the partition's slow view). Buffers go into the tap, in the
-# rows below it, until the top's own registers come within half a
-# buffer's delay of the same mean arrival.
+# rows below it, until the top's own registers are no longer ahead of
+# that mean arrival. Routing then brings the top's registers about
+# 0.07 ns earlier than the estimate, more than the partitions'.
 proc partition_register_arrival {} {
     global partition_pins part_register_arrival
     set total 0.0
@@ -181,7 +182,7 @@ set tap_cells   clock_tap
 set tap_delays  0
 set gap [expr {[partition_register_arrival] - [mean_clock_arrival core_clk]}]
 puts [format "clock_tree: tap %.3f ns early before delay" $gap]
-while {$gap > 0.05 && $tap_delays < 40} {
+while {$gap > 0.0 && $tap_delays < 40} {
     incr tap_delays
     set delay [insert_buffer -net $tap_net -buffer_cell $tap_buffer \
                    -buffer_name clock_tap_delay_$tap_delays -net_name clock_tap_delay_$tap_delays \
