@@ -399,12 +399,12 @@ straps off the boundary. The figures of the present netlist are given below.
 ============================================ ======================
 Quantity                                     Value
 ============================================ ======================
-standard cells at synthesis                  221,950 um2
-scan flops over plain flops                  45,592 um2
-cells expected after repair (x 1.18)         315,700 um2
+standard cells at synthesis                  274,040 um2
+scan flops over plain flops                  47,857 um2
+cells expected after repair (x 1.18)         379,840 um2
 SRAMs (three 64x64, one 512x32)              231,187 um2
-outline                                      1029.60 x 1009.26 um
-utilization at placement                     50.2%
+outline                                      1029.60 x 1126.44 um
+utilization at placement                     49.8%
 ============================================ ======================
 
 The SRAMs are horizontal strips against the east edge, in data-flow order
@@ -483,7 +483,7 @@ that hold neither rows nor cells. A strip of 200.34 um along the south edge
 holds the top logic and the pointer SRAM, and a margin of 30.24 um above the
 partitions holds rows for the tributary buffers and antenna diodes. A few
 rows under each partition stay clear for its pins. The outline is 4248.00
-by 1239.84 um.
+by 1357.02 um.
 
 ======================= ============================================= ===========================
 Item                    Place                                         Note
@@ -595,9 +595,11 @@ the clock pins, whose leaf nets are about 11 um long.
 The top's ``core_clk`` registers and the pointer SRAM hang from a tap at
 the H-tree's centre, below which the tree builder makes their tree with a
 skew bound of 0.15 ns. Buffers (``sg13g2_buf_4``) are added to the tap,
-one at a time at the slow corner, until the top's registers come within
-half a buffer's delay of the partitions' mean register arrival, which is
-the pin's arrival plus the partition view's figure. ``tbus_clk`` and
+one at a time at the slow corner, until the top's registers are no longer
+ahead of the partitions' mean register arrival, which is the pin's arrival
+plus the partition view's figure. Routing then brings the top's registers
+about 0.07 ns further ahead than the placement estimate shows, which
+leaves them slightly ahead of the partitions' registers. ``tbus_clk`` and
 ``reg_clk`` get local trees from their pins with the same bound.
 
 9 Flow and margins
