@@ -39,6 +39,7 @@ route = env FLOW_LEVEL=$(1) FLOW_THREADS=$(TOOL_THREADS) \
 # The simulator runs netlists with the kit's own cell models in a few
 # seconds, so no models are built from the Liberty. Netlists run without
 # the cell models' specify blocks, which hold only zero delays.
+BENCH_SIM_FLAGS         = --threads 1
 SCAN_SHIFT_SIM_FLAGS    = -nospecify --threads $(CHECK_THREADS)
 RESET_RTL_SIM_FLAGS     = --threads $(CHECK_THREADS)
 RESET_NETLIST_SIM_FLAGS = -nospecify --threads $(CHECK_THREADS)
