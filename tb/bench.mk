@@ -95,6 +95,6 @@ bench-four-state: $(FOUR_STATE)/files.f
 	@rm -f $(FOUR_STATE)/verdicts
 	@printf "%s\n" $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I RUN sh -c ' \
 	  run=RUN; log=$(FOUR_STATE)/$$run.log; start=$$(date +%s.%N); \
-	  $(call simulate,-f $(FOUR_STATE)/files.f +incdir+tb -DFUNCTIONAL --threads 1 +test=$$run +period_ns=$(PERIOD_NS),ceu_tb,1) > $$log 2>&1; \
+	  $(call simulate,-f $(FOUR_STATE)/files.f +incdir+tb -DFUNCTIONAL $(BENCH_SIM_FLAGS) +test=$$run +period_ns=$(PERIOD_NS),ceu_tb,1) > $$log 2>&1; \
 	  end=$$(date +%s.%N); $(BENCH_VERDICT) >> $(FOUR_STATE)/verdicts'
 	$(call bench_report,$(FOUR_STATE)/verdicts)
