@@ -11,18 +11,23 @@ include tb/bench.mk
 include scripts/checks.mk
 include scripts/timing.mk
 
-.PHONY: ci ci-signoff ci-early ci-checks signoff clean
+.PHONY: ci ci-signoff-part ci-signoff-top ci-early ci-demos signoff clean
 
 # ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 ci:
-	$(MAKE) -j3 ci-signoff ci-flow
-	$(MAKE) ci-early ci-checks
+	$(MAKE) -j3 ci-signoff-part ci-signoff-top ci-flow
+	$(MAKE) ci-early ci-demos
 
-ci-signoff:
+ci-signoff-part:
 	signoff run signoff/ceu_part.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_part
+
+ci-signoff-top:
 	signoff run signoff/ceu_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_top
+
+# Own checks seen to fail on their bad inputs
+ci-demos: floorplan-check-fails model-check bench-fault
 
 ci-early:
 	signoff run signoff/ceu_part.toml -j 4 --early $(PART_PLACED_DEF) --out $(BUILD)/ci/early_part
@@ -30,3 +35,16 @@ ci-early:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------
+# Pictures for the README and the run records
+# ----------------------------------------------------------------
+PICTURES = runs/img/ceu_part_placed.png runs/img/ceu_top_placed.png \
+           runs/img/ceu_part_routed.png runs/img/ceu_top_routed.png
+
+.PHONY: pictures
+pictures: part-picture top-picture part-final top-final
+	convert build/part/6_detail_place.png -resize 500x -colors 64 runs/img/ceu_part_placed.png
+	convert build/top/6_detail_place.png  -resize 900x -colors 64 runs/img/ceu_top_placed.png
+	convert build/part/13_final.png       -resize 500x -colors 64 runs/img/ceu_part_routed.png
+	convert build/top/13_final.png        -resize 900x -colors 64 runs/img/ceu_top_routed.png
