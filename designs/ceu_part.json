@@ -4,7 +4,6 @@
     "rtl/common/ceu_pkg.sv",
     "rtl/common/ceu_clkgate.sv",
     "rtl/common/ceu_rst_sync.sv",
-    "rtl/common/ceu_sram_256x32.sv",
     "rtl/common/ceu_sram_512x32.sv",
     "rtl/common/ceu_sram_64x64.sv",
     "rtl/common/ceu_sync.sv",
@@ -37,6 +36,7 @@
   "bench": {
     "top": "ceu_tb",
     "files": [
+      "rtl/common/ceu_sram_256x32.sv",
       "rtl/top/ceu_au_ptr.sv",
       "rtl/top/ceu_dealer.sv",
       "rtl/top/ceu_frame_align.sv",

@@ -30,6 +30,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The top's pointer store, which the partition's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------
 # Port budgets, derived in the specification section 6
 # ----------------------------------------------------------------
