@@ -1,0 +1,27 @@
+=====================
+Bankside-CEU run list
+=====================
+
+Each run that decided something has a record in this folder. The table
+gives the stage reached and the main figures at the slow corner, from the
+flow's own reports unless the record says otherwise. Slacks are in ns, areas
+in um2, and a dot marks a figure that the run did not measure.
+
+====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
+Run    Date       Level    Stage reached   WNS       TNS      Hold    Overflow   DRC   Cells     Area
+====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
+R1     2026-12-20 part     synthesis       -0.204    -1.25    .       .          .     15,955    505,102 (synthesis)
+R2     2026-12-19 part     placement       +1.094    0        .       .          .     13,221    50.2% utilization
+R2     2026-12-19 top      placement       +0.747    0        .       .          .     9,299     84% utilization
+R3     2026-12-20 part     GDS             +1.202    0        +0.137  0          0     19,916    587,419
+R3     2026-12-20 top      GDS             -0.731    -171.9   +0.135  0          0     10,148    4,869,475
+R4     2026-12-20 both     bench, mutants  .         .        .       .          .     .         .
+====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
+
+Records:
+
+* ``r1_nco_width.rst``: size study of ``NCO_WIDTH``
+* ``r2_first_placement.rst``: first placement of both levels
+* ``r3_first_route.rst``: both levels routed to GDS, with the project's
+  timing checks
+* ``r4_bench_mutants.rst``: testbench, four-state runs and mutants
