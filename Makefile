@@ -29,7 +29,7 @@ ci-signoff-top:
 # Own checks seen to fail on their bad inputs
 ci-demos: floorplan-check-fails model-check bench-fault
 
-ci-early:
+ci-early: $(PART_PLACED_DEF) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/ceu_part.toml -j 4 --early $(PART_PLACED_DEF) --out $(BUILD)/ci/early_part
 	signoff run signoff/ceu_top.toml -j 4 --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top
 
