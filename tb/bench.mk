@@ -16,6 +16,7 @@ MODEL_FLAGS   = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THR
 .PHONY: model-check
 
 $(BENCH_BUILD)/model/Vceu_model_check: $(MODEL_FILES) tb/ceu_model_check.sv
+	@mkdir -p $(BENCH_BUILD)/model
 	$(VERILATOR) $(MODEL_FLAGS) --top ceu_model_check -Mdir $(BENCH_BUILD)/model \
 	  $(MODEL_FILES) tb/ceu_model_check.sv
 
@@ -53,6 +54,7 @@ FOUR_STATE    = $(BENCH_BUILD)/four_state
 .PHONY: bench bench-build bench-fault bench-four-state
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_DEPS)
+	@mkdir -p $(BENCH_BUILD)/verilator
 	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_BUILD)/verilator $(KIT_FILES) $(RTL_FILES) $(BENCH_FILES)
 
 bench-build: $(BENCH_BIN)
