@@ -6,7 +6,8 @@ design  = "designs/ceu_part.json"
 
 [files]
 synth = "build/part/synth/synth.v"
-def   = "build/part/6_detail_place.def"
+def   = "build/part/13_final.def"
+gds   = "build/part/13_final.gds"
 
 # ----------------------------------------------------------------
 # Modes

@@ -6,7 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/top/synth/synth.v"
-def   = "build/top/6_detail_place.def"
+def   = "build/top/13_final.def"
+gds   = "build/top/13_final.gds"
 
 # ----------------------------------------------------------------
 # Modes
@@ -36,6 +37,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "ceu_part"
 lef  = "build/part/views/ceu_part.lef"
+gds  = "build/part/13_final.gds"
 lib  = { slow = "build/part/views/ceu_part_slow.lib", typical = "build/part/views/ceu_part_typ.lib", fast = "build/part/views/ceu_part_fast.lib" }
 
 # ----------------------------------------------------------------
