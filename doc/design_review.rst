@@ -17,7 +17,7 @@ eased.
 
 The findings are listed below with the run or check that covers each. A
 cover marked *open* has not run yet, and the reason is given in the
-README's list of open items.
+README's list of open items. Runs are those of the run list in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,49 +32,49 @@ README's list of open items.
      - serious
      - After a core reset or power-up the DPLL entry of a channel is unknown. Its first service writes the unknown value back and the channel never recovers. Pointer and staging entries keep stale state.
      - Every SRAM is written with zero at every address after the release and on a mode change. No byte is dealt, no strobe rises and no register access is acknowledged until the pass ends (interface, section 7.2).
-     - bench runs ``rst_core`` and ``mode``; four-state reset simulation (*open*)
+     - bench runs ``ports`` (core reset alone, ``P_MODE`` write during the pass) and ``sdh`` (mode change in mid-traffic); the four-state reset check on the RTL and the placed netlists
    * - R2
      - serious
      - A TU-12 NDF jump of 40 bytes moves an E1 fill by about 290 bits, past the 512-bit store. Leaving LOP or AIS starts from an arbitrary fill that the loop cannot remove at 50 ppm.
      - The top sends a recentre at V2 on NDF, on a new pointer, and on leaving LOP, AIS or LOF. It sets the fill to 256 bits, clears the leak offset and keeps the integrator (interface, section 6.3).
-     - bench runs ``tu_pointer`` and ``alarms``
+     - bench runs ``workload`` (VT1.5 NDF both ways, new pointer, LOP and AIS exits) and ``sdh`` (TU-12 NDF both ways, AIS exit), each checking every bit and no slip afterwards
    * - R3
      - serious
      - The top's only power layer, TopMetal2, runs parallel to the Metal1 rails, so most rows of the top strip reach no supply, and the 256x32 SRAM's Metal4 pins have no strap.
      - Vertical TopMetal1 straps in the top strip, tied to the rails and to TopMetal2, and Metal5 straps over the 256x32 (specification, section 7).
-     - grid check of the top's flow; sign-off grid and ir at the top (*open*)
+     - the power-grid check of each level's flow; sign-off grid at the partition (run R5); sign-off grid and ir at the top (*open*)
    * - R4
      - serious
      - The partitions launch ``trib_*`` and their scan outputs about 2 ns ahead of the top registers' mean, so the port-register window fails for 168 outputs.
      - The partition instances are listed as clocked apart for port timing, because their registers sit at the top's mean behind the pin.
-     - sign-off clocks at the top and the flat timing script (*open*)
+     - the flat timing script on both routed levels (run R3); sign-off clocks at the top (*open*)
    * - R5
      - serious
      - The partition clock runs about 2.3 mm around the SRAM strips to the farthest output register, 2.1 to 2.4 ns against a budget of 1.6 ns.
      - Clock pin at the foot of the west routing column. Budget 2.4 ns top, 2.2 ns partition, 0.5 ns margin. Skew 0.15 between copies, 0.35 inside a copy, 0.20 top against partitions (specification, section 8).
-     - insertion and skew script on the flat design (*open*)
+     - the clock check on the flat design: 3.651 ns insertion and 0.345 ns skew at the slow corner (run R3)
    * - R6
      - minor
      - The fill-lag table gave ``payload_map`` no cycle, so its spare cycle did not exist.
      - ``payload_map`` has its own cycle, and the table sums to 13 plus one spare (specification, section 3.5).
-     - RTL assertions on each level's share of the lag, active in every bench run
+     - RTL assertions on each level's share of the lag (8 and 5 cycles), active in every bench run
    * - R7
      - minor
      - The 168 ``trib_*`` port buffers would sit in the south strip, 1.19 mm from their pins.
      - A margin of about 30 um above the partitions holds the port buffers and antenna diodes.
-     - floorplan check in CI; sign-off electrical at the top (*open*)
+     - the floorplan check in CI; sign-off electrical at the top (*open*)
    * - R8
      - minor
      - A core reset alone reset the FIFO's read pointer but left its write pointer, so stale entries were read after the release.
      - The synchronized core reset indication also holds the write pointer at zero.
-     - bench run ``rst_core``
+     - bench run ``ports`` (core reset alone in mid-traffic, first bytes after the release)
    * - R9
      - minor
      - A register reset during a write cleared address and data while the core was capturing them.
      - Only the request flop and the acknowledge synchronizer are reset. Address, write flag and data have no reset.
-     - bench run ``rst_reg``
+     - bench run ``ports`` (register reset alone during writes and reads at seven offsets)
    * - R10
      - minor
      - A core reset dropped ``reg_ack`` while ``reg_req`` was still high, so the write was made twice.
      - ``reg_ack`` stays high until ``reg_req`` falls. A core reset only holds back an acknowledge not yet given.
-     - bench run ``rst_core``
+     - bench run ``ports`` (core reset during an acknowledged write, checked for a held ``reg_ack`` and a single write)
