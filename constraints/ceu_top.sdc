@@ -168,3 +168,16 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------
+# Layout mode: scan enable into the slow domains
+# ----------------------------------------------------------------
+
+# scan_en is free only in the layout's own mode, so that shift paths get
+# hold repair. Its paths into the tbus_clk and reg_clk registers count
+# from core_clk's mean arrival, which the 8 ns crossing bound cannot hold.
+# Both sign-off modes hold scan_en constant, and in shift the registers
+# run at 40 ns, so these paths are bounded by half that period.
+if {$ceu_mode eq "flow"} {
+    set_max_delay 20.0 -from [get_ports scan_en] -to [get_clocks {tbus_clk reg_clk}]
+}

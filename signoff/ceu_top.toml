@@ -45,7 +45,7 @@ lib  = { slow = "build/part/views/ceu_part_slow.lib", typical = "build/part/view
 # ----------------------------------------------------------------
 [[timing.offset]]
 name   = ["u_part0", "u_part1", "u_part2", "u_part3"]
-reason = "each partition's registers sit about 2 ns behind its clock pin, at the mean arrival of the top's own registers, and launch the trib outputs and the partition scan ports"
+reason = "each partition's registers sit about 1.4 ns behind its clock pin at the slow corner, at the mean arrival of the top's own registers, and launch the trib outputs and the partition scan ports"
 
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
