@@ -33,6 +33,17 @@ ci-early: $(PART_PLACED_DEF) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/ceu_part.toml -j 4 --early $(PART_PLACED_DEF) --out $(BUILD)/ci/early_part
 	signoff run signoff/ceu_top.toml -j 4 --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top
 
+# ----------------------------------------------------------------
+# Sign-off of both levels from a clean checkout
+# ----------------------------------------------------------------
+ROUTED_CHECKS = PART_CHECK_DEF=build/part/13_final.def TOP_CHECK_DEF=build/top/13_final.def
+
+signoff: layout part-views
+	$(MAKE) checks $(ROUTED_CHECKS)
+	$(MAKE) timing-checks
+	signoff run signoff/ceu_part.toml -j $(JOBS) --out $(BUILD)/signoff/ceu_part
+	signoff run signoff/ceu_top.toml -j $(JOBS) --out $(BUILD)/signoff/ceu_top
+
 clean:
 	rm -rf $(BUILD)/*
 

@@ -69,7 +69,7 @@ scan-shift-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 # Four-state reset
 # ================================================================
 
-# $(call reset_xcheck,LEVEL,NAME,SOURCES,FLAGS,EXTRA)
+# $(call reset_xcheck,LEVEL,NAME,SOURCES,FLAGS,EXTRA); netlists take the package for the expected register values
 reset_xcheck = python3 scripts/reset_xcheck.py --level $(1) --design $(2) --sources $(3) \
 	--models $(CHECK_SRAMS) $(CHECK_CELLS) --out $(CHECKS_DIR)/reset_xcheck_$(2) $(5) \
 	--simulate "$(call check_sim,$(CHECKS_DIR)/reset_xcheck_$(2),reset_xcheck_tb,$(4))"
@@ -83,10 +83,10 @@ reset-xcheck-rtl-top:
 reset-xcheck-rtl: reset-xcheck-rtl-part reset-xcheck-rtl-top
 
 reset-xcheck-part: $(PART_CHECK_NETLIST)
-	@$(call reset_xcheck,part,part,$(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+	@$(call reset_xcheck,part,part,rtl/common/ceu_pkg.sv $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
 reset-xcheck-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
-	@$(call reset_xcheck,top,top,$(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+	@$(call reset_xcheck,top,top,rtl/common/ceu_pkg.sv $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
 checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top
 

@@ -236,7 +236,7 @@ module reset_xcheck_tb;
       end
     join
     expect_read(12'h001, 32'h0000_0000);
-    expect_read(12'hE02, 32'h0010_0813);
+    expect_read(12'hE02, {11'd0, 5'(ceu_pkg::NCO_WIDTH - 12), 3'd0, 5'(ceu_pkg::NCO_WIDTH - 20), 3'd0, 5'(ceu_pkg::NCO_WIDTH - 9)});
 
     report_verdict();
   end
@@ -369,7 +369,7 @@ module reset_xcheck_tb;
 
     // first cycle after the release, held through the clearing pass
     @(negedge core_clk);
-    expect_read(9'h002, 32'h0010_0813);
+    expect_read(9'h002, {11'd0, 5'(ceu_pkg::NCO_WIDTH - 12), 3'd0, 5'(ceu_pkg::NCO_WIDTH - 20), 3'd0, 5'(ceu_pkg::NCO_WIDTH - 9)});
     dealing = 1'b1;
     repeat (1200) @(negedge core_clk);
 
@@ -388,7 +388,7 @@ module reset_xcheck_tb;
     repeat (10) @(negedge core_clk);
     core_rst_n = 1'b1;
     @(negedge core_clk);
-    expect_read(9'h001, 32'h06D6_AA80);
+    expect_read(9'h001, 32'(ceu_pkg::NOMINAL_E1));
     dealing = 1'b1;
     repeat (600) @(negedge core_clk);
 
