@@ -14,8 +14,9 @@ R1     2026-12-20 part     synthesis       -0.204    -1.25    .       .         
 R2     2026-12-19 part     placement       +1.094    0        .       .          .     13,221    50.2% utilization
 R2     2026-12-19 top      placement       +0.747    0        .       .          .     9,299     84% utilization
 R3     2026-12-20 part     GDS             +1.202    0        +0.137  0          0     19,916    587,419
-R3     2026-12-20 top      GDS             -0.731    -171.9   +0.135  0          0     10,148    4,869,475
+R3     2026-12-20 top      GDS             +0.551    0        +0.139  0          0     10,148    4,869,475
 R4     2026-12-20 both     bench, mutants  .         .        .       .          .     .         .
+R5     2026-12-20 part     sign-off        +1.197    0        +0.123  0          0     19,912    356,232 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -25,3 +26,4 @@ Records:
 * ``r3_first_route.rst``: both levels routed to GDS, with the project's
   timing checks
 * ``r4_bench_mutants.rst``: testbench, four-state runs and mutants
+* ``r5_first_signoff.rst``: first whole sign-off run of the partition

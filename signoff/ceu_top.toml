@@ -88,3 +88,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[rebuilt]]
 committed = "flow/tech/sg13g2/*.tcl"
 built     = "build/tech/*.tcl"
+
+# ----------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------
+# The top holds over 10,000 cells of its own, so its runs leave out the
+# kit's extra rules as a release run does. The partition runs them in full.
+[decks]
+extra_rules = false
