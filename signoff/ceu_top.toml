@@ -96,3 +96,46 @@ built     = "build/tech/*.tcl"
 # kit's extra rules as a release run does. The partition runs them in full.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------
+# Clock-domain crossings, specification section 5
+# ----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tbus_rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_ctrl.tbus_ready"]
+reason = "the core reset indication, synchronized into tbus_clk, holds the FIFO's write side in reset so that both pointers restart together"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tbus_fifo.write_gray", "u_tbus_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_if.request", "u_reg_if.core_ack", "u_reg_if.reg_ack"]
+reason = "four-phase register handshake: request, core acknowledge and held acknowledge each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_ctrl.core_ready"]
+reason = "the end of the core's clearing pass, a level that enables the FIFO's write side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tbus_fifo.entry"]
+reason = "FIFO words are read only behind the synchronized write pointer, and are held from their write until then"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_if.field_write", "u_reg_if.field_address", "u_reg_if.field_data"]
+reason = "the request's fields are held while the request is up and are taken in core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_if.core_read_data"]
+reason = "the read data is held while the core acknowledge is up and is taken in reg_clk only after the synchronized acknowledge"
