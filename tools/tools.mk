@@ -53,9 +53,7 @@ simulate = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
 
 # The checker refuses a path through a link and inputs in its working
 # folder, so it runs in the real folder with its inputs one below.
-# Scan outputs leave both designs, and scan_en is held at 0. The RTL
-# reads past the end of its 21-entry arrays, which simulates as x, so
-# an x of the reference may take any value.
+# Scan outputs leave both designs, and scan_en is held at 0.
 
 # $(call equiv_reference,TOP,FILES,MACROS,DIR)
 equiv_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_CELL_LIB) \
@@ -72,7 +70,6 @@ define equiv_job
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip '$(KIT_CELL_LIB)' $(foreach macro,$(3),'$(KIT_SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib')))]" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(strip $(2)))]" \
 	  "control_rule: off" \
