@@ -17,6 +17,7 @@ R3     2026-12-20 part     GDS             +1.202    0        +0.137  0         
 R3     2026-12-20 top      GDS             +0.551    0        +0.139  0          0     10,148    4,869,475
 R4     2026-12-20 both     bench, mutants  .         .        .       .          .     .         .
 R5     2026-12-20 part     sign-off        +1.197    0        +0.123  0          0     19,912    356,232 (cells)
+R6     2026-12-20 top      sign-off        +1.282    0        +0.132  0          0     10,010    180,010 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -27,3 +28,4 @@ Records:
   timing checks
 * ``r4_bench_mutants.rst``: testbench, four-state runs and mutants
 * ``r5_first_signoff.rst``: first whole sign-off run of the partition
+* ``r6_top_signoff.rst``: sign-off of the top's logic, timing, layout and decks
