@@ -5,6 +5,10 @@ SHELL   := /bin/bash
 BUILD   := build
 JOBS    ?= 8
 
+# Kit and platform folders of this machine, where the environment names none
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
