@@ -25,10 +25,10 @@ ci:
 	$(MAKE) ci-early ci-demos
 
 ci-signoff-part:
-	signoff run signoff/ceu_part.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_part
+	signoff run signoff/ceu_part.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_part
 
 ci-signoff-top:
-	signoff run signoff/ceu_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_top
+	signoff run signoff/ceu_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
 
 # Own checks seen to fail on their bad inputs
 ci-demos: floorplan-check-fails model-check bench-fault
