@@ -18,6 +18,7 @@ R3     2026-12-20 top      GDS             +0.551    0        +0.139  0         
 R4     2026-12-20 both     bench, mutants  .         .        .       .          .     .         .
 R5     2026-12-20 part     sign-off        +1.197    0        +0.123  0          0     19,912    356,232 (cells)
 R6     2026-12-20 top      sign-off        +1.282    0        +0.132  0          0     10,010    180,010 (cells)
+R7     2026-12-20 part     sign-off        +1.197    0        +0.123  0          0     19,912    356,232 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -29,3 +30,5 @@ Records:
 * ``r4_bench_mutants.rst``: testbench, four-state runs and mutants
 * ``r5_first_signoff.rst``: first whole sign-off run of the partition
 * ``r6_top_signoff.rst``: sign-off of the top's logic, timing, layout and decks
+* ``r7_part_signoff.rst``: second whole sign-off of the partition, recorded
+  in ``signoff.csv``
