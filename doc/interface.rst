@@ -130,7 +130,8 @@ top-level register takes about 8 ``reg_clk`` cycles from ``reg_req`` to
 ``reg_ack``, and an access to a partition about 10.
 
 Every address is a 32-bit register. Reads of an unlisted address return 0,
-and writes to it are acknowledged and ignored. Reserved bits read as 0.
+and writes to it are acknowledged and ignored, as fast as a plain register
+of the same window. Reserved bits read as 0.
 
 5.2 Address map
 ---------------
