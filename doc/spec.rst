@@ -617,23 +617,34 @@ set-and-reset scan flop and the drive-2 flops, and the pads. Clock trees use
 ``_2`` and the three delay cells. The routing tracks follow the cells' grid
 of 0.48 um across and 0.42 um up on Metal1 to Metal5.
 
-The first per-layer RC table is taken from the kit's extraction rules. A
-layer's capacitance is that of a minimum wire over the layer below with a
-neighbour one track away on each side, and its resistance that of the
-rules' plain wire. It is to be correlated with extraction once the levels
-are routed, within 10% of the extracted wire capacitance.
+Each level has its own per-layer RC table. Resistance is that of the kit's
+plain wire. The first table took each layer's capacitance from the kit's
+extraction rules, for a minimum wire over the layer below with a neighbour
+one track away on each side, and came out 15% above extraction in the
+partition and 7% at the top (run R3). Capacitance is now calibrated on
+extraction. For each layer that carries at least 2% of a level's routed
+signal wire, the capacitance is a least-squares fit of the signal nets'
+extracted totals to their routed lengths. The other layers take the kit's
+value scaled by the fitted layers' mean ratio of fit to kit. The estimate
+before routing uses the fitted layers' mean weighted by their share of the
+wire, and for clock nets the extracted clock capacitance per micron. The
+calibration is checked on the next layout, which it shapes, and must stay
+within 10% of extraction at both levels.
 
-=========== ======================== =========================
-Layer       Resistance (kohm/um)     Capacitance (pF/um)
-=========== ======================== =========================
-Metal1      6.88e-4                  1.69e-4
-Metal2      4.40e-4                  1.76e-4
-Metal3      4.40e-4                  1.72e-4
-Metal4      4.40e-4                  1.73e-4
-Metal5      4.40e-4                  1.72e-4
-TopMetal1   1.10e-5                  1.83e-4
-TopMetal2   5.50e-6                  1.30e-4
-=========== ======================== =========================
+The table below gives the calibrated capacitance, fitted on the routed
+levels at commit 8706e40 (run R8).
+
+=========== ======================== ========================= =========================
+Layer       Resistance (kohm/um)     Partition C (pF/um)       Top C (pF/um)
+=========== ======================== ========================= =========================
+Metal1      6.88e-4                  1.40e-4 (scaled)          1.57e-4 (scaled)
+Metal2      4.40e-4                  1.56e-4                   1.45e-4
+Metal3      4.40e-4                  1.47e-4                   1.73e-4
+Metal4      4.40e-4                  1.38e-4                   1.23e-4
+Metal5      4.40e-4                  1.33e-4                   1.62e-4
+TopMetal1   1.10e-5                  1.52e-4 (scaled)          1.70e-4 (scaled)
+TopMetal2   5.50e-6                  1.08e-4 (scaled)          1.21e-4 (scaled)
+=========== ======================== ========================= =========================
 
 9.2 Stages
 ----------

@@ -69,6 +69,7 @@ proc read_constraints {} {
     set ::ceu_mode flow
     read_sdc constraints/$top.sdc
     uplevel #0 {source build/tech/layer_rc.tcl}
+    uplevel #0 [list source build/tech/layer_rc_$level.tcl]
     set_wire_rc -signal {*}[set ::tech_${level}_wire_rc]
     set_wire_rc -clock  {*}[set ::tech_${level}_clock_rc]
     set_routing_layers -signal [join [set ::tech_${level}_signal_layers] -] \

@@ -75,15 +75,24 @@ clock-check:
 
 TIMING_PART_DEF     ?= build/part/13_final.def
 TIMING_TOP_DEF      ?= build/top/13_final.def
-RC_TABLE            ?= flow/tech/sg13g2/layer_rc.tcl
+RC_PART_TABLE       ?= flow/tech/sg13g2/layer_rc_part.tcl
+RC_TOP_TABLE        ?= flow/tech/sg13g2/layer_rc_top.tcl
 RC_DIR              = $(TIMING_DIR)/rc
+RC_LEVELS           = --level part $(TIMING_PART_DEF) $(TIMING_PART_SPEF) $(RC_PART_TABLE) \
+                      --level top $(TIMING_TOP_DEF) $(TIMING_TOP_SPEF) $(RC_TOP_TABLE)
 
-.PHONY: rc-correlation
+.PHONY: rc-correlation rc-calibrate
 
 rc-correlation:
 	@mkdir -p $(RC_DIR)
-	@python3 scripts/rc_correlation.py --table $(RC_TABLE) --report $(RC_DIR)/rc_correlation.rpt \
-	  --level part $(TIMING_PART_DEF) $(TIMING_PART_SPEF) --level top $(TIMING_TOP_DEF) $(TIMING_TOP_SPEF)
+	@python3 scripts/rc_correlation.py --report $(RC_DIR)/rc_correlation.rpt $(RC_LEVELS)
+
+# A new calibration from the routed levels, for the technology set-up
+# (then make tech-commit). RC_SOURCE names the run and commit.
+rc-calibrate:
+	@mkdir -p $(RC_DIR)
+	-@python3 scripts/rc_correlation.py --report $(RC_DIR)/rc_calibration.rpt $(RC_LEVELS) \
+	  --fit-out flow/tech/rc_calibration.tcl --source "$(RC_SOURCE)"
 
 # ================================================================
 # Stage margins
@@ -152,7 +161,7 @@ timing-fail-demo:
 	$(call expect_failure,clock-check-missing,FAIL. cannot run,\
 	  $(TIMING_MAKE) clock-check TIMING_TOP_NETLIST=$(DEMO_MISSING).v CLOCK_DIR=$(DEMO_DIR)/clock_missing)
 	$(call expect_failure,rc-correlation-bad,top Metal5,\
-	  $(TIMING_MAKE) rc-correlation RC_TABLE=tests/cases/rc_correlation/layer_rc_metal5.tcl \
+	  $(TIMING_MAKE) rc-correlation RC_TOP_TABLE=tests/cases/rc_correlation/layer_rc_metal5.tcl \
 	  RC_DIR=$(DEMO_DIR)/rc_bad)
 	$(call expect_failure,rc-correlation-missing,FAIL. cannot run,\
 	  $(TIMING_MAKE) rc-correlation TIMING_TOP_DEF=$(DEMO_MISSING).def RC_DIR=$(DEMO_DIR)/rc_missing)

@@ -10,6 +10,7 @@ read_db $build_dir/6_detail_place.odb
 set ceu_mode $env(FLOW_MODE)
 read_sdc constraints/$top.sdc
 source build/tech/layer_rc.tcl
+source build/tech/layer_rc_$level.tcl
 set_wire_rc -signal {*}[set tech_${level}_wire_rc]
 set_wire_rc -clock  {*}[set tech_${level}_clock_rc]
 estimate_parasitics -placement
