@@ -37,7 +37,9 @@ check_sim = $(call simulate,-f $(1)/files.f $(3),$(2),1)
 # Netlists of the placed or routed levels
 # ================================================================
 
-$(CHECKS_DIR)/part.v $(CHECKS_DIR)/top.v: TOOL_THREADS = $(CHECK_THREADS)
+# Private, so that the layout stages behind these keep their own thread
+# count, which is part of each stage's input hash.
+$(CHECKS_DIR)/part.v $(CHECKS_DIR)/top.v: private TOOL_THREADS = $(CHECK_THREADS)
 
 $(CHECKS_DIR)/part.v: $(PART_CHECK_DEF) scripts/netlist_from_def.tcl
 	@mkdir -p $(CHECKS_DIR)
