@@ -12,10 +12,10 @@ set_dont_use [get_lib_cells -quiet $tech_dont_use]
 # ----------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the clock nets too, so no cluster
-# takes more sinks. The skew bound stops the builder from spending skew
-# on timing, and leaves 0.10 ns of the copy's 0.35 ns to routing and derates.
+# takes more sinks. Routing and derates added about 0.14 ns to the
+# builder's own skew, so the bound is 0.15 ns, well inside the copy's 0.35.
 clock_tree_synthesis -root_buf $tech_clock_root -buf_list $tech_clock_buffers \
-    -sink_clustering_size 8 -max_skew 0.25
+    -sink_clustering_size 8 -max_skew 0.15
 set ::clock_tree_built 1
 
 detailed_placement
