@@ -10,6 +10,7 @@ TECH_FILES      = $(TECH_DIR)/cells.tcl $(TECH_DIR)/layers.tcl \
 KIT_INPUTS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                   $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_FITS         = $(sort $(wildcard flow/tech/rc_fits/*.tcl))
 STAGE           = flow/stage.sh
 PICTURE_TOOL   ?= openroad
 
@@ -37,7 +38,7 @@ CELL_GDS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
 # ================================================================
 
 tech:
-	@$(STAGE) $(TECH_DIR)/layer_rc.tcl flow/tech/make_tech.tcl flow/tech/rc_calibration.tcl $(KIT_INPUTS) -- \
+	@$(STAGE) $(TECH_DIR)/layer_rc.tcl flow/tech/make_tech.tcl $(RC_FITS) $(KIT_INPUTS) -- \
 	  tclsh flow/tech/make_tech.tcl $(TECH_DIR)
 
 # The committed set-up must equal what the script makes from the kit.

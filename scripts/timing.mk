@@ -87,12 +87,14 @@ rc-correlation:
 	@mkdir -p $(RC_DIR)
 	@python3 scripts/rc_correlation.py --report $(RC_DIR)/rc_correlation.rpt $(RC_LEVELS)
 
-# A new calibration from the routed levels, for the technology set-up
-# (then make tech-commit). RC_SOURCE names the run and commit.
+# One more calibration sample from the routed levels, for the technology
+# set-up (then make tech-commit). RC_COMMIT is the commit of the layouts,
+# and RC_RUN the run that made them.
 rc-calibrate:
+	@test -n "$(RC_COMMIT)" -a -n "$(RC_RUN)" || { echo "rc-calibrate: set RC_COMMIT and RC_RUN"; exit 1; }
 	@mkdir -p $(RC_DIR)
 	-@python3 scripts/rc_correlation.py --report $(RC_DIR)/rc_calibration.rpt $(RC_LEVELS) \
-	  --fit-out flow/tech/rc_calibration.tcl --source "$(RC_SOURCE)"
+	  --fit-out flow/tech/rc_fits/$(RC_COMMIT).tcl --source "routed levels at commit $(RC_COMMIT) (run $(RC_RUN))"
 
 # ================================================================
 # Stage margins

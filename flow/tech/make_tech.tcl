@@ -272,15 +272,35 @@ foreach name $routing_layers {
 # Calibration: the kit's value assumes a neighbour on both sides of every
 # wire and came out 8 to 40% above extraction on the routed levels. Each
 # level's table takes, for each layer that carries a share of its signal
-# wire, the capacitance fitted to extraction (flow/tech/rc_calibration.tcl,
-# written by the RC correlation script); the other layers take the kit's
-# value scaled by the fitted layers' mean ratio of fit to kit.
-set calibration [file join [file dirname [info script]] rc_calibration.tcl]
-if {![file exists $calibration]} {
-    puts stderr "make_tech: no calibration file $calibration"
+# wire, the capacitance fitted to extraction, averaged over the routed
+# layouts in flow/tech/rc_fits (written by the RC correlation script); a
+# layer's fit moved by up to 10% from one layout to the next. The other
+# layers take the kit's value scaled by the fitted layers' mean ratio of
+# fit to kit.
+set fit_files [lsort [glob -nocomplain -directory [file join [file dirname [info script]] rc_fits] *.tcl]]
+if {![llength $fit_files]} {
+    puts stderr "make_tech: no calibration in flow/tech/rc_fits"
     exit 1
 }
-source $calibration
+foreach path $fit_files {
+    array unset tech_rc_fit
+    source $path
+    foreach key [array names tech_rc_fit] {
+        lassign $tech_rc_fit($key) c share
+        lappend fit_samples($key) [list $c $share]
+    }
+}
+array unset tech_rc_fit
+foreach key [array names fit_samples] {
+    set c_sum 0.0
+    set share_sum 0.0
+    foreach sample $fit_samples($key) {
+        set c_sum     [expr {$c_sum + [lindex $sample 0]}]
+        set share_sum [expr {$share_sum + [lindex $sample 1]}]
+    }
+    set count [llength $fit_samples($key)]
+    set tech_rc_fit($key) [list [expr {$c_sum / $count}] [expr {$share_sum / $count}]]
+}
 
 proc level_table {level} {
     global routing_layers kit tech_rc_fit
@@ -343,7 +363,7 @@ foreach level {part top} {
         lappend lines [format "set_layer_rc -via   %-9s -resistance %.4e" $name [expr {$layer($name,resistance) / 1000.0}]]
     }
     write_file $out_dir/layer_rc_$level.tcl "layer_rc_$level.tcl  per-layer RC table of the $level level" $lines \
-        "the installed kit and flow/tech/rc_calibration.tcl"
+        "the installed kit and flow/tech/rc_fits"
     lassign $wire r c
     lappend wire_lines [format "set tech_%s_wire_rc  %s\{-resistance %.4e -capacitance %.4e\}" \
         $level [string repeat " " [expr {4 - [string length $level]}]] $r $c]
@@ -351,6 +371,6 @@ foreach level {part top} {
         $level [string repeat " " [expr {4 - [string length $level]}]] [mean_r $clock_layers($level)] $clock_c]
 }
 write_file $out_dir/layer_rc.tcl "layer_rc.tcl  wire RC of each level before routing" $wire_lines \
-    "the installed kit and flow/tech/rc_calibration.tcl"
+    "the installed kit and flow/tech/rc_fits"
 
 puts "make_tech: [llength $dont_use] cells barred, [llength $routing_layers] routing layers, tables in $out_dir"
