@@ -701,15 +701,18 @@ room for pin access in detailed routing.
 Each stage from placement through routing carries a setup margin, so that
 its estimated worst slack less the margin is no better than the extracted
 one. Each stage repairs setup to its margin, which ``flow/margins.tcl``
-holds. The margins below are the planned starting values. They are to be
-set from the first routed and extracted run of each level, and until then
-they are not calibrated.
+holds. The planned values held on the first routed runs (R3), and the
+calibrated RC tables of run R8 made the top's placement estimate 0.32 ns
+better than its extracted slack, since placement is timed before the
+trees. The placement margin was raised to 0.40 ns for that. The table
+below gives the margins and the least margin that each stage needed in
+run R8.
 
-=========================== ==================
-Stage                       Setup margin (ns)
-=========================== ==================
-detailed placement          0.30
-clock tree                  0.20
-global routing              0.10
-detailed routing            0.05
-=========================== ==================
+=========================== ================== ================== ==================
+Stage                       Setup margin (ns)  Needed, partition  Needed, top
+=========================== ================== ================== ==================
+detailed placement          0.40               0.146              0.322
+clock tree                  0.20               0.156              0.025
+global routing              0.10               0.008              0.000
+detailed routing            0.05               0.000              0.000
+=========================== ================== ================== ==================

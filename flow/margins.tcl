@@ -4,7 +4,10 @@
 
 # Each stage repairs setup to its margin (ns), so that its estimated
 # worst slack less the margin is no better than the extracted one.
-set margin(detail_place)    0.30
+# Placement is timed before the trees. At the top, the tree that matches
+# the partitions' register arrival took 0.32 ns from placement to the
+# extracted figure (run R8).
+set margin(detail_place)    0.40
 set margin(clock_tree)      0.20
 set margin(global_route)    0.10
 set margin(detail_route)    0.05
