@@ -38,6 +38,18 @@ def read_table(path):
     return table
 
 
+def read_wire_rc(path, level):
+    """Signal and clock capacitance per um that a level's placement estimate used."""
+    values = {}
+    for kind in ("wire", "clock"):
+        match = re.search(rf"set tech_{level}_{kind}_rc\s+\{{-resistance\s+\S+\s+-capacitance\s+(\S+)\}}",
+                          open(path).read())
+        if not match:
+            raise CannotRun(f"{path}: no tech_{level}_{kind}_rc")
+        values[kind] = float(match[1])
+    return values
+
+
 def read_routes(path):
     """{net: ({layer: length um}, is_clock)} from the regular wiring of a DEF."""
     text = open(path).read()
@@ -151,7 +163,7 @@ def fit_layers(samples, layers):
 # One level
 # ----------------------------------------------------------------
 
-def correlate(level, def_path, spef_path, table, share_floor, fits):
+def correlate(level, def_path, spef_path, table, share_floor, fits, placement=None):
     routes = read_routes(def_path)
     extracted = read_spef(spef_path)
     missing = [name for name in routes if name not in extracted]
@@ -196,6 +208,24 @@ def correlate(level, def_path, spef_path, table, share_floor, fits):
     if clock:
         rows.append(total("clock", clock))
     rows.append(total("all", signal + clock))
+
+    # Placement estimate against extraction, over the nets that both hold:
+    # the capacitance per um of estimated wire that the estimate should use
+    if placement:
+        estimate_spef, wire_rc_path = placement
+        estimated = read_spef(estimate_spef)
+        used = read_wire_rc(wire_rc_path, level)
+        for kind, is_clock_kind in (("wire", False), ("clock", True)):
+            names = [name for name, (_, is_clock) in routes.items()
+                     if is_clock == is_clock_kind and name in estimated and estimated[name] > 0]
+            if not names:
+                raise CannotRun(f"{level}: no {kind} net in both {estimate_spef} and {spef_path}")
+            estimate_sum = sum(estimated[name] for name in names)
+            extracted_sum = sum(extracted[name] for name in names)
+            rows.append((level, f"placed {kind}", "total", float(len(names)), 1.0, estimate_sum, extracted_sum,
+                         estimate_sum / extracted_sum - 1, False))
+            fits.append((level, f"placement_{kind}", used[kind] * extracted_sum / estimate_sum,
+                         len(names) / len(routes)))
     return rows, explained
 
 
@@ -210,7 +240,9 @@ def write_fits(path, fits, args):
              "# Each entry: least-squares capacitance per um (pF) of the layer's",
              "# routed signal wire, and the layer's share of that wire; for clock,",
              "# the clock nets' extracted total over their length, and their share",
-             "# of all wire.",
+             "# of all wire; for placement_wire and placement_clock, the capacitance",
+             "# per um of placement-estimated wire that would have matched extraction,",
+             "# and the share of nets compared.",
              ""]
     for level, layer, value, share in fits:
         lines.append(f"set tech_rc_fit({level},{layer}) {{{value:.4e} {share:.4f}}}")
@@ -224,6 +256,8 @@ def main():
                         metavar=("NAME", "DEF", "SPEF", "TABLE"))
     parser.add_argument("--share", type=float, default=0.02)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--placement", nargs=3, action="append", default=[], metavar=("NAME", "SPEF", "WIRE_RC"),
+                        help="a level's placement estimate, and the set-up file with the wire RC it used")
     parser.add_argument("--fit-out", help="write the fitted capacitance of each judged layer as a calibration")
     parser.add_argument("--source", default="", help="the run and commit of the layouts, for the calibration's head")
     args = parser.parse_args()
@@ -232,28 +266,32 @@ def main():
     try:
         rows = []
         explained = {}
+        placements = {level: (spef, wire_rc) for level, spef, wire_rc in args.placement}
         for level, def_path, spef_path, table_path in args.level:
             table = read_table(table_path)
-            level_rows, explained[level] = correlate(level, def_path, spef_path, table, args.share, fits)
+            level_rows, explained[level] = correlate(level, def_path, spef_path, table, args.share, fits,
+                                                     placements.get(level))
             rows += level_rows
     except (CannotRun, OSError, ValueError, KeyError, IndexError) as error:
         print(f"rc-correlation: FAIL, cannot run: {error}")
         return 1
 
-    lines = ["level  nets    layer       length um  share   estimate pF  extracted pF  error   judged   "
+    lines = ["level  nets          layer       length um  share   estimate pF  extracted pF  error   judged   "
              "table fF/um  extracted fF/um"]
     for level, kind, layer, length, share, estimate, extracted, error, judged in rows:
         mark = ("over" if abs(error) > LIMIT else "within") if judged else "-"
         per_length = (f"{1000 * estimate / length:12.4f} {1000 * extracted / length:16.4f}"
                       if layer != "total" else "")
-        lines.append(f"{level:<6} {kind:<7} {layer:<10} {length:11.0f} {share:6.1%} {estimate:12.3f} "
+        lines.append(f"{level:<6} {kind:<13} {layer:<10} {length:11.0f} {share:6.1%} {estimate:12.3f} "
                      f"{extracted:13.3f} {error:+7.1%}  {mark:<7}{per_length}".rstrip())
     held = ", ".join(f"{level} {share:.1%}" for level, share in explained.items())
     lines += ["",
               "A layer's extracted pF is a least-squares fit of the signal nets' extracted totals to their",
               f"routed lengths, and it holds {held} of the extracted signal capacitance.",
               f"Layers under {args.share:.0%} of the wire are not judged. Clock nets, some on non-default rules,",
-              "are shown apart and judged within all nets."]
+              "are shown apart and judged within all nets. The placed rows compare the placement estimate",
+              "at the clock-repair stage with extraction over the nets that both hold (the length column",
+              "gives their count); they are not judged, and calibrate the estimate before routing."]
     failed = [row for row in rows if row[8] and abs(row[7]) > LIMIT]
     verdict = ("FAIL, beyond 10%: " + ", ".join(
         f"{row[0]} {row[2] if row[2] != 'total' else row[1] + ' nets'} {row[7]:+.1%}" for row in failed) if failed else

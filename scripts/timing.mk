@@ -93,7 +93,13 @@ rc-correlation:
 rc-calibrate:
 	@test -n "$(RC_COMMIT)" -a -n "$(RC_RUN)" || { echo "rc-calibrate: set RC_COMMIT and RC_RUN"; exit 1; }
 	@mkdir -p $(RC_DIR)
+	@for level in part top; do \
+	  RC_PLACEMENT_SPEF=$(RC_DIR)/$${level}_placement.spef $(call route,$$level,scripts/placement_spef.tcl) \
+	    > $(RC_DIR)/$${level}_placement.log 2>&1 || { echo "rc-calibrate: no placement estimate of $$level"; exit 1; }; \
+	done
 	-@python3 scripts/rc_correlation.py --report $(RC_DIR)/rc_calibration.rpt $(RC_LEVELS) \
+	  --placement part $(RC_DIR)/part_placement.spef build/tech/layer_rc.tcl \
+	  --placement top $(RC_DIR)/top_placement.spef build/tech/layer_rc.tcl \
 	  --fit-out flow/tech/rc_fits/$(RC_COMMIT).tcl --source "routed levels at commit $(RC_COMMIT) (run $(RC_RUN))"
 
 # ================================================================

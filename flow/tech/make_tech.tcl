@@ -276,7 +276,8 @@ foreach name $routing_layers {
 # layouts in flow/tech/rc_fits (written by the RC correlation script); a
 # layer's fit moved by up to 10% from one layout to the next. The other
 # layers take the kit's value scaled by the fitted layers' mean ratio of
-# fit to kit.
+# fit to kit. The estimate before routing takes the capacitance per um of
+# estimated wire that matched extraction, from the layouts that give it.
 set fit_files [lsort [glob -nocomplain -directory [file join [file dirname [info script]] rc_fits] *.tcl]]
 if {![llength $fit_files]} {
     puts stderr "make_tech: no calibration in flow/tech/rc_fits"
@@ -317,8 +318,9 @@ proc level_table {level} {
             set r_sum      [expr {$r_sum + $share * $kit($name,r)}]
         }
     }
-    if {$share_sum <= 0.0 || ![info exists tech_rc_fit($level,clock)]} {
-        puts stderr "make_tech: the calibration has no signal layer or no clock entry for $level"
+    if {$share_sum <= 0.0 || ![info exists tech_rc_fit($level,placement_wire)]
+        || ![info exists tech_rc_fit($level,placement_clock)]} {
+        puts stderr "make_tech: the calibration has no signal layer or no placement entry for $level"
         exit 1
     }
     set scale [expr {$fitted_sum / $kit_sum}]
@@ -331,8 +333,8 @@ proc level_table {level} {
         }
         dict set table $name [list $kit($name,r) $c]
     }
-    set wire  [list [expr {$r_sum / $share_sum}] [expr {$fitted_sum / $share_sum}]]
-    return [list $table $wire [lindex $tech_rc_fit($level,clock) 0]]
+    set wire  [list [expr {$r_sum / $share_sum}] [lindex $tech_rc_fit($level,placement_wire) 0]]
+    return [list $table $wire [lindex $tech_rc_fit($level,placement_clock) 0]]
 }
 
 # Clock wire resistance before routing: the mean of the layers that carry
@@ -348,8 +350,8 @@ set clock_layers(top)  {Metal5 TopMetal1}
 
 set wire_lines {}
 lappend wire_lines "# set_wire_rc values of each level, used by estimate_parasitics -placement"
-lappend wire_lines "# and by synthesis; the signal value is the calibrated layers' mean"
-lappend wire_lines "# weighted by their share of the wire."
+lappend wire_lines "# and by synthesis. Capacitance is that per um of estimated wire which"
+lappend wire_lines "# matched extraction; it allows for the routes' detours."
 foreach level {part top} {
     lassign [level_table $level] table wire clock_c
     set lines {}
