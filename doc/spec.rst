@@ -624,26 +624,31 @@ one track away on each side, and came out 15% above extraction in the
 partition and 7% at the top (run R3). Capacitance is now calibrated on
 extraction. For each layer that carries at least 2% of a level's routed
 signal wire, the capacitance is a least-squares fit of the signal nets'
-extracted totals to their routed lengths. The other layers take the kit's
-value scaled by the fitted layers' mean ratio of fit to kit. The estimate
-before routing uses the fitted layers' mean weighted by their share of the
-wire, and for clock nets the extracted clock capacitance per micron. The
-calibration is checked on the next layout, which it shapes, and must stay
-within 10% of extraction at both levels.
+extracted totals to their routed lengths. A layer's fit moved by up to 10%
+from one layout to the next, so the table takes the mean over the routed
+layouts kept in ``flow/tech/rc_fits``. The other layers take the kit's
+value scaled by the fitted layers' mean ratio of fit to kit.
 
-The table below gives the calibrated capacitance, fitted on the routed
-levels at commit 8706e40 (run R8).
+The estimate before routing reads wire lengths from the placement, which
+are shorter than the routes. Its capacitance per micron is therefore set
+so that the placement estimate at the clock-repair stage matches the
+extracted total of the same nets, for signal and for clock nets apart.
+The calibration is checked on the next layout, which it shapes, and must
+stay within 10% of extraction at both levels.
+
+The table below gives the calibrated capacitance (run R8).
 
 =========== ======================== ========================= =========================
 Layer       Resistance (kohm/um)     Partition C (pF/um)       Top C (pF/um)
 =========== ======================== ========================= =========================
-Metal1      6.88e-4                  1.40e-4 (scaled)          1.57e-4 (scaled)
-Metal2      4.40e-4                  1.56e-4                   1.45e-4
-Metal3      4.40e-4                  1.47e-4                   1.73e-4
-Metal4      4.40e-4                  1.38e-4                   1.23e-4
-Metal5      4.40e-4                  1.33e-4                   1.62e-4
-TopMetal1   1.10e-5                  1.52e-4 (scaled)          1.70e-4 (scaled)
-TopMetal2   5.50e-6                  1.08e-4 (scaled)          1.21e-4 (scaled)
+Metal1      6.88e-4                  1.42e-4 (scaled)          1.53e-4 (scaled)
+Metal2      4.40e-4                  1.57e-4                   1.43e-4
+Metal3      4.40e-4                  1.51e-4                   1.72e-4
+Metal4      4.40e-4                  1.45e-4                   1.19e-4
+Metal5      4.40e-4                  1.30e-4                   1.55e-4
+TopMetal1   1.10e-5                  1.54e-4 (scaled)          1.66e-4 (scaled)
+TopMetal2   5.50e-6                  1.10e-4 (scaled)          1.18e-4 (scaled)
+estimate    4.40e-4                  1.62e-4 (clock 1.30e-4)   1.65e-4 (clock 1.18e-4)
 =========== ======================== ========================= =========================
 
 9.2 Stages
