@@ -706,18 +706,18 @@ room for pin access in detailed routing.
 Each stage from placement through routing carries a setup margin, so that
 its estimated worst slack less the margin is no better than the extracted
 one. Each stage repairs setup to its margin, which ``flow/margins.tcl``
-holds. The planned values held on the first routed runs (R3), and the
-calibrated RC tables of run R8 made the top's placement estimate 0.32 ns
-better than its extracted slack, since placement is timed before the
-trees. The placement margin was raised to 0.40 ns for that. The table
-below gives the margins and the least margin that each stage needed in
-run R8.
+holds. The planned values held on the first routed runs (R3). Over the
+five layouts of run R8 the extracted slack came out up to 0.52 ns below
+the placement estimate, which is made before the trees, and up to 0.66 ns
+below the tree stage's estimate, made before the reset and ``scan_en``
+nets are routed. The margins were set from those figures. The table below
+gives the margins and the largest margin that each stage needed in run R8.
 
 =========================== ================== ================== ==================
 Stage                       Setup margin (ns)  Needed, partition  Needed, top
 =========================== ================== ================== ==================
-detailed placement          0.40               0.146              0.322
-clock tree                  0.20               0.156              0.025
-global routing              0.10               0.008              0.000
+detailed placement          0.60               0.285              0.524
+clock tree                  0.70               0.662              0.313
+global routing              0.10               0.054              0.000
 detailed routing            0.05               0.000              0.000
 =========================== ================== ================== ==================

@@ -4,11 +4,12 @@
 
 # Each stage repairs setup to its margin (ns), so that its estimated
 # worst slack less the margin is no better than the extracted one.
-# Placement is timed before the trees. At the top, the tree that matches
-# the partitions' register arrival took 0.32 ns from placement to the
-# extracted figure (run R8).
-set margin(detail_place)    0.40
-set margin(clock_tree)      0.20
+# Placement is timed before the trees, and the tree stage before the
+# reset and scan_en nets are routed. Over the five layouts of run R8 the
+# extracted slack came out up to 0.52 ns below the placement estimate and
+# 0.66 ns below the tree stage's.
+set margin(detail_place)    0.60
+set margin(clock_tree)      0.70
 set margin(global_route)    0.10
 set margin(detail_route)    0.05
 
