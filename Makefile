@@ -44,6 +44,7 @@ ROUTED_CHECKS = PART_CHECK_DEF=build/part/13_final.def TOP_CHECK_DEF=build/top/1
 
 signoff: layout part-views
 	$(MAKE) checks $(ROUTED_CHECKS)
+	$(MAKE) antenna-strict
 	$(MAKE) timing-checks
 	signoff run signoff/ceu_part.toml -j $(JOBS) --out $(BUILD)/signoff/ceu_part
 	signoff run signoff/ceu_top.toml -j $(JOBS) --out $(BUILD)/signoff/ceu_top

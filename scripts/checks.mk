@@ -93,11 +93,34 @@ reset-xcheck-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top
 
 # ================================================================
+# Antennas with diodes counted per metal level
+# ================================================================
+
+ANTENNA_THREADS     = 2
+PART_ANTENNA_GDS   ?= build/part/13_final.gds
+TOP_ANTENNA_GDS    ?= build/top/13_final.gds
+
+.PHONY: antenna-strict antenna-strict-part antenna-strict-top
+
+antenna-strict-part:
+	@python3 scripts/antenna_strict.py --gds $(PART_ANTENNA_GDS) --top ceu_part \
+	  --out $(CHECKS_DIR)/antenna_part --threads $(ANTENNA_THREADS)
+
+# The top's GDS holds the partitions, so the nets across their edges are
+# judged whole. It takes about half an hour.
+antenna-strict-top:
+	@python3 scripts/antenna_strict.py --gds $(TOP_ANTENNA_GDS) --top ceu_top \
+	  --out $(CHECKS_DIR)/antenna_top --threads $(ANTENNA_THREADS)
+
+antenna-strict: antenna-strict-part antenna-strict-top
+
+# ================================================================
 # Both checks on bad inputs
 # ================================================================
 
 # The scan case cuts one partition chain and ties a scan enable low on
-# the other. The reset case never asserts the core reset of the top.
+# the other. The reset case never asserts the core reset of the top. The
+# antenna case hangs a 300 um wire on an inverter's input.
 checks-fail-demo: $(PART_CHECK_NETLIST)
 	@if python3 scripts/scan_shift.py --level part --netlist $(PART_CHECK_NETLIST) \
 	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --out $(CHECKS_DIR)/scan_shift_bad \
@@ -108,4 +131,9 @@ checks-fail-demo: $(PART_CHECK_NETLIST)
 	@if $(call reset_xcheck,top,rtl-top-bad,$(CHECK_TOP_RTL),$(RESET_RTL_SIM_FLAGS),--skip-reset core); then \
 	  echo "checks-fail-demo: FAIL, the reset check passed a core that was never reset"; exit 1; \
 	fi
-	@echo "checks-fail-demo: PASS, both checks fail on their bad inputs"
+	@$(STREAM_PYTHON) scripts/antenna_case.py --out $(CHECKS_DIR)/antenna_case/antenna_case.gds
+	@if python3 scripts/antenna_strict.py --gds $(CHECKS_DIR)/antenna_case/antenna_case.gds --top antenna_case \
+	    --out $(CHECKS_DIR)/antenna_case_run --threads 1; then \
+	  echo "checks-fail-demo: FAIL, the antenna check passed a wire of 310 times its gate area"; exit 1; \
+	fi
+	@echo "checks-fail-demo: PASS, every check fails on its bad input"
