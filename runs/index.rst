@@ -19,6 +19,10 @@ R4     2026-12-20 both     bench, mutants  .         .        .       .         
 R5     2026-12-20 part     sign-off        +1.197    0        +0.123  0          0     19,912    356,232 (cells)
 R6     2026-12-20 top      sign-off        +1.282    0        +0.132  0          0     10,010    180,010 (cells)
 R7     2026-12-20 part     sign-off        +1.197    0        +0.123  0          0     19,912    356,232 (cells)
+R8     2026-12-20 part     GDS             +1.198    0        +0.140  0          0     20,122    590,756
+R8     2026-12-20 top      GDS             +0.662    0        +0.138  0          0     9,861     4,866,788
+R9     2026-12-20 part     sign-off        +1.369    0        +0.122  0          0     .         357,166 (cells)
+R10    2026-12-20 part     sign-off        +1.149    0        +0.137  0          0     20,122    359,569 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -32,3 +36,9 @@ Records:
 * ``r6_top_signoff.rst``: sign-off of the top's logic, timing, layout and decks
 * ``r7_part_signoff.rst``: second whole sign-off of the partition, recorded
   in ``signoff.csv``
+* ``r8_calibration.rst``: RC calibration, partition tree bound and margins
+  over seven layouts, the last of which is signed off
+* ``r9_signoff_layout5.rst``: whole sign-off runs of both levels on an
+  earlier layout
+* ``r10_part_signoff.rst``: whole sign-off of the partition on the final
+  layout, SIGNOFF PASS
