@@ -309,7 +309,7 @@ cycle after its release.
      - The request flop and the acknowledge synchronizer are reset, so
        ``reg_ack`` is low and no request is taken. A request already in the
        synchronizer completes in the core with its own address, write flag
-       and data, which have no reset.
+       and data, which have no reset, and gives no acknowledge.
      - A request that is high, or is raised in the first cycle after the
        release, is taken from the third rising edge of ``reg_clk`` after the
        release and completes normally. A request that was in progress at
