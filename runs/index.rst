@@ -23,6 +23,9 @@ R8     2026-12-20 part     GDS             +1.198    0        +0.140  0         
 R8     2026-12-20 top      GDS             +0.662    0        +0.138  0          0     9,861     4,866,788
 R9     2026-12-20 part     sign-off        +1.369    0        +0.122  0          0     .         357,166 (cells)
 R10    2026-12-20 part     sign-off        +1.149    0        +0.137  0          0     20,122    359,569 (cells)
+R11    2026-12-20 top      sign-off        .         .        .       .          .     9,861     stopped in DRC
+R12    2026-12-20 part     sign-off        +1.149    0        +0.137  0          0     20,122    359,569 (cells)
+R12    2026-12-20 top      sign-off        +1.006    0        +0.125  0          0     9,982     178,557 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -40,5 +43,9 @@ Records:
   over seven layouts, the last of which is signed off
 * ``r9_signoff_layout5.rst``: whole sign-off runs of both levels on an
   earlier layout
-* ``r10_part_signoff.rst``: whole sign-off of the partition on the final
-  layout, SIGNOFF PASS
+* ``r10_part_signoff.rst``: whole sign-off of the partition on layout L7,
+  SIGNOFF PASS
+* ``r11_top_signoff_stopped.rst``: the top's run on L7, stopped for a
+  register-port change that a new bench step called for
+* ``r12_final_signoff.rst``: whole sign-off of both levels on the final
+  layout
