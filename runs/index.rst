@@ -26,6 +26,7 @@ R10    2026-12-20 part     sign-off        +1.149    0        +0.137  0         
 R11    2026-12-20 top      sign-off        .         .        .       .          .     9,861     stopped in DRC
 R12    2026-12-20 part     sign-off        +1.149    0        +0.137  0          0     20,122    359,569 (cells)
 R12    2026-12-20 top      sign-off        +1.006    0        +0.125  0          0     9,982     178,557 (cells)
+R13    2026-12-20 top      sign-off        +1.006    0        +0.125  0          0     9,982     178,557 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -49,3 +50,5 @@ Records:
   register-port change that a new bench step called for
 * ``r12_final_signoff.rst``: whole sign-off of both levels on the final
   layout
+* ``r13_top_signoff.rst``: the top's whole sign-off on the final layout,
+  SIGNOFF PASS
