@@ -42,12 +42,12 @@ README's list of open items. Runs are those of the run list in ``runs/``.
      - serious
      - The top's only power layer, TopMetal2, runs parallel to the Metal1 rails, so most rows of the top strip reach no supply, and the 256x32 SRAM's Metal4 pins have no strap.
      - Vertical TopMetal1 straps in the top strip, tied to the rails and to TopMetal2, and Metal5 straps over the 256x32 (specification, section 7).
-     - the power-grid check of each level's flow; sign-off grid at the partition (run R5); sign-off grid and ir at the top (run R11)
+     - the power-grid check of each level's flow; sign-off grid at the partition (run R5); sign-off grid and ir at the top (run R13)
    * - R4
      - serious
      - The partitions launch ``trib_*`` and their scan outputs about 2 ns ahead of the top registers' mean, so the port-register window fails for 168 outputs.
      - The partition instances are listed as clocked apart for port timing, because their registers sit at the top's mean behind the pin.
-     - the flat timing script on both routed levels (runs R3 and R8); sign-off clocks at the top (run R11)
+     - the flat timing script on both routed levels (runs R3 and R8); sign-off clocks at the top (run R13)
    * - R5
      - serious
      - The partition clock runs about 2.3 mm around the SRAM strips to the farthest output register, 2.1 to 2.4 ns against a budget of 1.6 ns.
@@ -62,7 +62,7 @@ README's list of open items. Runs are those of the run list in ``runs/``.
      - minor
      - The 168 ``trib_*`` port buffers would sit in the south strip, 1.19 mm from their pins.
      - A margin of about 30 um above the partitions holds the port buffers and antenna diodes.
-     - the floorplan check in CI; sign-off electrical at the top (run R11)
+     - the floorplan check in CI; sign-off electrical at the top (run R13)
    * - R8
      - minor
      - A core reset alone reset the FIFO's read pointer but left its write pointer, so stale entries were read after the release.
