@@ -27,6 +27,7 @@ R11    2026-12-20 top      sign-off        .         .        .       .         
 R12    2026-12-20 part     sign-off        +1.149    0        +0.137  0          0     20,122    359,569 (cells)
 R12    2026-12-20 top      sign-off        +1.006    0        +0.125  0          0     9,982     178,557 (cells)
 R13    2026-12-20 top      sign-off        +1.006    0        +0.125  0          0     9,982     178,557 (cells)
+R14    2026-12-20 both     clean rebuild   +1.006    0        +0.125  0          0     90,470    bit-equal to R12
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -52,3 +53,5 @@ Records:
   layout
 * ``r13_top_signoff.rst``: the top's whole sign-off on the final layout,
   SIGNOFF PASS
+* ``r14_clean_rebuild.rst``: ``make signoff`` from a clean clone, which
+  rebuilt the signed-off layout bit for bit
