@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------
+# eco.mk  patched sources of release 1.1 and their bench
+# ----------------------------------------------------------------
+
+ECO_DIR          = build/eco
+ECO_SRC          = $(ECO_DIR)/src
+ECO_RELEASE_SRC  = $(ECO_DIR)/release_bench
+ECO_RTL_PATCH    = eco/rtl.patch
+ECO_BENCH_PATCH  = eco/bench.patch
+ECO_PATCHES      = $(wildcard $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+ECO_SOURCE_FILES = $(shell find rtl tb model tests tools -type f | LC_ALL=C sort) \
+                   design.json scripts/eco_source.sh scripts/eco_design.py
+
+# Bench runs that the patch adds; each must fail on the released RTL
+ECO_NEW_RUNS    ?=
+
+.PHONY: eco-source eco-release-source eco-bench eco-bench-four-state eco-bench-on-release
+
+# ================================================================
+# Patched copies
+# ================================================================
+
+# The whole patch, RTL and bench
+eco-source:
+	@$(STAGE) $(ECO_SRC)/design.json $(ECO_SOURCE_FILES) $(ECO_PATCHES) -- \
+	  scripts/eco_source.sh $(ECO_SRC) $(ECO_PATCHES)
+
+# The bench's part alone, on the released RTL
+eco-release-source:
+	@$(STAGE) $(ECO_RELEASE_SRC)/design.json $(ECO_SOURCE_FILES) $(wildcard $(ECO_BENCH_PATCH)) -- \
+	  scripts/eco_source.sh $(ECO_RELEASE_SRC) $(wildcard $(ECO_BENCH_PATCH))
+
+# ================================================================
+# Bench of the patched copy
+# ================================================================
+
+eco-bench: eco-source
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_BUILD=$(abspath $(ECO_DIR)/tb) \
+	  BENCH_RUNS="$(BENCH_RUNS) $(ECO_NEW_RUNS)"
+
+eco-bench-four-state: eco-source
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench-four-state BENCH_BUILD=$(abspath $(ECO_DIR)/tb) \
+	  BENCH_RUNS="$(BENCH_RUNS) $(ECO_NEW_RUNS)"
+
+# The new runs on release 1.0's RTL: every one must fail, and its
+# failing lines stay in the log for the run record.
+eco-bench-on-release: eco-release-source
+	@test -n "$(ECO_NEW_RUNS)" || { echo "eco-bench-on-release: no new bench runs listed"; exit 1; }
+	-$(MAKE) -C $(ECO_RELEASE_SRC) -f tb/bench.mk bench BENCH_BUILD=$(abspath $(ECO_DIR)/release_tb) \
+	  BENCH_RUNS="$(ECO_NEW_RUNS)"
+	@for run in $(ECO_NEW_RUNS); do \
+	  if awk -v run=$$run '$$1 == run && $$2 == "pass"' $(ECO_DIR)/release_tb/verdicts | grep -q .; then \
+	    echo "eco-bench-on-release: $$run passed on release 1.0"; exit 1; \
+	  fi; \
+	  grep -q "^$$run " $(ECO_DIR)/release_tb/verdicts || { echo "eco-bench-on-release: $$run did not run"; exit 1; }; \
+	done
+	@echo "eco-bench-on-release: every new run fails on release 1.0"
