@@ -55,3 +55,38 @@ eco-bench-on-release: eco-release-source
 	  grep -q "^$$run " $(ECO_DIR)/release_tb/verdicts || { echo "eco-bench-on-release: $$run did not run"; exit 1; }; \
 	done
 	@echo "eco-bench-on-release: every new run fails on release 1.0"
+
+# ================================================================
+# Release 1.0 rebuilt from this checkout
+# ================================================================
+
+# The routed databases, parasitics, netlists, views and GDS of release
+# 1.0 must equal those of runs R21 and R22 by content. The GDS digests
+# leave out the stream's write dates.
+RELEASE_DIGESTS  = runs/release_1.0.sha256
+RELEASE_FILES    = build/part/synth/synth.v build/part/13_final.odb build/part/13_final.def \
+                   build/part/13_final.spef build/part/13_final.gds build/part/14_filled.gds \
+                   build/part/views/ceu_part.lef build/part/views/ceu_part_slow.lib \
+                   build/part/views/ceu_part_typ.lib build/part/views/ceu_part_fast.lib \
+                   build/top/synth/synth.v build/top/13_final.odb build/top/13_final.def \
+                   build/top/13_final.spef build/top/13_final.gds build/top/14_filled.gds
+
+.PHONY: release-compare release-compare-fails
+
+release-compare: layout part-views
+	@mkdir -p build/checks
+	python3 scripts/layout_digest.py $(RELEASE_FILES) > build/checks/release_1.0.sha256
+	@if grep -v '^#' $(RELEASE_DIGESTS) | diff - build/checks/release_1.0.sha256; then \
+	  echo "release-compare: release 1.0 rebuilt equal to runs R21 and R22"; \
+	else \
+	  echo "release-compare: FAIL, the files above differ from runs R21 and R22"; exit 1; \
+	fi
+
+# One changed digest must be caught
+release-compare-fails: release-compare
+	@grep -v '^#' $(RELEASE_DIGESTS) | sed '1s/^./x/' > build/checks/release_1.0.bad.sha256
+	@if diff -q build/checks/release_1.0.bad.sha256 build/checks/release_1.0.sha256 > /dev/null; then \
+	  echo "release-compare-fails: a changed digest passed"; exit 1; \
+	else \
+	  echo "release-compare-fails: the changed digest is caught"; \
+	fi
