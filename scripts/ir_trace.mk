@@ -19,7 +19,7 @@ ir_trace = python3 scripts/ir_trace.py --top-def $(1) --part-lef $(IR_TRACE_PART
 ir_report = $(call ir_trace,$(1)) report --tech-lef $(IR_TRACE_TECH_LEF) --supply-volts $(IR_SUPPLY_VOLTS) \
 	$(foreach dir,$(2),--signoff $(dir)) --out $(3)
 
-.PHONY: ir-trace ir-trace-edges ir-trace-fails
+.PHONY: ir-trace ir-trace-edges ir-trace-lanes ir-trace-fails
 
 # ================================================================
 # Drop of the sign-off run, traced
@@ -43,6 +43,28 @@ ir-trace-edges:
 	  > $(IR_TRACE_DIR)/edges.log 2>&1
 	@grep -A3 '^[A-Z]* *ir ' $(IR_TRACE_DIR)/edges.log
 	@$(call ir_report,$(IR_TRACE_DEF),$(IR_TRACE_DIR)/edges,$(IR_TRACE_DIR)/edges.rpt)
+
+# The same on a copy of the routed DEF whose lanes are carried out to
+# the edges by the proposed grid change. The DEF and the abstract are
+# read as they are and never named as prerequisites, because the flow's
+# rules for them would rebuild both levels.
+IR_LANES_DEF = $(IR_TRACE_DIR)/13_final_lanes.def
+
+ir-trace-lanes: private TOOL_THREADS = 1
+ir-trace-lanes:
+	@for input in $(IR_TRACE_DEF) $(IR_TRACE_PART_LEF); do \
+	  [ -f $$input ] || { echo "ir-trace-lanes: FAIL, $$input is missing"; exit 1; }; done
+	@mkdir -p $(IR_TRACE_DIR) && rm -f $(IR_LANES_DEF)
+	@IR_TOP_DEF=$(IR_TRACE_DEF) IR_PART_LEF=$(IR_TRACE_PART_LEF) IR_TRIAL_DEF=$(IR_LANES_DEF) \
+	  $(call route,top,scripts/ir_lane_trial.tcl) > $(IR_TRACE_DIR)/lanes_def.log 2>&1 || \
+	  { echo "ir-trace-lanes: FAIL, no DEF with the lane ends"; tail -3 $(IR_TRACE_DIR)/lanes_def.log; exit 1; }
+	@grep 'grid_lane_ends:' $(IR_TRACE_DIR)/lanes_def.log
+	@$(call ir_trace,$(IR_LANES_DEF)) sources --config signoff/ceu_top.toml --def $(IR_LANES_DEF) \
+	  --out $(IR_TRACE_DIR)/ceu_top_lanes.toml
+	-@signoff run $(IR_TRACE_DIR)/ceu_top_lanes.toml --only ir -j $(IR_TRACE_THREADS) --out $(IR_TRACE_DIR)/lanes \
+	  > $(IR_TRACE_DIR)/lanes.log 2>&1
+	@grep -A3 '^[A-Z]* *ir ' $(IR_TRACE_DIR)/lanes.log
+	@$(call ir_report,$(IR_LANES_DEF),$(IR_TRACE_DIR)/lanes,$(IR_TRACE_DIR)/lanes.rpt)
 
 # ================================================================
 # Bad inputs
