@@ -39,6 +39,7 @@ R21    2026-12-20 part     sign-off        +1.218    0        +0.113  0         
 R21    2026-12-20 top      sign-off        +1.308    0        +0.129  0          0     11,151    197,868 (cells)
 R22    2026-12-20 part     release         +1.218    0        +0.113  0          0     20,460    362,230 (cells)
 R22    2026-12-20 top      release         +1.308    0        +0.129  0          0     11,151    197,868 (cells)
+R23    2026-12-20 top      static drop     .         .        .       .          .     .         L16 drop traced
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -81,3 +82,6 @@ Records:
 * ``r21_release.rst``: layout L16 of release 1.0, its sign-off with the
   record (R21) and with the release bars (R22) on a clean clone, and the
   hand-off views
+* ``r23_ir_trace.rst``: the top's static drop on L16 traced to the
+  supply pins that feed it, measured again at the chip's feed, and the
+  lane ends proposed for the ECO
