@@ -204,6 +204,10 @@ Local address   Name            Access   Reset        Fields
 used as written. ``LEAK`` reads back as written and is limited to ``N - 4``
 in use.
 
+A write to ``P_MODE`` through the register port clears the partition's
+channels, and the top then recentres each of its tributaries from that
+tributary's next V2 (section 7.2).
+
 6 Tributary processing seen at the ports
 ========================================
 
@@ -267,10 +271,14 @@ The top decides a recentre for a tributary at its V2 byte when the pointer
 word leaves LOP or AIS, is the third equal new value, or carries an enabled
 NDF (also one with the active value). It also decides one at the
 tributary's first V2 after a path event: the frame is found after LOF, the
-path leaves LOP or AIS, or the path pointer jumps (NDF, or the third equal
-new value). The channel is held from that V2 (section 6.4), and the
-recentre is pending until it is sent at the tributary's next V5 byte, which
-is container byte ``k = 0`` of the active pointer, so that the fill is
+path leaves LOP or AIS, the path's tributaries leave the AIS that follows
+LOF (section 6.5), or the path pointer jumps (NDF, or the third equal new
+value). It also decides one at the tributary's first V2 after a write
+to ``P_MODE`` of its partition through the register port (section 7.2),
+which counts as a path event for the tributaries of that partition alone.
+The channel is held from that V2 (section 6.4), and the recentre is
+pending until it is sent at the tributary's next V5 byte, which is
+container byte ``k = 0`` of the active pointer, so that the fill is
 ``256 + D`` bits when the new container starts. A pending recentre is not
 sent while the tributary is in AIS, nor at a V5 that follows a path event
 that came after the V2.
@@ -294,10 +302,44 @@ Any other case                                  Kept, and decided again at this 
 
 A recentre that is decided again is treated as a new decision. The V2
 holds the channel again (section 6.4), and the recentre is sent at the next
-V5 of the active pointer, with the ``D`` of that V5. At a V2 that decides a
-recentre, or decides one again, an adjustment moves the active pointer at
-once, with no stuff byte and no data in V3, and is not passed to the
-channel.
+V5 of the active pointer, with the ``D`` of that V5.
+
+A V2 that decides a recentre, or decides one again, can also carry a
+pointer increment or decrement. The adjustment is then applied where it
+falls, as at any other V2: an increment makes the byte at offset ``B`` a
+stuff byte, and a decrement makes V3 carry offset ``B - 1`` (specification,
+section 2.3). Nothing is dealt for it at the V2. What follows depends on
+the active pointer ``p`` at the V2, as below.
+
+* For ``p`` below ``B`` the V5 (offset ``p``) comes before V3. The recentre
+  is sent at that V5 with the ``D`` of ``b = p + 1``, and the bytes after it
+  are dealt with their roles under ``p``. The adjustment is then applied at
+  V3 or offset ``B``, and the channel receives it as ``INC`` or ``DEC`` at
+  the tributary's next V4 byte, so that the leak takes it out. Nothing is
+  passed if the tributary is in AIS at that V4 or a path event has come
+  since the V2.
+* For ``p`` from ``B`` up the adjustment comes first. It moves the active
+  pointer to ``p + 1`` or ``p - 1`` at V3 or offset ``B``, the recentre
+  stays pending and is sent at the first V5 of the new pointer, and nothing
+  is passed to the channel. A decrement at ``p = B`` brings that V5 into V3
+  itself, and the recentre is sent at V3 with the ``D`` of ``b = B``. An
+  increment at the last pointer (139 or 103) moves it to 0, whose V5 comes
+  after the next V2, and that V2 decides the recentre again.
+
+For example, take an E1 tributary at pointer 10 whose V2 decides a
+recentre and carries an increment. The bytes at offsets 0 to 9 are held.
+The recentre is sent at offset 10 (``b`` = 11, ``D`` = -3), and offsets 11
+to 34 carry container bytes 1 to 24. Offset 35 is a stuff byte and the
+pointer is 11 from there, so offset 36 carries container byte 25. The
+tributary's V4 deals ``INC``, and every data bit of the container is
+delivered. With a decrement instead, V3 carries container byte 25 as data,
+offset 35 carries byte 26 under pointer 9, and V4 deals ``DEC``.
+
+Release 1.0 moves the active pointer at the V2 itself, with no stuff byte
+and no data in V3, and passes nothing to the channel. Where the V5 of the
+moved pointer comes before offset ``B``, the bytes from that V5 to offset
+``B`` take roles one byte off, so the channel loses a data byte or sends a
+stuff byte as 8 data bits (design review, section 4, case C1).
 
 A slip also recentres the channel and sets its ``P_SLIP`` bit. A slip is a
 service of a live, unheld channel that finds ``fill`` below 32 or above 480.
@@ -329,9 +371,10 @@ the deal port (section 9).
 * At the V2 byte of its tributary where a recentre is decided or decided
   again (section 6.3), and at every V2 byte while the tributary is in AIS.
 * In place of every byte of the tributary that would be dealt, from a path
-  event to the tributary's next V2, and from a V2 that decides a recentre
-  to the recentre, unless the tributary is in AIS. These bytes are not
-  written to the elastic store.
+  event, or a write to ``P_MODE`` of its partition (section 7.2), to the
+  tributary's next V2, and from a V2 that decides a recentre to the
+  recentre, unless the tributary is in AIS. These bytes are not written to
+  the elastic store.
 * Every channel of every partition, once, three byte slots after LOF is
   declared. This covers a Telecom Bus reset and a stopped ``tbus_clk``, in
   which no byte reaches the top.
@@ -345,6 +388,20 @@ roles that its last active pointer gives, with every data byte replaced by
 0xFF and every C-bit byte by 0xBF (C1 = 1, C2 = 0), and no pointer
 adjustment is passed on. Its channel is held (section 6.4), so it sends all
 ones at its nominal rate (1024 bits per multiframe for E1, 772 for DS1).
+
+After LOF a tributary also stays in AIS until the first container of its
+path whose multiframe phase was set by an H4 byte (specification, section
+2.2), because until then the phase that the top counts may differ from the
+source's. ``TU_STATUS`` bit 10 shows this AIS too. Its V2 bytes are not
+interpreted in that span. The end of this AIS is a path event (section
+6.3), so the tributary's first V2 after it decides a recentre, which
+replaces one decided at an earlier V2, and the recentre is sent at the V5
+that follows. The bytes from the end of the AIS to the recentre are held.
+
+Release 1.0 ends the AIS with LOF. After a Telecom Bus reset that spans
+frames it can then read another V byte as V2 and send the recentre at J2,
+N2 or K4 (J2, Z6 or Z7 in DS1), and a stuff bit can be delivered as data
+(design review, section 4, case C2).
 
 7 Resets and the clearing pass
 ==============================
@@ -410,8 +467,21 @@ in LOP with active value 0.
 
 The partition's pass also clears ``P_LIVE``, ``P_SLIP``, ``P_RECENTRE`` and
 every channel's positions, leak offset and pending events. A write to
-``P_MODE`` through the register port runs that partition's pass alone. Its
-acknowledge comes when the pass ends.
+``P_MODE`` through the register port runs that partition's pass alone,
+whatever the value written. Its acknowledge comes when the pass ends.
+
+When the top receives the partition's acknowledge of that write, it treats
+every tributary of the partition (``t / 16 = p`` in SDH mode, ``t / 21 = p``
+in SONET mode) as after a path event (section 6.3). From its next byte the
+tributary is held, with its bytes dealt as ``HOLD`` unless it is in AIS.
+Its next V2 decides a recentre, which replaces one that is pending, and
+the recentre is sent at the V5 that follows with the ``D`` of that V5. Each
+channel of the partition is therefore silent from the write and live again
+within two multiframes (1 ms) of the acknowledge, with ``P_RECENTRE`` set,
+provided its tributary is not in AIS. Release 1.0 leaves the top's pointer
+entries as they are, so no V2 decides a recentre, and each channel stays
+silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
+or path event (design review, section 4, case C3).
 
 8 Requests that meet
 ====================
@@ -438,8 +508,10 @@ against a service                             read the old value uses it.
 ``CTRL.MODE`` change in mid-traffic           Every tributary stops at once (no strobe) and the pass runs. Frame alignment restarts from
                                               LOF, pointers start in LOP, and each tributary restarts with a recentre when its pointer is
                                               found in the new mode.
-Recentre against a pointer adjustment         Both are decided only at V2, and a V2 that decides a recentre, or decides a pending one again,
-                                              passes no adjustment, so at most one of them reaches a channel in a multiframe.
+Recentre against a pointer adjustment         Both are decided only at V2. An adjustment at a V2 that decides a recentre, or decides a
+                                              pending one again, is applied at V3 or offset ``B``. It reaches the channel only when V5
+                                              comes first, as ``INC`` or ``DEC`` at the next V4 after the ``RECENTRE`` (section 6.3).
+                                              Release 1.0 applies it at the V2 and never passes it.
 Pending recentre against a V2 before its V5   The V2 keeps the recentre unless the tributary is in AIS after it, and decides it again
                                               (section 6.3). AIS cancels it, and a path event or pointer jump replaces it by a new one. A
                                               recentre cancelled by AIS is not sent after the AIS, which ends with a recentre of its own.
@@ -497,7 +569,9 @@ Code   Name         Meaning
 7      ``HOLD``     hold the channel (section 6.4). With ``deal_chan`` 31, hold every channel
 ====== ============ ==============================================================================
 
-``deal_data`` is not read with kinds 4, 5 and 7. C-bit votes are counted from
+``deal_data`` is not read with kinds 4, 5 and 7. An ``INC`` or ``DEC`` can
+follow a ``RECENTRE`` of the same channel in one multiframe (section 6.3).
+C-bit votes are counted from
 each ``CBYTE``, decided at ``CLAST`` and cleared there, and the E1 S2
 decision is held from ``CLAST`` to ``SBYTE``. A ``RECENTRE``, which comes at
 the start of a container, also clears the votes and the S2 decision.

@@ -113,6 +113,12 @@ arrived, the phase moves on by one at the next container start (byte
 position and the path's active pointer alone (section 2.1), also during LOF
 and after the frame counter restarts at a pass, a Telecom Bus reset or a
 misplaced frame pulse, so the phase moves only at a byte with ``v = 0``.
+A Telecom Bus reset or a stopped ``tbus_clk`` brings no bytes, so the
+container starts that fall in it are not counted. After LOF the phase of a
+path is therefore confirmed only at the first container start that takes
+its phase from an H4, and until then the path's tributaries are in AIS
+(interface, section 6.5). Release 1.0 trusts the counted phase from the
+end of LOF.
 Byte ``b = 0`` of a tributary is its V byte: V1, V2, V3 or V4 in phases 0
 to 3. Every other byte has the offset
 
@@ -127,16 +133,16 @@ with ``B`` = 35 for a TU-12 (``o`` from 0 to 139) and 26 for a VT1.5 (0 to
 TU-12 and VT1.5 pointers use the format of the path pointer, with V1 in
 place of H1 and V2 in place of H2, and values from 0 to 139 (E1) or 103
 (DS1). A tributary pointer is interpreted once per multiframe, when V2
-arrives, and only while the frame is aligned and its path pointer is in
-NORM. Otherwise its state, pointer and counts are held, V1 is still saved,
-and a pending adjustment is still applied at V3 or offset ``B``. Path and
-tributary pointers follow the same rules, evaluated on the pointer word
-``w`` against the active pointer ``p``. "The third time in a row" means the
-same value in three consecutive words. The count of invalid words takes
-every word with neither flag or with its value out of range, 0xFFFF
-included. The rows are tried in table order after the AIS row, and a word
-that matches no row (an enabled flag in LOP, for example) restarts both
-counts.
+arrives, and only while the frame is aligned, its path pointer is in NORM
+and its path's phase is confirmed (section 2.2). Otherwise its state,
+pointer and counts are held, V1 is still saved, and a pending adjustment is
+still applied at V3 or offset ``B``. Path and tributary pointers follow the
+same rules, evaluated on the pointer word ``w`` against the active pointer
+``p``. "The third time in a row" means the same value in three consecutive
+words. The count of invalid words takes every word with neither flag or with
+its value out of range, 0xFFFF included. The rows are tried in table order
+after the AIS row, and a word that matches no row (an enabled flag in LOP,
+for example) restarts both counts.
 
 ============ ================================================================= ====================
 State        Event on ``w``                                                    Result
@@ -231,11 +237,20 @@ pointer with its count, the pending justification and the AIS history.
 
 Path events reach the tributaries through a 3-bit generation count of each
 path, which ``au_ptr`` steps when the frame is found, when the path leaves
-LOP or AIS and when its pointer jumps. Each byte carries its path's count,
-and each entry keeps the count that its last V2 saw. A byte whose count
-differs from its entry's is stale: it is dealt as ``HOLD`` unless the
-tributary is in AIS, and its V2 decides a recentre. The justification field
-has a fourth value, recentre pending, which a V2 that decides a recentre
+LOP or AIS, when its pointer jumps and when ``payload_map`` confirms its
+phase after LOF (section 2.2). ``payload_map`` marks the path's bytes as in
+AIS until that confirmation. Each partition has a 3-bit count of its own,
+which ``tu_ptr`` steps when ``reg_if`` receives the partition's acknowledge
+of a ``P_MODE`` write through the register port. Each byte carries the sum
+of its path's count and its partition's count, modulo 8, and each entry
+keeps the sum that its last V2 saw. A byte whose sum differs from its
+entry's is stale: it is dealt as ``HOLD`` unless the tributary is in AIS,
+and its V2 decides a recentre. The sum wraps at eight, so eight steps
+between two V2 bytes of a tributary leave it current, a limit that release
+1.0 has for path events alone. Release 1.0 has neither the partition count
+nor the step at the confirmed phase.
+
+The justification field of the entry has a fourth value, recentre pending, which a V2 that decides a recentre
 sets and which the recentre at container byte 0 clears. A V2 that finds it
 set decides the recentre again, since an H4 that corrects the multiframe
 phase can bring the V2 ahead of container byte 0. The field is left set
@@ -246,6 +261,17 @@ recentre, so that seen from the ports the recentre is cancelled, as section
 after LOF is dealt to all four partitions at once in a byte slot without a
 byte, three slots after LOF is declared, so that no byte read before the
 LOF follows it.
+
+A V2 that decides a recentre with an increment or decrement writes the
+adjustment into the saved V1 fields, which no byte reads before the next
+V1: class all-ones with value bit 9 clear, and value bit 8 set for a
+decrement. A saved V1 of 0xFF always has both value bits set, so the code
+cannot be a real V1. While the recentre is pending the code applies the
+adjustment at V3 or offset ``B`` and is cleared there. A recentre sent at
+V5 before that point turns the code into the pending adjustment, which is
+applied as usual, and the tributary's V4 deals it as ``INC`` or ``DEC`` and
+clears the code (interface, section 6.3). A V2 that finds a code clears
+it. Release 1.0 moves the pointer at the V2 instead.
 
 3.2 Partition
 -------------
@@ -422,6 +448,11 @@ DS1, b = 8 to 14     0    1    1    1    1    2    2
 DS1, b = 15 to 21    2    3    3    3    3    4    4
 DS1, b = 22 to 26    4    4    4    5    4
 ================= ==== ==== ==== ==== ==== ==== ====
+
+A decrement at pointer ``B`` with a pending recentre brings V5 into V3
+(interface, section 6.3). That recentre takes the offset of ``b = B``,
+since V3 follows the byte at ``b = B`` directly. Release 1.0 sends no
+recentre at V3.
 
 4 Memories
 ==========
