@@ -1,7 +1,122 @@
+diff -ruN a/rtl/top/ceu_au_ptr.sv b/rtl/top/ceu_au_ptr.sv
+--- a/rtl/top/ceu_au_ptr.sv
++++ b/rtl/top/ceu_au_ptr.sv
+@@ -12,6 +12,7 @@
+   input  logic            frame_h2,
+   input  logic            lof,
+   input  logic            frame_found,
++  input  logic [2:0]      phase_confirmed,
+   output logic [2:0]      path_down,
+   output logic [2:0]      path_lop,
+   output logic [2:0]      path_ais,
+@@ -182,7 +183,7 @@
+         end
+ 
+         // Tributaries of the path recentre after their next V2
+-        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found) begin
++        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found || phase_confirmed[k]) begin
+           path_generation[k] <= path_generation[k] + 3'd1;
+         end
+       end
+diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
+--- a/rtl/top/ceu_payload_map.sv
++++ b/rtl/top/ceu_payload_map.sv
+@@ -7,6 +7,7 @@
+   input  logic            raw_rst_n,
+   input  logic            sonet,
+   input  logic            restart,
++  input  logic            lof,
+   input  logic            frame_valid,
+   input  logic [7:0]      frame_data,
+   input  logic [1:0]      frame_path,
+@@ -20,6 +21,8 @@
+   input  logic [2:0]      pointer_seen,
+   input  logic [2:0][9:0] path_pointer,
+   input  logic [2:0][2:0] path_generation,
++  output logic [2:0]      phase_unknown,
++  output logic [2:0]      phase_confirmed,
+   output logic            byte_valid,
+   output logic [6:0]      byte_trib,
+   output logic [5:0]      byte_index,
+@@ -111,6 +114,7 @@
+   logic [BITS-1:0] current;
+   logic [1:0]      current_phase;
+   logic            current_down;
++  logic            current_unknown;
+   logic [2:0]      current_generation;
+ 
+   always_comb begin
+@@ -119,18 +123,21 @@
+         current            = position[1];
+         current_phase      = phase[1];
+         current_down       = path_down[1];
++        current_unknown    = phase_unknown[1];
+         current_generation = path_generation[1];
+       end
+       2'd2: begin
+         current            = position[2];
+         current_phase      = phase[2];
+         current_down       = path_down[2];
++        current_unknown    = phase_unknown[2];
+         current_generation = path_generation[2];
+       end
+       default: begin
+         current            = position[0];
+         current_phase      = phase[0];
+         current_down       = path_down[0];
++        current_unknown    = phase_unknown[0];
+         current_generation = path_generation[0];
+       end
+     endcase
+@@ -222,6 +229,27 @@
+   end
+ 
+   // ------------------------------------------------------------
++  // Phase after LOF
++  // ------------------------------------------------------------
++  // A bus reset or a stopped clock brings no container start, so after LOF
++  // the counted phase is trusted only from the container start that takes
++  // an H4 phase. The path's bytes count as in AIS until then, and that
++  // start steps the path's generation.
++  for (genvar k = 0; k < 3; k++) begin : g_confirm
++    assign phase_confirmed[k] = payload[k] & container_start & h4_seen[k] & phase_unknown[k] & ~lof;
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      phase_unknown <= '1;
++    end else if (restart || lof) begin
++      phase_unknown <= '1;
++    end else begin
++      phase_unknown <= phase_unknown & ~phase_confirmed;
++    end
++  end
++
++  // ------------------------------------------------------------
+   // Path registers
+   // ------------------------------------------------------------
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -274,7 +302,7 @@
+     byte_index      <= index;
+     byte_phase      <= current_phase;
+     byte_data       <= frame_data;
+-    byte_path_down  <= current_down;
++    byte_path_down  <= current_down | current_unknown;
+     byte_generation <= current_generation;
+   end
+ 
 diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
 --- a/rtl/top/ceu_reg_if.sv
 +++ b/rtl/top/ceu_reg_if.sv
-@@ -30,6 +30,7 @@
+@@ -22,6 +22,7 @@
+   input  logic [2:0]       path_lop,
+   input  logic [2:0]       path_ais,
+   input  logic [2:0]       path_down,
++  input  logic [2:0]       phase_unknown,
+   input  logic [2:0][9:0]  path_pointer,
+   input  logic             parity_error,
+   input  logic             lop_entered,
+@@ -30,6 +31,7 @@
    input  logic             status_valid,
    input  logic [7:0]       status_pointer,
    input  logic [1:0]       status_state,
@@ -9,7 +124,17 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
    output logic [3:0]       cfg_request,
    output logic             cfg_write,
    output logic [8:0]       cfg_address,
-@@ -270,6 +271,15 @@
+@@ -230,7 +232,8 @@
+ 
+         ACCESS_STATUS: begin
+           if (status_valid) begin
+-            core_read_data <= {21'd0, (status_state != 2'd0) | path_down[trib_path], status_state, status_pointer};
++            core_read_data <= {21'd0, (status_state != 2'd0) | path_down[trib_path] | phase_unknown[trib_path],
++                               status_state, status_pointer};
+             status_request <= 1'b0;
+             access_state   <= finish_ack ? ACCESS_DONE : ACCESS_IDLE;
+             core_ack       <= finish_ack;
+@@ -270,6 +273,15 @@
  
    assign status_trib = access_trib;
  
@@ -28,7 +153,41 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
 diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
 --- a/rtl/top/ceu_top.sv
 +++ b/rtl/top/ceu_top.sv
-@@ -208,6 +208,7 @@
+@@ -138,6 +138,8 @@
+   logic [2:0]      pointer_seen;
+   logic [2:0][9:0] path_pointer;
+   logic [2:0][2:0] path_generation;
++  logic [2:0]      phase_unknown;
++  logic [2:0]      phase_confirmed;
+ 
+   ceu_au_ptr u_au_ptr (
+     .clk             (core_clk),
+@@ -150,6 +152,7 @@
+     .frame_h2        (frame_h2),
+     .lof             (lof),
+     .frame_found     (frame_found),
++    .phase_confirmed (phase_confirmed),
+     .path_down       (path_down),
+     .path_lop        (path_lop),
+     .path_ais        (path_ais),
+@@ -174,6 +177,7 @@
+     .raw_rst_n       (core_rst_n),
+     .sonet           (sonet),
+     .restart         (restart),
++    .lof             (lof),
+     .frame_valid     (frame_valid),
+     .frame_data      (frame_data),
+     .frame_path      (frame_path),
+@@ -187,6 +191,8 @@
+     .pointer_seen    (pointer_seen),
+     .path_pointer    (path_pointer),
+     .path_generation (path_generation),
++    .phase_unknown   (phase_unknown),
++    .phase_confirmed (phase_confirmed),
+     .byte_valid      (trib_valid),
+     .byte_trib       (trib_number),
+     .byte_index      (trib_index),
+@@ -208,6 +214,7 @@
    logic [6:0] deal_trib;
    logic       deal_all;
    logic       lop_entered;
@@ -36,7 +195,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
  
    ceu_tu_ptr u_tu_ptr (
      .clk             (core_clk),
-@@ -225,6 +226,7 @@
+@@ -225,6 +232,7 @@
      .byte_data       (trib_byte),
      .byte_path_down  (trib_path_down),
      .byte_generation (trib_generation),
@@ -44,7 +203,15 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .status_request  (status_request),
      .status_trib     (status_trib),
      .status_valid    (status_valid),
-@@ -275,6 +277,7 @@
+@@ -267,6 +275,7 @@
+     .path_lop        (path_lop),
+     .path_ais        (path_ais),
+     .path_down       (path_down),
++    .phase_unknown   (phase_unknown),
+     .path_pointer    (path_pointer),
+     .parity_error    (fifo_valid & fifo_parity_error),
+     .lop_entered     (lop_entered),
+@@ -275,6 +284,7 @@
      .status_valid    (status_valid),
      .status_pointer  (status_pointer),
      .status_state    (status_state),
