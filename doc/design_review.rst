@@ -156,14 +156,126 @@ The three cases that failed are listed below. None has a test yet.
      - minor
      - E1 with pointer 10, whose V5 (``b`` = 11) comes before the justification byte at offset 35. The tributary's first V2 after a path pointer jump, or a V2 that decides a pending recentre again, carries an increment. The pointer moves to 11 at once, so the recentre is sent at container byte 1, and the bytes at offsets 12 to 34, which carry container bytes 2 to 24, take the roles of bytes 1 to 23. Data byte 2 is dropped as fixed stuff, and the stuff byte at offset 35 is delivered as data, so the channel sends 8 false bits 22 bytes after the recentre. A decrement at pointer 10 delivers fixed-stuff byte 1 as data and drops data byte 25, which V3 carries. The same holds for increments at pointers 0 to 32 and 139 and decrements at 1 to 33 (E1), and for increments at 0 to 24 and 103 and decrements at 1 to 25 (DS1). The list of open items counts only one data byte, lost inside the break.
      - The adjustment is applied where it falls, at V3 or offset ``B``, as at any other V2. When V5 comes first, the recentre is sent at that V5 and the adjustment is passed to the channel after it, so that the leak takes it out. Otherwise nothing is passed, as now (interface, sections 6.3 and 8).
-     - open
+     - open, taken up in section 5
    * - C2
      - minor
      - SDH with AU-4 pointer 0 and TU-12 pointer 10, after a Telecom Bus reset that spans six frames. The top counts no container start during the reset, so its multiframe phase stays two behind the source's. The first H4 after the frame is found lies in the first container, which starts in row 3 of the frame that ends LOF, and sets only the phase of the container after it. When the source sends that container as phase 3, its V4 is read as the first V2 after the path event and decides a recentre, and the top's V5 at ``b`` = 11 is the source's N2 (``k`` = 70). The recentre is sent there, although every recentre decided is to be sent at a V5. The CBYTE at ``k`` = 71 is taken as fixed stuff, so CLAST decides S1 from its own vote alone and a stuffed bit is delivered as data. The H4 before the first container falls in LOF for every path pointer from 0 to 86 and from 522 to 782, and the recentre falls on J2, N2 or K4 (J2, Z6 or Z7 in DS1) for every tributary pointer below ``B``.
      - The path's generation count is stepped again at the first H4 after the frame is found. A recentre decided at a V2 before that H4 is then replaced at the next V2 and sent at the true V5, and the bytes between are held (specification, section 3.1, and interface, section 6.3).
-     - open
+     - open, taken up in section 5
    * - C3
      - minor
      - SONET with every pointer in NORM. A register write of 1 to ``P_MODE`` of partition 1, the mode that it already has, runs that partition's clearing pass alone, so ``P_LIVE`` reads 0 and tributaries 21 to 41 go silent. The top's pointer entries do not change, so no V2 decides a recentre. Each channel stays silent until its tributary's next NDF, new pointer, exit from LOP or AIS, or path event, which on a stable path never comes.
      - A ``P_MODE`` write through the register port also marks the top's pointer entries of that partition's tributaries stale, as a path event does, so that each decides a recentre at its next V2 (interface, sections 5.4 and 7.2).
+     - open, taken up in section 5
+
+5 Release 1.1 recentre fixes
+============================
+
+Release 1.1 rewrites the recentre rule for the three faults of section 4
+(interface, sections 5.4, 6.3 to 6.5, 7.2, 8 and 9, and specification,
+sections 2.2, 2.3, 3.1 and 3.6). The new text was read apart from the fix,
+against the requirements as the two documents state them and without the
+RTL, in the way of the earlier readings. Cases were worked by hand and in a
+model of the byte schedule and the loop at the default gains, which
+reproduces the range of ``D0`` of specification, section 3.6, to within
+half a bit.
+
+The cases worked were the three failing cases of section 4 and their
+neighbours. These were a ``P_MODE`` write of the mode that the partition
+has, of the other mode, during AIS or LOP and eight times in a row, a
+Telecom Bus reset within a frame and over one to eight frames at many
+AU-4 pointers, a core reset and a change of ``CTRL.MODE``, AIS entry and
+exit of a tributary and of its path, LOF from a misplaced or missing frame
+pulse and from a stopped ``tbus_clk``, and path pointer jumps. Increments
+and decrements at the V2 that decides a recentre were worked at every
+pointer of both types, with V5 before and after the justification byte,
+and also at the first V2 after a path or tributary NDF. The bound of 3,000
+ppm was checked wherever the new text delays a recentre.
+
+The new text gives the right behaviour in the three failing cases and in
+most neighbours. An adjustment at a deciding V2 is applied where it falls,
+and every data bit of the container is delivered. A ``P_MODE`` write
+recentres the partition's channels at the V5 after each tributary's next
+V2. A channel whose tributary is in AIS stays silent until the recentre
+that ends the AIS, as after any clearing pass. After a Telecom Bus reset
+of one to eight frames the first V2 interpreted was a true V2 in every
+case worked, where the rule of release 1.0 sent some recentres on J2, N2 or
+K4.
+
+Release 1.1 keeps a path's tributaries in AIS after LOF until the first
+container whose phase an H4 set, in place of the step at the first H4 that
+section 4 proposed for C2. This delays the recentre after every LOF (bus
+reset, stopped clock, misplaced or missing frame pulse, core reset and mode
+change), and the interpretation of the tributary pointers, by up to about a
+multiframe. Neither document gives a time for either, and ``TU_STATUS``
+bit 10 shows the span. The channel stays held through it, so its loop is
+frozen and the bound of 3,000 ppm holds as after any other hold. V1 is
+still saved and a pending adjustment is still applied in the span. The only
+thing the span drops is its V2 bytes, which F4 below concerns. The bound
+also held at the other delayed recentres, which are an increment at the
+last pointer (held for about one multiframe more) and the recentre after a
+``P_MODE`` write, whose pass clears the integrator. It fails at a decrement
+at pointer ``B`` (F1).
+
+The table below gives C1 to C3 as the new text leaves them, and then each
+fault found in the new text. A cover marked *open* has no test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - minor
+     - The case of section 4 with the new text. At E1 pointer 10 the deciding V2 carries an increment. The recentre is sent at offset 10 with the ``D`` of ``b`` = 11, offsets 11 to 34 carry container bytes 1 to 24, offset 35 is the stuff byte and V4 deals ``INC``. With a decrement V3 carries byte 25 as data and V4 deals ``DEC``. Every pointer of the ranges listed there, and every other one of E1 and DS1, follows the same rule. The V5 of an increment at the last pointer comes after the next V2, which decides the recentre again. Closed, apart from F1.
+     - Release 1.1 text (interface, sections 6.3, 8 and 9, and specification, sections 3.1 and 3.6).
+     - bench step to be named
+   * - C2
+     - minor
+     - The case of section 4 with the new text. After the reset of six frames the tributaries stay in AIS until the container whose phase the first H4 after LOF set. The end of that AIS steps the path's generation, the first V2 after it is a true V2, and the recentre is sent at the true V5. Closed for LOF of every cause, apart from F3. A path pointer jump can still bring the same stale phase (F2).
+     - Release 1.1 text (interface, sections 6.3 and 6.5, and specification, sections 2.2, 2.3 and 3.1). The step at the first H4 proposed in section 4 would still have sent this recentre on N2, since the false V5 lies in row 2 of the first container and its H4 in row 5.
+     - bench step to be named
+   * - C3
+     - minor
+     - The case of section 4 with the new text. The partition's acknowledge of the ``P_MODE`` write steps its count, so each tributary of partition 1 is held from its next byte, its next V2 decides a recentre and the V5 after it sends it. Each channel is live again with ``P_RECENTRE`` set. Closed, apart from F5 to F7.
+     - Release 1.1 text (interface, sections 5.4, 6.3, 6.4 and 7.2, and specification, section 3.1).
+     - bench step to be named
+   * - F1
+     - minor
+     - A decrement at pointer ``B`` (E1 35, DS1 26) at a deciding V2. The recentre is sent at V3 with the ``D`` of ``b`` = ``B`` (E1 1, DS1 4). The bytes after V3 follow it in the order and spacing of the bytes after a V5 at ``b`` = 1 (pointer ``B``), except J2, N2 and K4 (J2, Z6 and Z7 in DS1), which carry no data. A locked channel therefore has the fill of ``b`` = 1 at V3 (E1 -7, DS1 -3), to within a bit. The fill is set 8 bits (E1) or 7 bits (DS1) high, and at about 1,000 or 1,300 ppm for each bit (specification, section 3.6) the first multiframe runs about 8,000 ppm (E1) or 9,000 ppm (DS1) fast, against the bound of 3,000 ppm. Release 1.0 sends this recentre at offset ``B - 1``, with the ``D`` of that place, and loses no data there, so the case is new in release 1.1.
+     - Send the recentre at V3 with the ``D`` of ``b`` = 1 (interface, section 6.3, and specification, section 3.6).
+     - open
+   * - F2
+     - minor
+     - A path pointer jump that moves the multiframe phase. SDH with AU-4 pointer 0 and TU-12 pointer 10. The AU-4 pointer jumps by NDF, and the source's phase moves by two containers with it, as an upstream path switch onto a route two frames longer does. The top counts the first container after the jump as phase 1 where the source sends phase 3, so the source's V4 is the first V2 after the path event. It decides the recentre, which is sent at N2. The H4 in that container corrects only the next one. As in C2, the ``CBYTE`` at ``k`` = 71 is lost and a stuffed bit is delivered as data. The new text confirms the phase after LOF alone, and the path leaving LOP or AIS with a moved phase fails in the same way.
+     - Take the phase as unconfirmed from every path event that can move it (a path pointer jump, the path leaving LOP or AIS), as after LOF, so that the path's tributaries stay in AIS until an H4 has set it (interface, section 6.5, and specification, section 2.2). This delays those recentres by up to about a multiframe.
+     - open
+   * - F3
+     - minor
+     - An errored H4 at the confirmation. After LOF the phase is confirmed by a single H4, and a byte with a parity error is still used (interface, section 3.1). If bit 1 of the first H4 taken after LOF is wrong, so that it reads 1 where the source sends 3, the top confirms the source's V4 container as phase 1. Its V4 is the first V2 after the end of the AIS, and the recentre is sent at N2 as in C2.
+     - Confirm the phase only at a container start on whose phase two consecutive H4 bytes agree. This keeps the tributaries in AIS for one frame more after LOF.
+     - open
+   * - F4
+     - minor
+     - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
+     - After the AIS that follows LOF, decide the recentre only at a V2 whose word agrees with the active pointer (its value, or an adjustment of it), or at the new pointer that the third equal word gives. The channel stays held until then and sends ones in place of false bits.
+     - open
+   * - F5
+     - minor
+     - A ``P_MODE`` write of the other mode. In SDH mode 1 (DS1) is written to ``P_MODE`` of partition 0. The new text recentres tributaries 0 to 15 within two multiframes, and ``P_LIVE`` and ``P_RECENTRE`` show them live. The partition now runs from the DS1 nominal word and takes the E1 bytes by the DS1 rules of the deal port (interface, section 9), so it takes bit 1 of each ``CBYTE`` and bits 2 and 1 of ``CLAST`` as data and one bit of each ``SBYTE`` in place of eight. Every multiframe carries false bits and loses data bits, and no register shows it. Release 1.0 leaves these channels silent.
+     - State in the interface, sections 5.4 and 7.2, that ``P_MODE`` must be written with the mode of ``CTRL.MODE``, and what a partition of the other mode sends.
+     - open
+   * - F6
+     - minor
+     - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
+     - State in the interface, section 7.2, that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, so that at most one step falls between two V2 bytes of a tributary.
+     - open
+   * - F7
+     - minor
+     - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
+     - Give the bound as the V5 after the tributary's second V2 after the acknowledge, or name this case.
      - open
