@@ -247,7 +247,7 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F1
      - minor
      - A decrement at pointer ``B`` (E1 35, DS1 26) at a deciding V2. The recentre is sent at V3 with the ``D`` of ``b`` = ``B`` (E1 1, DS1 4). The bytes after V3 follow it in the order and spacing of the bytes after a V5 at ``b`` = 1 (pointer ``B``), except J2, N2 and K4 (J2, Z6 and Z7 in DS1), which carry no data. A locked channel therefore has the fill of ``b`` = 1 at V3 (E1 -7, DS1 -3), to within a bit. The fill is set 8 bits (E1) or 7 bits (DS1) high, and at about 1,000 or 1,300 ppm for each bit (specification, section 3.6) the first multiframe runs about 8,000 ppm (E1) or 9,000 ppm (DS1) fast, against the bound of 3,000 ppm. Release 1.0 sends this recentre at offset ``B - 1``, with the ``D`` of that place, and loses no data there, so the case is new in release 1.1.
-     - Send the recentre at V3 with the ``D`` of ``b`` = 1 (interface, section 6.3, and specification, section 3.6).
+     - Fixed in release 1.1. The recentre at V3 takes the ``D`` of ``b`` = 1 (interface, section 6.3, and specification, section 3.6). A V byte now takes place 1 where the fill offset is looked up, and no register is added.
      - open
    * - F2
      - minor

@@ -322,9 +322,10 @@ the active pointer ``p`` at the V2, as below.
   pointer to ``p + 1`` or ``p - 1`` at V3 or offset ``B``, the recentre
   stays pending and is sent at the first V5 of the new pointer, and nothing
   is passed to the channel. A decrement at ``p = B`` brings that V5 into V3
-  itself, and the recentre is sent at V3 with the ``D`` of ``b = B``. An
-  increment at the last pointer (139 or 103) moves it to 0, whose V5 comes
-  after the next V2, and that V2 decides the recentre again.
+  itself, and the recentre is sent at V3 with the ``D`` of ``b = 1``
+  (specification, section 3.6). An increment at the last pointer (139 or
+  103) moves it to 0, whose V5 comes after the next V2, and that V2 decides
+  the recentre again.
 
 For example, take an E1 tributary at pointer 10 whose V2 decides a
 recentre and carries an increment. The bytes at offsets 0 to 9 are held.

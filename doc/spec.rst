@@ -450,9 +450,16 @@ DS1, b = 22 to 26    4    4    4    5    4
 ================= ==== ==== ==== ==== ==== ==== ====
 
 A decrement at pointer ``B`` with a pending recentre brings V5 into V3
-(interface, section 6.3). That recentre takes the offset of ``b = B``,
-since V3 follows the byte at ``b = B`` directly. Release 1.0 sends no
-recentre at V3.
+(interface, section 6.3). That recentre takes the offset of ``b = 1`` (E1
+-7, DS1 -3). The container bytes after V3 arrive at the same times,
+counted from the recentre, as the bytes after a V5 at ``b = 1``, because
+each V byte that follows lies one byte later in the container, and the
+bytes that it moves across (J2, N2 and K4, or J2, Z6 and Z7) carry no
+data. The offset of ``b = B`` would set the fill 8 bits (E1) or 7 bits
+(DS1) high, and the first multiframe would then run far outside the bound
+of 3,000 ppm (interface, section 6.3). Release 1.0 sends no recentre at
+V3. It moves the pointer at the V2 and sends this recentre at offset
+``B - 1`` with the offset of ``b = B``.
 
 4 Memories
 ==========

@@ -268,19 +268,30 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    assign tu_bytes        = sonet ? 8'd26 : 8'd35;
    assign container_bytes = sonet ? 8'd104 : 8'd140;
  
-@@ -258,9 +290,9 @@
+@@ -250,7 +282,9 @@
+     end
+   end
+ 
+-  // A V byte takes offset B, which is where V3 lands after a decrement
++  // A V byte takes offset B, which is where V3 lands after a decrement. A
++  // recentre at V3 takes the fill offset of b = 1, not b = B, because the
++  // data bytes after V3 then arrive as after a V5 at b = 1.
+   always_ff @(posedge clk) begin
+     s4_trib        <= byte_trib;
+     s4_data        <= byte_data;
+@@ -258,9 +292,9 @@
      s4_v_byte      <= byte_index == 6'd0;
      s4_after_v3    <= (byte_phase == 2'd2) & (byte_index == 6'd1);
      s4_offset      <= (byte_index == 6'd0) ? tu_bytes : phase_base + {2'd0, byte_index};
 -    s4_fill_offset <= fill_offset(sonet, byte_index);
-+    s4_fill_offset <= fill_offset(sonet, (byte_index == 6'd0) ? tu_bytes[5:0] : byte_index);
++    s4_fill_offset <= fill_offset(sonet, (byte_index == 6'd0) ? 6'd1 : byte_index);
      s4_path_down   <= byte_path_down;
 -    s4_generation  <= byte_generation;
 +    s4_generation  <= byte_generation + partition_generation[byte_partition];
    end
  
    // ------------------------------------------------------------
-@@ -328,9 +360,12 @@
+@@ -328,9 +362,12 @@
    logic       is_v1;
    logic       is_v2;
    logic       is_v3;
@@ -293,7 +304,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    logic       stuff_byte;
    logic       v3_data;
    logic       in_ais;
-@@ -340,14 +375,21 @@
+@@ -340,14 +377,21 @@
    assign is_v1        = s5_v_byte & (s5_phase == 2'd0);
    assign is_v2        = s5_v_byte & (s5_phase == 2'd1);
    assign is_v3        = s5_v_byte & (s5_phase == 2'd2);
@@ -317,7 +328,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    always_comb begin
      if (s5_data == 8'hFF) begin
        data_class = CLASS_ONES;
-@@ -447,13 +489,15 @@
+@@ -447,13 +491,15 @@
    logic        ais_after_v2;
    logic        hold_event;
    logic        recentre_event;
@@ -334,7 +345,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    assign recentre       = is_v2 & (stale | pending | (interpret & (rule_jump | rule_leave)));
    assign adjust_event   = interpret & (rule_increment | rule_decrement) & ~recentre;
    assign byte_dealt     = (~s5_v_byte & ~stuff_byte) | v3_data;
-@@ -462,6 +506,10 @@
+@@ -462,6 +508,10 @@
    assign recentre_event = byte_dealt & (container_byte == 8'd0) & pending & ~in_ais & ~stale;
    assign hold_byte      = (stale | pending) & ~in_ais;
  
@@ -345,7 +356,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    always_comb begin
      next_entry    = s5_entry;
      entry_changed = 1'b0;
-@@ -482,37 +530,54 @@
+@@ -482,37 +532,54 @@
          next_entry[CANDIDATE +: 8] = rule_run_valid ? rule_candidate : NO_CANDIDATE;
          next_entry[RUN +: 3]       = rule_run_count;
          next_entry[AIS_RUN +: 2]   = rule_ais_count;
@@ -410,7 +421,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
      end
    end
  
-@@ -523,7 +588,8 @@
+@@ -523,7 +590,8 @@
        lop_entered <= 1'b0;
      end else begin
        s6_write    <= s5_valid & ~pass_active & entry_changed;
@@ -420,7 +431,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
        lop_entered <= s5_valid & ~pass_active & interpret & rule_enter_lop;
      end
    end
-@@ -538,6 +604,9 @@
+@@ -538,6 +606,9 @@
      end else if (recentre_event) begin
        deal_kind <= KIND_RECENTRE;
        deal_data <= {{4{s5_fill_offset[3]}}, s5_fill_offset};
@@ -430,7 +441,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
      end else begin
        deal_kind <= hold_byte ? KIND_HOLD : role_kind;
        if (!in_ais) begin
-@@ -562,7 +631,7 @@
+@@ -562,7 +633,7 @@
    logic       byte_deal_next;
  
    assign slot_tick      = byte_slot == SLOT_BEFORE_DEAL;
