@@ -252,7 +252,7 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F2
      - minor
      - A path pointer jump that moves the multiframe phase. SDH with AU-4 pointer 0 and TU-12 pointer 10. The AU-4 pointer jumps by NDF, and the source's phase moves by two containers with it, as an upstream path switch onto a route two frames longer does. The top counts the first container after the jump as phase 1 where the source sends phase 3, so the source's V4 is the first V2 after the path event. It decides the recentre, which is sent at N2. The H4 in that container corrects only the next one. As in C2, the ``CBYTE`` at ``k`` = 71 is lost and a stuffed bit is delivered as data. The new text confirms the phase after LOF alone, and the path leaving LOP or AIS with a moved phase fails in the same way.
-     - Take the phase as unconfirmed from every path event that can move it (a path pointer jump, the path leaving LOP or AIS), as after LOF, so that the path's tributaries stay in AIS until an H4 has set it (interface, section 6.5, and specification, section 2.2). This delays those recentres by up to about a multiframe.
+     - Fixed in release 1.1 as proposed. A path pointer jump and an exit of the path from LOP or AIS mark the path's phase unconfirmed as LOF does, and an H4 taken before the event is dropped, so the tributaries stay in AIS until an H4 taken after it has set the phase (interface, sections 6.3 and 6.5, and specification, sections 2.2 and 3.1). The recentre after such an event can come up to about a multiframe later than in release 1.0, and a V2 in the added span is lost as in F4. No register is added.
      - open
    * - F3
      - minor

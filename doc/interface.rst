@@ -271,9 +271,9 @@ The top decides a recentre for a tributary at its V2 byte when the pointer
 word leaves LOP or AIS, is the third equal new value, or carries an enabled
 NDF (also one with the active value). It also decides one at the
 tributary's first V2 after a path event: the frame is found after LOF, the
-path leaves LOP or AIS, the path's tributaries leave the AIS that follows
-LOF (section 6.5), or the path pointer jumps (NDF, or the third equal new
-value). It also decides one at the tributary's first V2 after a write
+path leaves LOP or AIS, the path pointer jumps (NDF, or the third equal
+new value), or the path's tributaries leave the AIS in which they wait for
+a confirmed phase (section 6.5). It also decides one at the tributary's first V2 after a write
 to ``P_MODE`` of its partition through the register port (section 7.2),
 which counts as a path event for the tributaries of that partition alone.
 The channel is held from that V2 (section 6.4), and the recentre is
@@ -390,19 +390,25 @@ roles that its last active pointer gives, with every data byte replaced by
 adjustment is passed on. Its channel is held (section 6.4), so it sends all
 ones at its nominal rate (1024 bits per multiframe for E1, 772 for DS1).
 
-After LOF a tributary also stays in AIS until the first container of its
-path whose multiframe phase was set by an H4 byte (specification, section
-2.2), because until then the phase that the top counts may differ from the
-source's. ``TU_STATUS`` bit 10 shows this AIS too. Its V2 bytes are not
-interpreted in that span. The end of this AIS is a path event (section
-6.3), so the tributary's first V2 after it decides a recentre, which
-replaces one decided at an earlier V2, and the recentre is sent at the V5
-that follows. The bytes from the end of the AIS to the recentre are held.
+After LOF, after its path pointer jumps and after its path leaves LOP or
+AIS, a tributary also stays in AIS until the first container of its path
+whose multiframe phase was set by an H4 byte taken after that event
+(specification, section 2.2). Until then the phase that the top counts may
+differ from the source's, because a Telecom Bus reset or a stopped
+``tbus_clk`` hides container starts and a path pointer jump can move the
+source's phase (as an upstream path switch does). ``TU_STATUS`` bit 10
+shows this AIS too. Its V2 bytes are not interpreted in that span. The end
+of this AIS is a path event (section 6.3), so the tributary's first V2
+after it decides a recentre, which replaces one decided at an earlier V2,
+and the recentre is sent at the V5 that follows. The bytes from the end of
+the AIS to the recentre are held.
 
-Release 1.0 ends the AIS with LOF. After a Telecom Bus reset that spans
-frames it can then read another V byte as V2 and send the recentre at J2,
-N2 or K4 (J2, Z6 or Z7 in DS1), and a stuff bit can be delivered as data
-(design review, section 4, case C2).
+Release 1.0 ends the AIS with LOF and has none after a path pointer jump
+or an exit from LOP or AIS. After a Telecom Bus reset that spans frames, or
+a path pointer jump that moves the source's phase, it can then read
+another V byte as V2 and send the recentre at J2, N2 or K4 (J2, Z6 or Z7 in
+DS1), and a stuff bit can be delivered as data (design review, section 4,
+case C2, and section 5, case F2).
 
 7 Resets and the clearing pass
 ==============================

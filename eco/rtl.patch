@@ -1,20 +1,33 @@
 diff -ruN a/rtl/top/ceu_au_ptr.sv b/rtl/top/ceu_au_ptr.sv
 --- a/rtl/top/ceu_au_ptr.sv
 +++ b/rtl/top/ceu_au_ptr.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
    input  logic            frame_h2,
    input  logic            lof,
    input  logic            frame_found,
 +  input  logic [2:0]      phase_confirmed,
++  output logic [2:0]      path_moved,
    output logic [2:0]      path_down,
    output logic [2:0]      path_lop,
    output logic [2:0]      path_ais,
-@@ -182,7 +183,7 @@
+@@ -138,6 +140,11 @@
+     end
+   end
+ 
++  // Jump or exit from LOP or AIS, either of which can move the phase
++  for (genvar k = 0; k < 3; k++) begin : g_moved
++    assign path_moved[k] = interpret & (path == 2'(k)) & (rule_leave | rule_jump);
++  end
++
+   // ------------------------------------------------------------
+   // Path registers
+   // ------------------------------------------------------------
+@@ -182,7 +189,7 @@
          end
  
          // Tributaries of the path recentre after their next V2
 -        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found) begin
-+        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found || phase_confirmed[k]) begin
++        if (path_moved[k] || frame_found || phase_confirmed[k]) begin
            path_generation[k] <= path_generation[k] + 3'd1;
          end
        end
@@ -29,7 +42,13 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    input  logic            frame_valid,
    input  logic [7:0]      frame_data,
    input  logic [1:0]      frame_path,
-@@ -20,6 +21,8 @@
+@@ -15,11 +16,14 @@
+   input  logic            frame_skip,
+   input  logic            frame_origin,
+   input  logic [2:0]      path_down,
++  input  logic [2:0]      path_moved,
+   input  logic [2:0]      increment_frame,
+   input  logic [2:0]      decrement_frame,
    input  logic [2:0]      pointer_seen,
    input  logic [2:0][9:0] path_pointer,
    input  logic [2:0][2:0] path_generation,
@@ -38,7 +57,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    output logic            byte_valid,
    output logic [6:0]      byte_trib,
    output logic [5:0]      byte_index,
-@@ -111,6 +114,7 @@
+@@ -111,6 +115,7 @@
    logic [BITS-1:0] current;
    logic [1:0]      current_phase;
    logic            current_down;
@@ -46,7 +65,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    logic [2:0]      current_generation;
  
    always_comb begin
-@@ -119,18 +123,21 @@
+@@ -119,18 +124,21 @@
          current            = position[1];
          current_phase      = phase[1];
          current_down       = path_down[1];
@@ -68,16 +87,17 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
          current_generation = path_generation[0];
        end
      endcase
-@@ -222,6 +229,27 @@
+@@ -222,6 +230,28 @@
    end
  
    // ------------------------------------------------------------
-+  // Phase after LOF
++  // Phase after LOF or a path event
 +  // ------------------------------------------------------------
-+  // A bus reset or a stopped clock brings no container start, so after LOF
-+  // the counted phase is trusted only from the container start that takes
-+  // an H4 phase. The path's bytes count as in AIS until then, and that
-+  // start steps the path's generation.
++  // A bus reset or a stopped clock brings no container start, and a path
++  // pointer jump or an exit from LOP or AIS can move the source's phase, so
++  // the counted phase is trusted again only from the container start that
++  // takes the phase of an H4 taken since. The path's bytes count as in AIS
++  // until then, and that start steps the path's generation.
 +  for (genvar k = 0; k < 3; k++) begin : g_confirm
 +    assign phase_confirmed[k] = payload[k] & container_start & h4_seen[k] & phase_unknown[k] & ~lof;
 +  end
@@ -88,7 +108,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
 +    end else if (restart || lof) begin
 +      phase_unknown <= '1;
 +    end else begin
-+      phase_unknown <= phase_unknown & ~phase_confirmed;
++      phase_unknown <= (phase_unknown & ~phase_confirmed) | path_moved;
 +    end
 +  end
 +
@@ -96,7 +116,19 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    // Path registers
    // ------------------------------------------------------------
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -274,7 +302,7 @@
+@@ -254,6 +284,11 @@
+           h4_phase[k] <= frame_data[1:0];
+           h4_seen[k]  <= 1'b1;
+         end
++
++        // An H4 from before the event does not confirm the phase
++        if (lof || path_moved[k]) begin
++          h4_seen[k] <= 1'b0;
++        end
+       end
+     end
+   end
+@@ -274,7 +309,7 @@
      byte_index      <= index;
      byte_phase      <= current_phase;
      byte_data       <= frame_data;
@@ -153,24 +185,26 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
 diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
 --- a/rtl/top/ceu_top.sv
 +++ b/rtl/top/ceu_top.sv
-@@ -138,6 +138,8 @@
+@@ -138,6 +138,9 @@
    logic [2:0]      pointer_seen;
    logic [2:0][9:0] path_pointer;
    logic [2:0][2:0] path_generation;
 +  logic [2:0]      phase_unknown;
 +  logic [2:0]      phase_confirmed;
++  logic [2:0]      path_moved;
  
    ceu_au_ptr u_au_ptr (
      .clk             (core_clk),
-@@ -150,6 +152,7 @@
+@@ -150,6 +153,8 @@
      .frame_h2        (frame_h2),
      .lof             (lof),
      .frame_found     (frame_found),
 +    .phase_confirmed (phase_confirmed),
++    .path_moved      (path_moved),
      .path_down       (path_down),
      .path_lop        (path_lop),
      .path_ais        (path_ais),
-@@ -174,6 +177,7 @@
+@@ -174,6 +179,7 @@
      .raw_rst_n       (core_rst_n),
      .sonet           (sonet),
      .restart         (restart),
@@ -178,7 +212,13 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .frame_valid     (frame_valid),
      .frame_data      (frame_data),
      .frame_path      (frame_path),
-@@ -187,6 +191,8 @@
+@@ -182,11 +188,14 @@
+     .frame_skip      (frame_skip),
+     .frame_origin    (frame_origin),
+     .path_down       (path_down),
++    .path_moved      (path_moved),
+     .increment_frame (increment_frame),
+     .decrement_frame (decrement_frame),
      .pointer_seen    (pointer_seen),
      .path_pointer    (path_pointer),
      .path_generation (path_generation),
@@ -187,7 +227,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .byte_valid      (trib_valid),
      .byte_trib       (trib_number),
      .byte_index      (trib_index),
-@@ -208,6 +214,7 @@
+@@ -208,6 +217,7 @@
    logic [6:0] deal_trib;
    logic       deal_all;
    logic       lop_entered;
@@ -195,7 +235,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
  
    ceu_tu_ptr u_tu_ptr (
      .clk             (core_clk),
-@@ -225,6 +232,7 @@
+@@ -225,6 +235,7 @@
      .byte_data       (trib_byte),
      .byte_path_down  (trib_path_down),
      .byte_generation (trib_generation),
@@ -203,7 +243,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .status_request  (status_request),
      .status_trib     (status_trib),
      .status_valid    (status_valid),
-@@ -267,6 +275,7 @@
+@@ -267,6 +278,7 @@
      .path_lop        (path_lop),
      .path_ais        (path_ais),
      .path_down       (path_down),
@@ -211,7 +251,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .path_pointer    (path_pointer),
      .parity_error    (fifo_valid & fifo_parity_error),
      .lop_entered     (lop_entered),
-@@ -275,6 +284,7 @@
+@@ -275,6 +287,7 @@
      .status_valid    (status_valid),
      .status_pointer  (status_pointer),
      .status_state    (status_state),
