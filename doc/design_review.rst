@@ -257,7 +257,7 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F3
      - minor
      - An errored H4 at the confirmation. After LOF the phase is confirmed by a single H4, and a byte with a parity error is still used (interface, section 3.1). If bit 1 of the first H4 taken after LOF is wrong, so that it reads 1 where the source sends 3, the top confirms the source's V4 container as phase 1. Its V4 is the first V2 after the end of the AIS, and the recentre is sent at N2 as in C2.
-     - Confirm the phase only at a container start on whose phase two consecutive H4 bytes agree. This keeps the tributaries in AIS for one frame more after LOF.
+     - Fixed in release 1.1 as proposed. The phase is confirmed only at a container start that takes it from an H4 taken after LOF or the path event, when the container before took its phase from such an H4 and the two agree (interface, section 6.5, and specification, section 2.2). This keeps the tributaries in AIS for one frame more, up to three frames after the frame is found. Three registers are added, one for each path.
      - open
    * - F4
      - minor

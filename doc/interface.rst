@@ -392,12 +392,13 @@ ones at its nominal rate (1024 bits per multiframe for E1, 772 for DS1).
 
 After LOF, after its path pointer jumps and after its path leaves LOP or
 AIS, a tributary also stays in AIS until the first container of its path
-whose multiframe phase was set by an H4 byte taken after that event
-(specification, section 2.2). Until then the phase that the top counts may
+whose multiframe phase two consecutive H4 bytes taken after that event
+agree on (specification, section 2.2). Until then the phase that the top counts may
 differ from the source's, because a Telecom Bus reset or a stopped
 ``tbus_clk`` hides container starts and a path pointer jump can move the
 source's phase (as an upstream path switch does). ``TU_STATUS`` bit 10
-shows this AIS too. Its V2 bytes are not interpreted in that span. The end
+shows this AIS too. It lasts up to three frames after the frame is found
+or the path event, and its V2 bytes are not interpreted. The end
 of this AIS is a path event (section 6.3), so the tributary's first V2
 after it decides a recentre, which replaces one decided at an earlier V2,
 and the recentre is sent at the V5 that follows. The bytes from the end of
@@ -408,7 +409,8 @@ or an exit from LOP or AIS. After a Telecom Bus reset that spans frames, or
 a path pointer jump that moves the source's phase, it can then read
 another V byte as V2 and send the recentre at J2, N2 or K4 (J2, Z6 or Z7 in
 DS1), and a stuff bit can be delivered as data (design review, section 4,
-case C2, and section 5, case F2).
+case C2, and section 5, case F2). An H4 with a wrong phase at the end of
+LOF does the same in release 1.0 (design review, section 5, case F3).
 
 7 Resets and the clearing pass
 ==============================

@@ -117,8 +117,11 @@ A Telecom Bus reset or a stopped ``tbus_clk`` brings no bytes, so the
 container starts that fall in it are not counted, and a path pointer jump
 or an exit of the path from LOP or AIS can move the source's phase. After
 LOF and after each of these path events the phase of a path is therefore
-confirmed only at the first container start that takes its phase from an
-H4 taken after the event. An H4 taken before it is dropped, and until the
+confirmed only at a container start that takes its phase from an H4 taken
+after the event, when the container before it also took its phase from
+such an H4 and the later H4 gives the phase after the earlier one. A single
+H4 with a wrong phase, which is still used (interface, section 3.1), then
+cannot confirm it. An H4 taken before the event is dropped, and until the
 confirmation the path's tributaries are in AIS (interface, section 6.5).
 Release 1.0 trusts the counted phase from the end of LOF and across path
 events.

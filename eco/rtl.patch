@@ -57,7 +57,15 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    output logic            byte_valid,
    output logic [6:0]      byte_trib,
    output logic [5:0]      byte_index,
-@@ -111,6 +115,7 @@
+@@ -50,6 +54,7 @@
+   logic [2:0][1:0]      phase;
+   logic [2:0][1:0]      h4_phase;
+   logic [2:0]           h4_seen;
++  logic [2:0]           h4_set;
+ 
+   logic [2:0]           seek_start;
+   logic [2:0]           seek_busy;
+@@ -111,6 +116,7 @@
    logic [BITS-1:0] current;
    logic [1:0]      current_phase;
    logic            current_down;
@@ -65,7 +73,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    logic [2:0]      current_generation;
  
    always_comb begin
-@@ -119,18 +124,21 @@
+@@ -119,18 +125,21 @@
          current            = position[1];
          current_phase      = phase[1];
          current_down       = path_down[1];
@@ -87,7 +95,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
          current_generation = path_generation[0];
        end
      endcase
-@@ -222,6 +230,28 @@
+@@ -222,6 +231,30 @@
    end
  
    // ------------------------------------------------------------
@@ -95,11 +103,13 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
 +  // ------------------------------------------------------------
 +  // A bus reset or a stopped clock brings no container start, and a path
 +  // pointer jump or an exit from LOP or AIS can move the source's phase, so
-+  // the counted phase is trusted again only from the container start that
-+  // takes the phase of an H4 taken since. The path's bytes count as in AIS
-+  // until then, and that start steps the path's generation.
++  // the counted phase is trusted again only at a container start where the
++  // H4 taken since agrees with the H4 before it. One errored H4 then cannot
++  // set it. The path's bytes count as in AIS until then, and that start
++  // steps the path's generation.
 +  for (genvar k = 0; k < 3; k++) begin : g_confirm
-+    assign phase_confirmed[k] = payload[k] & container_start & h4_seen[k] & phase_unknown[k] & ~lof;
++    assign phase_confirmed[k] = payload[k] & container_start & h4_seen[k] & h4_set[k] &
++                                (h4_phase[k] == phase[k] + 2'd1) & phase_unknown[k] & ~lof;
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -116,19 +126,40 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    // Path registers
    // ------------------------------------------------------------
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -254,6 +284,11 @@
+@@ -230,11 +263,13 @@
+       phase    <= '0;
+       h4_phase <= '0;
+       h4_seen  <= '0;
++      h4_set   <= '0;
+     end else if (restart) begin
+       position <= START;
+       phase    <= '0;
+       h4_phase <= '0;
+       h4_seen  <= '0;
++      h4_set   <= '0;
+     end else begin
+       for (int k = 0; k < 3; k++) begin
+         // A seek lands only between the origin and column 9, or between H2
+@@ -249,11 +284,18 @@
+         if (payload[k] && container_start) begin
+           phase[k]   <= h4_seen[k] ? h4_phase[k] : phase[k] + 2'd1;
+           h4_seen[k] <= 1'b0;
++          h4_set[k]  <= h4_seen[k];
+         end
+         if (payload[k] && h4_byte && !current_down) begin
            h4_phase[k] <= frame_data[1:0];
            h4_seen[k]  <= 1'b1;
          end
 +
-+        // An H4 from before the event does not confirm the phase
++        // An H4 from before the event does not count towards the check
 +        if (lof || path_moved[k]) begin
 +          h4_seen[k] <= 1'b0;
++          h4_set[k]  <= 1'b0;
 +        end
        end
      end
    end
-@@ -274,7 +309,7 @@
+@@ -274,7 +316,7 @@
      byte_index      <= index;
      byte_phase      <= current_phase;
      byte_data       <= frame_data;
