@@ -267,7 +267,7 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F5
      - minor
      - A ``P_MODE`` write of the other mode. In SDH mode 1 (DS1) is written to ``P_MODE`` of partition 0. The new text recentres tributaries 0 to 15 within two multiframes, and ``P_LIVE`` and ``P_RECENTRE`` show them live. The partition now runs from the DS1 nominal word and takes the E1 bytes by the DS1 rules of the deal port (interface, section 9), so it takes bit 1 of each ``CBYTE`` and bits 2 and 1 of ``CLAST`` as data and one bit of each ``SBYTE`` in place of eight. Every multiframe carries false bits and loses data bits, and no register shows it. Release 1.0 leaves these channels silent.
-     - State in the interface, sections 5.4 and 7.2, that ``P_MODE`` must be written with the mode of ``CTRL.MODE``, and what a partition of the other mode sends.
+     - Fixed in release 1.1, in the text and in the top. The interface, sections 5.4 and 7.2, states that ``P_MODE`` must be written with the mode of ``CTRL.MODE`` and what a partition of the other mode sends. A write of the other mode no longer steps the partition's count, so its channels stay silent with ``P_LIVE`` at 0 as in release 1.0, in place of coming live with false bits that no register shows. No register is added.
      - open
    * - F6
      - minor

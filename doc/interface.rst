@@ -206,7 +206,8 @@ in use.
 
 A write to ``P_MODE`` through the register port clears the partition's
 channels, and the top then recentres each of its tributaries from that
-tributary's next V2 (section 7.2).
+tributary's next V2 (section 7.2). ``P_MODE`` must be written with the
+mode of ``CTRL.MODE`` (0 in SDH mode, 1 in SONET mode).
 
 6 Tributary processing seen at the ports
 ========================================
@@ -479,8 +480,8 @@ every channel's positions, leak offset and pending events. A write to
 ``P_MODE`` through the register port runs that partition's pass alone,
 whatever the value written. Its acknowledge comes when the pass ends.
 
-When the top receives the partition's acknowledge of that write, it treats
-every tributary of the partition (``t / 16 = p`` in SDH mode, ``t / 21 = p``
+When the top receives the partition's acknowledge of a write whose bit 0
+equals ``CTRL.MODE``, it treats every tributary of the partition (``t / 16 = p`` in SDH mode, ``t / 21 = p``
 in SONET mode) as after a path event (section 6.3). From its next byte the
 tributary is held, with its bytes dealt as ``HOLD`` unless it is in AIS.
 Its next V2 decides a recentre, which replaces one that is pending, and
@@ -491,6 +492,14 @@ provided its tributary is not in AIS. Release 1.0 leaves the top's pointer
 entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
+
+A write of the other mode also runs the pass, but the top recentres none
+of the partition's tributaries, so its channels stay silent with
+``P_LIVE`` at 0, as in release 1.0. A channel that a later recentre
+brings live then runs from the other mode's nominal word and takes its
+tributary's bytes by the other mode's rules of the deal port (section 9),
+so it sends false bits and loses data bits in every multiframe, in both
+releases. A write of the mode of ``CTRL.MODE`` brings the partition back.
 
 8 Requests that meet
 ====================

@@ -197,15 +197,18 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
              status_request <= 1'b0;
              access_state   <= finish_ack ? ACCESS_DONE : ACCESS_IDLE;
              core_ack       <= finish_ack;
-@@ -270,6 +273,15 @@
+@@ -270,6 +273,18 @@
  
    assign status_trib = access_trib;
  
-+  // P_MODE write through the port, at the acknowledge that ends its pass
++  // P_MODE write through the port, at the acknowledge that ends its pass.
++  // A write of the other mode than CTRL.MODE recentres nothing, so that the
++  // partition stays silent rather than decode the tributaries by the wrong
++  // mapping.
 +  always_comb begin
 +    mode_written = 4'd0;
 +    if (access_state == ACCESS_PART_REQUEST && cfg_acknowledge[partition] && access_write &&
-+        access_address[8:0] == 9'd0) begin
++        access_address[8:0] == 9'd0 && access_data[0] == sonet) begin
 +      mode_written[partition] = 1'b1;
 +    end
 +  end
