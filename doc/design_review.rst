@@ -272,7 +272,7 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F6
      - minor
      - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
-     - State in the interface, section 7.2, that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, so that at most one step falls between two V2 bytes of a tributary.
+     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last V2 saw, has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
      - open
    * - F7
      - minor

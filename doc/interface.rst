@@ -493,6 +493,12 @@ entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
 
+Writes to ``P_MODE`` of one partition must be at least 0.5 ms apart. The
+top counts them modulo 8 together with the path events (specification,
+section 3.1), and a tributary compares that count only at its V2. Eight
+steps between two V2 bytes of a tributary leave the count as it was, so no
+V2 decides the recentre and the channel stays silent as in release 1.0.
+
 A write of the other mode also runs the pass, but the top recentres none
 of the partition's tributaries, so its channels stay silent with
 ``P_LIVE`` at 0, as in release 1.0. A channel that a later recentre
