@@ -277,5 +277,5 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F7
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
-     - Give the bound as the V5 after the tributary's second V2 after the acknowledge, or name this case.
+     - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3.
      - open

@@ -486,9 +486,14 @@ in SONET mode) as after a path event (section 6.3). From its next byte the
 tributary is held, with its bytes dealt as ``HOLD`` unless it is in AIS.
 Its next V2 decides a recentre, which replaces one that is pending, and
 the recentre is sent at the V5 that follows with the ``D`` of that V5. Each
-channel of the partition is therefore silent from the write and live again
-within two multiframes (1 ms) of the acknowledge, with ``P_RECENTRE`` set,
-provided its tributary is not in AIS. Release 1.0 leaves the top's pointer
+channel of the partition is therefore silent from the write and live
+again, with ``P_RECENTRE`` set, at the V5 after its tributary's first V2
+after the acknowledge, provided its tributary is not in AIS. That is within
+two multiframes (1 ms) of the acknowledge. When that V2 carries an
+increment at the last pointer (139 or 103), the V5 of pointer 0 comes just
+after the second V2 (section 6.3), and the channel is live again up to
+5 us later than 1 ms, since a V2 is followed by the byte at ``b = 1``
+within 3.3 us (TU-12) or 4.5 us (VT1.5). Release 1.0 leaves the top's pointer
 entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
