@@ -262,7 +262,7 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
-     - After the AIS that follows LOF, decide the recentre only at a V2 whose word agrees with the active pointer (its value, or an adjustment of it), or at the new pointer that the third equal word gives. The channel stays held until then and sends ones in place of false bits.
+     - Not fixed in release 1.1. The proposed fix, to decide the recentre after the AIS that follows LOF only at a V2 whose word agrees with the active pointer, or at the new pointer that the third equal word gives, needs a flag in every tributary's pointer store entry, and the entry's 32 bits are all in use (specification, section 3.1). Widening the store would change its SRAM, which is not a small change to the routed top. The interface, section 6.5, states the limit as behaviour of both releases, and that release 1.1 lengthens the span by up to three frames after LOF and adds it after a path pointer jump or exit (F2).
      - open
    * - F5
      - minor

@@ -398,9 +398,11 @@ agree on (specification, section 2.2). Until then the phase that the top counts 
 differ from the source's, because a Telecom Bus reset or a stopped
 ``tbus_clk`` hides container starts and a path pointer jump can move the
 source's phase (as an upstream path switch does). ``TU_STATUS`` bit 10
-shows this AIS too. It lasts up to three frames after the frame is found
-or the path event, and its V2 bytes are not interpreted. The end
-of this AIS is a path event (section 6.3), so the tributary's first V2
+shows this AIS too. Its V2 bytes are not interpreted. When H4 counts on
+from container to container it ends at most three frames after the frame is
+found or the path event, and each H4 that repeats its value or is wrong
+delays it by a frame. A path whose H4 does not count keeps its tributaries
+in this AIS. The end of this AIS is a path event (section 6.3), so the tributary's first V2
 after it decides a recentre, which replaces one decided at an earlier V2,
 and the recentre is sent at the V5 that follows. The bytes from the end of
 the AIS to the recentre are held.
@@ -412,6 +414,21 @@ another V byte as V2 and send the recentre at J2, N2 or K4 (J2, Z6 or Z7 in
 DS1), and a stuff bit can be delivered as data (design review, section 4,
 case C2, and section 5, case F2). An H4 with a wrong phase at the end of
 LOF does the same in release 1.0 (design review, section 5, case F3).
+
+No V2 is interpreted in LOF or in the AIS that follows it, so a pointer
+increment, decrement or NDF that the source sends at a V2 in that span is
+not seen, in both releases. Release 1.1 adds up to three frames to the
+span after LOF, and adds the span after a path pointer jump or exit. The
+tributary's first V2 after the span decides the recentre at the old
+pointer, which after an increment or decrement is one byte off the
+source's. The channel then takes byte roles one byte off, delivering
+fixed-stuff and C-bit bytes as data and dropping data bytes, until the
+third equal word of the new value brings a new pointer and a recentre,
+about three multiframes later. Deciding the recentre only at a V2 whose
+word agrees with the active pointer would close this, but it needs a flag
+in every tributary's pointer store entry, which has no spare bit
+(specification, section 3.1), so this remains a limit of both releases
+(design review, section 5, case F4).
 
 7 Resets and the clearing pass
 ==============================
