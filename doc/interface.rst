@@ -408,7 +408,9 @@ and the recentre is sent at the V5 that follows. The bytes from the end of
 the AIS to the recentre are held.
 
 Release 1.0 ends the AIS with LOF and has none after a path pointer jump
-or an exit from LOP or AIS. After a Telecom Bus reset that spans frames, or
+or an exit from LOP or AIS. From a jump to the tributary's next V2 it deals
+the tributary's bytes as ``HOLD``, where release 1.1 deals them as in AIS
+(0xFF and 0xBF) and holds the channel at that V2. After a Telecom Bus reset that spans frames, or
 a path pointer jump that moves the source's phase, it can then read
 another V byte as V2 and send the recentre at J2, N2 or K4 (J2, Z6 or Z7 in
 DS1), and a stuff bit can be delivered as data (design review, section 4,
