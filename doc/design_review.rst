@@ -247,35 +247,35 @@ fault found in the new text. A cover marked *open* has no test yet.
    * - F1
      - minor
      - A decrement at pointer ``B`` (E1 35, DS1 26) at a deciding V2. The recentre is sent at V3 with the ``D`` of ``b`` = ``B`` (E1 1, DS1 4). The bytes after V3 follow it in the order and spacing of the bytes after a V5 at ``b`` = 1 (pointer ``B``), except J2, N2 and K4 (J2, Z6 and Z7 in DS1), which carry no data. A locked channel therefore has the fill of ``b`` = 1 at V3 (E1 -7, DS1 -3), to within a bit. The fill is set 8 bits (E1) or 7 bits (DS1) high, and at about 1,000 or 1,300 ppm for each bit (specification, section 3.6) the first multiframe runs about 8,000 ppm (E1) or 9,000 ppm (DS1) fast, against the bound of 3,000 ppm. Release 1.0 sends this recentre at offset ``B - 1``, with the ``D`` of that place, and loses no data there, so the case is new in release 1.1.
-     - Send the recentre at V3 with the ``D`` of ``b`` = 1 (interface, section 6.3, and specification, section 3.6).
+     - Fixed in release 1.1. The recentre at V3 takes the ``D`` of ``b`` = 1 (interface, section 6.3, and specification, section 3.6). A V byte now takes place 1 where the fill offset is looked up, and no register is added.
      - open
    * - F2
      - minor
      - A path pointer jump that moves the multiframe phase. SDH with AU-4 pointer 0 and TU-12 pointer 10. The AU-4 pointer jumps by NDF, and the source's phase moves by two containers with it, as an upstream path switch onto a route two frames longer does. The top counts the first container after the jump as phase 1 where the source sends phase 3, so the source's V4 is the first V2 after the path event. It decides the recentre, which is sent at N2. The H4 in that container corrects only the next one. As in C2, the ``CBYTE`` at ``k`` = 71 is lost and a stuffed bit is delivered as data. The new text confirms the phase after LOF alone, and the path leaving LOP or AIS with a moved phase fails in the same way.
-     - Take the phase as unconfirmed from every path event that can move it (a path pointer jump, the path leaving LOP or AIS), as after LOF, so that the path's tributaries stay in AIS until an H4 has set it (interface, section 6.5, and specification, section 2.2). This delays those recentres by up to about a multiframe.
+     - Fixed in release 1.1 as proposed. A path pointer jump and an exit of the path from LOP or AIS mark the path's phase unconfirmed as LOF does, and an H4 taken before the event is dropped, so the tributaries stay in AIS until an H4 taken after it has set the phase (interface, sections 6.3 and 6.5, and specification, sections 2.2 and 3.1). The recentre after such an event can come up to about a multiframe later than in release 1.0, and a V2 in the added span is lost as in F4. No register is added.
      - open
    * - F3
      - minor
      - An errored H4 at the confirmation. After LOF the phase is confirmed by a single H4, and a byte with a parity error is still used (interface, section 3.1). If bit 1 of the first H4 taken after LOF is wrong, so that it reads 1 where the source sends 3, the top confirms the source's V4 container as phase 1. Its V4 is the first V2 after the end of the AIS, and the recentre is sent at N2 as in C2.
-     - Confirm the phase only at a container start on whose phase two consecutive H4 bytes agree. This keeps the tributaries in AIS for one frame more after LOF.
+     - Fixed in release 1.1 as proposed. The phase is confirmed only at a container start that takes it from an H4 taken after LOF or the path event, when the container before took its phase from such an H4 and the two agree (interface, section 6.5, and specification, section 2.2). This keeps the tributaries in AIS for one frame more, up to three frames after the frame is found. Three registers are added, one for each path.
      - open
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
-     - After the AIS that follows LOF, decide the recentre only at a V2 whose word agrees with the active pointer (its value, or an adjustment of it), or at the new pointer that the third equal word gives. The channel stays held until then and sends ones in place of false bits.
+     - Not fixed in release 1.1. The proposed fix, to decide the recentre after the AIS that follows LOF only at a V2 whose word agrees with the active pointer, or at the new pointer that the third equal word gives, needs a flag in every tributary's pointer store entry, and the entry's 32 bits are all in use (specification, section 3.1). Widening the store would change its SRAM, which is not a small change to the routed top. The interface, section 6.5, states the limit as behaviour of both releases, and that release 1.1 lengthens the span by up to three frames after LOF and adds it after a path pointer jump or exit (F2).
      - open
    * - F5
      - minor
      - A ``P_MODE`` write of the other mode. In SDH mode 1 (DS1) is written to ``P_MODE`` of partition 0. The new text recentres tributaries 0 to 15 within two multiframes, and ``P_LIVE`` and ``P_RECENTRE`` show them live. The partition now runs from the DS1 nominal word and takes the E1 bytes by the DS1 rules of the deal port (interface, section 9), so it takes bit 1 of each ``CBYTE`` and bits 2 and 1 of ``CLAST`` as data and one bit of each ``SBYTE`` in place of eight. Every multiframe carries false bits and loses data bits, and no register shows it. Release 1.0 leaves these channels silent.
-     - State in the interface, sections 5.4 and 7.2, that ``P_MODE`` must be written with the mode of ``CTRL.MODE``, and what a partition of the other mode sends.
+     - Fixed in release 1.1, in the text and in the top. The interface, sections 5.4 and 7.2, states that ``P_MODE`` must be written with the mode of ``CTRL.MODE`` and what a partition of the other mode sends. A write of the other mode no longer steps the partition's count, so its channels stay silent with ``P_LIVE`` at 0 as in release 1.0, in place of coming live with false bits that no register shows. No register is added.
      - open
    * - F6
      - minor
      - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
-     - State in the interface, section 7.2, that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, so that at most one step falls between two V2 bytes of a tributary.
+     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last V2 saw, has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
      - open
    * - F7
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
-     - Give the bound as the V5 after the tributary's second V2 after the acknowledge, or name this case.
+     - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3.
      - open

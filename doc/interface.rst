@@ -206,7 +206,8 @@ in use.
 
 A write to ``P_MODE`` through the register port clears the partition's
 channels, and the top then recentres each of its tributaries from that
-tributary's next V2 (section 7.2).
+tributary's next V2 (section 7.2). ``P_MODE`` must be written with the
+mode of ``CTRL.MODE`` (0 in SDH mode, 1 in SONET mode).
 
 6 Tributary processing seen at the ports
 ========================================
@@ -271,9 +272,9 @@ The top decides a recentre for a tributary at its V2 byte when the pointer
 word leaves LOP or AIS, is the third equal new value, or carries an enabled
 NDF (also one with the active value). It also decides one at the
 tributary's first V2 after a path event: the frame is found after LOF, the
-path leaves LOP or AIS, the path's tributaries leave the AIS that follows
-LOF (section 6.5), or the path pointer jumps (NDF, or the third equal new
-value). It also decides one at the tributary's first V2 after a write
+path leaves LOP or AIS, the path pointer jumps (NDF, or the third equal
+new value), or the path's tributaries leave the AIS in which they wait for
+a confirmed phase (section 6.5). It also decides one at the tributary's first V2 after a write
 to ``P_MODE`` of its partition through the register port (section 7.2),
 which counts as a path event for the tributaries of that partition alone.
 The channel is held from that V2 (section 6.4), and the recentre is
@@ -322,9 +323,10 @@ the active pointer ``p`` at the V2, as below.
   pointer to ``p + 1`` or ``p - 1`` at V3 or offset ``B``, the recentre
   stays pending and is sent at the first V5 of the new pointer, and nothing
   is passed to the channel. A decrement at ``p = B`` brings that V5 into V3
-  itself, and the recentre is sent at V3 with the ``D`` of ``b = B``. An
-  increment at the last pointer (139 or 103) moves it to 0, whose V5 comes
-  after the next V2, and that V2 decides the recentre again.
+  itself, and the recentre is sent at V3 with the ``D`` of ``b = 1``
+  (specification, section 3.6). An increment at the last pointer (139 or
+  103) moves it to 0, whose V5 comes after the next V2, and that V2 decides
+  the recentre again.
 
 For example, take an E1 tributary at pointer 10 whose V2 decides a
 recentre and carries an increment. The bytes at offsets 0 to 9 are held.
@@ -389,19 +391,46 @@ roles that its last active pointer gives, with every data byte replaced by
 adjustment is passed on. Its channel is held (section 6.4), so it sends all
 ones at its nominal rate (1024 bits per multiframe for E1, 772 for DS1).
 
-After LOF a tributary also stays in AIS until the first container of its
-path whose multiframe phase was set by an H4 byte (specification, section
-2.2), because until then the phase that the top counts may differ from the
-source's. ``TU_STATUS`` bit 10 shows this AIS too. Its V2 bytes are not
-interpreted in that span. The end of this AIS is a path event (section
-6.3), so the tributary's first V2 after it decides a recentre, which
-replaces one decided at an earlier V2, and the recentre is sent at the V5
-that follows. The bytes from the end of the AIS to the recentre are held.
+After LOF, after its path pointer jumps and after its path leaves LOP or
+AIS, a tributary also stays in AIS until the first container of its path
+whose multiframe phase two consecutive H4 bytes taken after that event
+agree on (specification, section 2.2). Until then the phase that the top counts may
+differ from the source's, because a Telecom Bus reset or a stopped
+``tbus_clk`` hides container starts and a path pointer jump can move the
+source's phase (as an upstream path switch does). ``TU_STATUS`` bit 10
+shows this AIS too. Its V2 bytes are not interpreted. When H4 counts on
+from container to container it ends at most three frames after the frame is
+found or the path event, and each H4 that repeats its value or is wrong
+delays it by a frame. A path whose H4 does not count keeps its tributaries
+in this AIS. The end of this AIS is a path event (section 6.3), so the tributary's first V2
+after it decides a recentre, which replaces one decided at an earlier V2,
+and the recentre is sent at the V5 that follows. The bytes from the end of
+the AIS to the recentre are held.
 
-Release 1.0 ends the AIS with LOF. After a Telecom Bus reset that spans
-frames it can then read another V byte as V2 and send the recentre at J2,
-N2 or K4 (J2, Z6 or Z7 in DS1), and a stuff bit can be delivered as data
-(design review, section 4, case C2).
+Release 1.0 ends the AIS with LOF and has none after a path pointer jump
+or an exit from LOP or AIS. From a jump to the tributary's next V2 it deals
+the tributary's bytes as ``HOLD``, where release 1.1 deals them as in AIS
+(0xFF and 0xBF) and holds the channel at that V2. After a Telecom Bus reset that spans frames, or
+a path pointer jump that moves the source's phase, it can then read
+another V byte as V2 and send the recentre at J2, N2 or K4 (J2, Z6 or Z7 in
+DS1), and a stuff bit can be delivered as data (design review, section 4,
+case C2, and section 5, case F2). An H4 with a wrong phase at the end of
+LOF does the same in release 1.0 (design review, section 5, case F3).
+
+No V2 is interpreted in LOF or in the AIS that follows it, so a pointer
+increment, decrement or NDF that the source sends at a V2 in that span is
+not seen, in both releases. Release 1.1 adds up to three frames to the
+span after LOF, and adds the span after a path pointer jump or exit. The
+tributary's first V2 after the span decides the recentre at the old
+pointer, which after an increment or decrement is one byte off the
+source's. The channel then takes byte roles one byte off, delivering
+fixed-stuff and C-bit bytes as data and dropping data bytes, until the
+third equal word of the new value brings a new pointer and a recentre,
+about three multiframes later. Deciding the recentre only at a V2 whose
+word agrees with the active pointer would close this, but it needs a flag
+in every tributary's pointer store entry, which has no spare bit
+(specification, section 3.1), so this remains a limit of both releases
+(design review, section 5, case F4).
 
 7 Resets and the clearing pass
 ==============================
@@ -470,18 +499,37 @@ every channel's positions, leak offset and pending events. A write to
 ``P_MODE`` through the register port runs that partition's pass alone,
 whatever the value written. Its acknowledge comes when the pass ends.
 
-When the top receives the partition's acknowledge of that write, it treats
-every tributary of the partition (``t / 16 = p`` in SDH mode, ``t / 21 = p``
+When the top receives the partition's acknowledge of a write whose bit 0
+equals ``CTRL.MODE``, it treats every tributary of the partition (``t / 16 = p`` in SDH mode, ``t / 21 = p``
 in SONET mode) as after a path event (section 6.3). From its next byte the
 tributary is held, with its bytes dealt as ``HOLD`` unless it is in AIS.
 Its next V2 decides a recentre, which replaces one that is pending, and
 the recentre is sent at the V5 that follows with the ``D`` of that V5. Each
-channel of the partition is therefore silent from the write and live again
-within two multiframes (1 ms) of the acknowledge, with ``P_RECENTRE`` set,
-provided its tributary is not in AIS. Release 1.0 leaves the top's pointer
+channel of the partition is therefore silent from the write and live
+again, with ``P_RECENTRE`` set, at the V5 after its tributary's first V2
+after the acknowledge, provided its tributary is not in AIS. That is within
+two multiframes (1 ms) of the acknowledge. When that V2 carries an
+increment at the last pointer (139 or 103), the V5 of pointer 0 comes just
+after the second V2 (section 6.3), and the channel is live again up to
+5 us later than 1 ms, since a V2 is followed by the byte at ``b = 1``
+within 3.3 us (TU-12) or 4.5 us (VT1.5). Release 1.0 leaves the top's pointer
 entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
+
+Writes to ``P_MODE`` of one partition must be at least 0.5 ms apart. The
+top counts them modulo 8 together with the path events (specification,
+section 3.1), and a tributary compares that count only at its V2. Eight
+steps between two V2 bytes of a tributary leave the count as it was, so no
+V2 decides the recentre and the channel stays silent as in release 1.0.
+
+A write of the other mode also runs the pass, but the top recentres none
+of the partition's tributaries, so its channels stay silent with
+``P_LIVE`` at 0, as in release 1.0. A channel that a later recentre
+brings live then runs from the other mode's nominal word and takes its
+tributary's bytes by the other mode's rules of the deal port (section 9),
+so it sends false bits and loses data bits in every multiframe, in both
+releases. A write of the mode of ``CTRL.MODE`` brings the partition back.
 
 8 Requests that meet
 ====================

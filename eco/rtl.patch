@@ -1,20 +1,33 @@
 diff -ruN a/rtl/top/ceu_au_ptr.sv b/rtl/top/ceu_au_ptr.sv
 --- a/rtl/top/ceu_au_ptr.sv
 +++ b/rtl/top/ceu_au_ptr.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
    input  logic            frame_h2,
    input  logic            lof,
    input  logic            frame_found,
 +  input  logic [2:0]      phase_confirmed,
++  output logic [2:0]      path_moved,
    output logic [2:0]      path_down,
    output logic [2:0]      path_lop,
    output logic [2:0]      path_ais,
-@@ -182,7 +183,7 @@
+@@ -138,6 +140,11 @@
+     end
+   end
+ 
++  // Jump or exit from LOP or AIS, either of which can move the phase
++  for (genvar k = 0; k < 3; k++) begin : g_moved
++    assign path_moved[k] = interpret & (path == 2'(k)) & (rule_leave | rule_jump);
++  end
++
+   // ------------------------------------------------------------
+   // Path registers
+   // ------------------------------------------------------------
+@@ -182,7 +189,7 @@
          end
  
          // Tributaries of the path recentre after their next V2
 -        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found) begin
-+        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found || phase_confirmed[k]) begin
++        if (path_moved[k] || frame_found || phase_confirmed[k]) begin
            path_generation[k] <= path_generation[k] + 3'd1;
          end
        end
@@ -29,7 +42,13 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    input  logic            frame_valid,
    input  logic [7:0]      frame_data,
    input  logic [1:0]      frame_path,
-@@ -20,6 +21,8 @@
+@@ -15,11 +16,14 @@
+   input  logic            frame_skip,
+   input  logic            frame_origin,
+   input  logic [2:0]      path_down,
++  input  logic [2:0]      path_moved,
+   input  logic [2:0]      increment_frame,
+   input  logic [2:0]      decrement_frame,
    input  logic [2:0]      pointer_seen,
    input  logic [2:0][9:0] path_pointer,
    input  logic [2:0][2:0] path_generation,
@@ -38,7 +57,15 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    output logic            byte_valid,
    output logic [6:0]      byte_trib,
    output logic [5:0]      byte_index,
-@@ -111,6 +114,7 @@
+@@ -50,6 +54,7 @@
+   logic [2:0][1:0]      phase;
+   logic [2:0][1:0]      h4_phase;
+   logic [2:0]           h4_seen;
++  logic [2:0]           h4_set;
+ 
+   logic [2:0]           seek_start;
+   logic [2:0]           seek_busy;
+@@ -111,6 +116,7 @@
    logic [BITS-1:0] current;
    logic [1:0]      current_phase;
    logic            current_down;
@@ -46,7 +73,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    logic [2:0]      current_generation;
  
    always_comb begin
-@@ -119,18 +123,21 @@
+@@ -119,18 +125,21 @@
          current            = position[1];
          current_phase      = phase[1];
          current_down       = path_down[1];
@@ -68,18 +95,21 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
          current_generation = path_generation[0];
        end
      endcase
-@@ -222,6 +229,27 @@
+@@ -222,6 +231,30 @@
    end
  
    // ------------------------------------------------------------
-+  // Phase after LOF
++  // Phase after LOF or a path event
 +  // ------------------------------------------------------------
-+  // A bus reset or a stopped clock brings no container start, so after LOF
-+  // the counted phase is trusted only from the container start that takes
-+  // an H4 phase. The path's bytes count as in AIS until then, and that
-+  // start steps the path's generation.
++  // A bus reset or a stopped clock brings no container start, and a path
++  // pointer jump or an exit from LOP or AIS can move the source's phase, so
++  // the counted phase is trusted again only at a container start where the
++  // H4 taken since agrees with the H4 before it. One errored H4 then cannot
++  // set it. The path's bytes count as in AIS until then, and that start
++  // steps the path's generation.
 +  for (genvar k = 0; k < 3; k++) begin : g_confirm
-+    assign phase_confirmed[k] = payload[k] & container_start & h4_seen[k] & phase_unknown[k] & ~lof;
++    assign phase_confirmed[k] = payload[k] & container_start & h4_seen[k] & h4_set[k] &
++                                (h4_phase[k] == phase[k] + 2'd1) & phase_unknown[k] & ~lof;
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -88,7 +118,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
 +    end else if (restart || lof) begin
 +      phase_unknown <= '1;
 +    end else begin
-+      phase_unknown <= phase_unknown & ~phase_confirmed;
++      phase_unknown <= (phase_unknown & ~phase_confirmed) | path_moved;
 +    end
 +  end
 +
@@ -96,7 +126,40 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    // Path registers
    // ------------------------------------------------------------
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -274,7 +302,7 @@
+@@ -230,11 +263,13 @@
+       phase    <= '0;
+       h4_phase <= '0;
+       h4_seen  <= '0;
++      h4_set   <= '0;
+     end else if (restart) begin
+       position <= START;
+       phase    <= '0;
+       h4_phase <= '0;
+       h4_seen  <= '0;
++      h4_set   <= '0;
+     end else begin
+       for (int k = 0; k < 3; k++) begin
+         // A seek lands only between the origin and column 9, or between H2
+@@ -249,11 +284,18 @@
+         if (payload[k] && container_start) begin
+           phase[k]   <= h4_seen[k] ? h4_phase[k] : phase[k] + 2'd1;
+           h4_seen[k] <= 1'b0;
++          h4_set[k]  <= h4_seen[k];
+         end
+         if (payload[k] && h4_byte && !current_down) begin
+           h4_phase[k] <= frame_data[1:0];
+           h4_seen[k]  <= 1'b1;
+         end
++
++        // An H4 from before the event does not count towards the check
++        if (lof || path_moved[k]) begin
++          h4_seen[k] <= 1'b0;
++          h4_set[k]  <= 1'b0;
++        end
+       end
+     end
+   end
+@@ -274,7 +316,7 @@
      byte_index      <= index;
      byte_phase      <= current_phase;
      byte_data       <= frame_data;
@@ -134,15 +197,18 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
              status_request <= 1'b0;
              access_state   <= finish_ack ? ACCESS_DONE : ACCESS_IDLE;
              core_ack       <= finish_ack;
-@@ -270,6 +273,15 @@
+@@ -270,6 +273,18 @@
  
    assign status_trib = access_trib;
  
-+  // P_MODE write through the port, at the acknowledge that ends its pass
++  // P_MODE write through the port, at the acknowledge that ends its pass.
++  // A write of the other mode than CTRL.MODE recentres nothing, so that the
++  // partition stays silent rather than decode the tributaries by the wrong
++  // mapping.
 +  always_comb begin
 +    mode_written = 4'd0;
 +    if (access_state == ACCESS_PART_REQUEST && cfg_acknowledge[partition] && access_write &&
-+        access_address[8:0] == 9'd0) begin
++        access_address[8:0] == 9'd0 && access_data[0] == sonet) begin
 +      mode_written[partition] = 1'b1;
 +    end
 +  end
@@ -153,24 +219,26 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
 diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
 --- a/rtl/top/ceu_top.sv
 +++ b/rtl/top/ceu_top.sv
-@@ -138,6 +138,8 @@
+@@ -138,6 +138,9 @@
    logic [2:0]      pointer_seen;
    logic [2:0][9:0] path_pointer;
    logic [2:0][2:0] path_generation;
 +  logic [2:0]      phase_unknown;
 +  logic [2:0]      phase_confirmed;
++  logic [2:0]      path_moved;
  
    ceu_au_ptr u_au_ptr (
      .clk             (core_clk),
-@@ -150,6 +152,7 @@
+@@ -150,6 +153,8 @@
      .frame_h2        (frame_h2),
      .lof             (lof),
      .frame_found     (frame_found),
 +    .phase_confirmed (phase_confirmed),
++    .path_moved      (path_moved),
      .path_down       (path_down),
      .path_lop        (path_lop),
      .path_ais        (path_ais),
-@@ -174,6 +177,7 @@
+@@ -174,6 +179,7 @@
      .raw_rst_n       (core_rst_n),
      .sonet           (sonet),
      .restart         (restart),
@@ -178,7 +246,13 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .frame_valid     (frame_valid),
      .frame_data      (frame_data),
      .frame_path      (frame_path),
-@@ -187,6 +191,8 @@
+@@ -182,11 +188,14 @@
+     .frame_skip      (frame_skip),
+     .frame_origin    (frame_origin),
+     .path_down       (path_down),
++    .path_moved      (path_moved),
+     .increment_frame (increment_frame),
+     .decrement_frame (decrement_frame),
      .pointer_seen    (pointer_seen),
      .path_pointer    (path_pointer),
      .path_generation (path_generation),
@@ -187,7 +261,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .byte_valid      (trib_valid),
      .byte_trib       (trib_number),
      .byte_index      (trib_index),
-@@ -208,6 +214,7 @@
+@@ -208,6 +217,7 @@
    logic [6:0] deal_trib;
    logic       deal_all;
    logic       lop_entered;
@@ -195,7 +269,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
  
    ceu_tu_ptr u_tu_ptr (
      .clk             (core_clk),
-@@ -225,6 +232,7 @@
+@@ -225,6 +235,7 @@
      .byte_data       (trib_byte),
      .byte_path_down  (trib_path_down),
      .byte_generation (trib_generation),
@@ -203,7 +277,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .status_request  (status_request),
      .status_trib     (status_trib),
      .status_valid    (status_valid),
-@@ -267,6 +275,7 @@
+@@ -267,6 +278,7 @@
      .path_lop        (path_lop),
      .path_ais        (path_ais),
      .path_down       (path_down),
@@ -211,7 +285,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .path_pointer    (path_pointer),
      .parity_error    (fifo_valid & fifo_parity_error),
      .lop_entered     (lop_entered),
-@@ -275,6 +284,7 @@
+@@ -275,6 +287,7 @@
      .status_valid    (status_valid),
      .status_pointer  (status_pointer),
      .status_state    (status_state),
@@ -268,19 +342,30 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    assign tu_bytes        = sonet ? 8'd26 : 8'd35;
    assign container_bytes = sonet ? 8'd104 : 8'd140;
  
-@@ -258,9 +290,9 @@
+@@ -250,7 +282,9 @@
+     end
+   end
+ 
+-  // A V byte takes offset B, which is where V3 lands after a decrement
++  // A V byte takes offset B, which is where V3 lands after a decrement. A
++  // recentre at V3 takes the fill offset of b = 1, not b = B, because the
++  // data bytes after V3 then arrive as after a V5 at b = 1.
+   always_ff @(posedge clk) begin
+     s4_trib        <= byte_trib;
+     s4_data        <= byte_data;
+@@ -258,9 +292,9 @@
      s4_v_byte      <= byte_index == 6'd0;
      s4_after_v3    <= (byte_phase == 2'd2) & (byte_index == 6'd1);
      s4_offset      <= (byte_index == 6'd0) ? tu_bytes : phase_base + {2'd0, byte_index};
 -    s4_fill_offset <= fill_offset(sonet, byte_index);
-+    s4_fill_offset <= fill_offset(sonet, (byte_index == 6'd0) ? tu_bytes[5:0] : byte_index);
++    s4_fill_offset <= fill_offset(sonet, (byte_index == 6'd0) ? 6'd1 : byte_index);
      s4_path_down   <= byte_path_down;
 -    s4_generation  <= byte_generation;
 +    s4_generation  <= byte_generation + partition_generation[byte_partition];
    end
  
    // ------------------------------------------------------------
-@@ -328,9 +360,12 @@
+@@ -328,9 +362,12 @@
    logic       is_v1;
    logic       is_v2;
    logic       is_v3;
@@ -293,7 +378,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    logic       stuff_byte;
    logic       v3_data;
    logic       in_ais;
-@@ -340,14 +375,21 @@
+@@ -340,14 +377,21 @@
    assign is_v1        = s5_v_byte & (s5_phase == 2'd0);
    assign is_v2        = s5_v_byte & (s5_phase == 2'd1);
    assign is_v3        = s5_v_byte & (s5_phase == 2'd2);
@@ -317,7 +402,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    always_comb begin
      if (s5_data == 8'hFF) begin
        data_class = CLASS_ONES;
-@@ -447,13 +489,15 @@
+@@ -447,13 +491,15 @@
    logic        ais_after_v2;
    logic        hold_event;
    logic        recentre_event;
@@ -334,7 +419,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    assign recentre       = is_v2 & (stale | pending | (interpret & (rule_jump | rule_leave)));
    assign adjust_event   = interpret & (rule_increment | rule_decrement) & ~recentre;
    assign byte_dealt     = (~s5_v_byte & ~stuff_byte) | v3_data;
-@@ -462,6 +506,10 @@
+@@ -462,6 +508,10 @@
    assign recentre_event = byte_dealt & (container_byte == 8'd0) & pending & ~in_ais & ~stale;
    assign hold_byte      = (stale | pending) & ~in_ais;
  
@@ -345,7 +430,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
    always_comb begin
      next_entry    = s5_entry;
      entry_changed = 1'b0;
-@@ -482,37 +530,54 @@
+@@ -482,37 +532,54 @@
          next_entry[CANDIDATE +: 8] = rule_run_valid ? rule_candidate : NO_CANDIDATE;
          next_entry[RUN +: 3]       = rule_run_count;
          next_entry[AIS_RUN +: 2]   = rule_ais_count;
@@ -410,7 +495,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
      end
    end
  
-@@ -523,7 +588,8 @@
+@@ -523,7 +590,8 @@
        lop_entered <= 1'b0;
      end else begin
        s6_write    <= s5_valid & ~pass_active & entry_changed;
@@ -420,7 +505,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
        lop_entered <= s5_valid & ~pass_active & interpret & rule_enter_lop;
      end
    end
-@@ -538,6 +604,9 @@
+@@ -538,6 +606,9 @@
      end else if (recentre_event) begin
        deal_kind <= KIND_RECENTRE;
        deal_data <= {{4{s5_fill_offset[3]}}, s5_fill_offset};
@@ -430,7 +515,7 @@ diff -ruN a/rtl/top/ceu_tu_ptr.sv b/rtl/top/ceu_tu_ptr.sv
      end else begin
        deal_kind <= hold_byte ? KIND_HOLD : role_kind;
        if (!in_ais) begin
-@@ -562,7 +631,7 @@
+@@ -562,7 +633,7 @@
    logic       byte_deal_next;
  
    assign slot_tick      = byte_slot == SLOT_BEFORE_DEAL;
