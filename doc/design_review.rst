@@ -218,7 +218,15 @@ last pointer (held for about one multiframe more) and the recentre after a
 at pointer ``B`` (F1).
 
 The table below gives C1 to C3 as the new text leaves them, and then each
-fault found in the new text. A cover marked *open* has no test yet.
+fault found in the new text. A cover marked *open* has no test yet. The
+text that settles F1 to F7 was then read again in the same way, working a
+path pointer jump in ordinary traffic (time in AIS, what the channel
+sends, data lost and the bound of 3,000 ppm against release 1.0), a path
+leaving LOP or AIS, an H4 repeated or errored before the confirmation, a
+decrement at pointer ``B`` at a deciding V2, a ``P_MODE`` write of the
+other mode and the LOF cases above with the added frame, and it found the
+three faults G1 to G3, whose figures come from the reading's model and not
+from a bench run.
 
 .. list-table::
    :header-rows: 1
@@ -278,4 +286,19 @@ fault found in the new text. A cover marked *open* has no test yet.
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
      - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3.
+     - open
+   * - G1
+     - serious
+     - A path pointer jump in ordinary traffic. SDH, E1 tributary 0 at TU-12 pointer 60 and locked, and the AU-4 pointer moves from 0 to 300 by NDF about 300 us before the tributary's next V2. From the jump the tributary is in AIS (interface, section 6.5), but its channel is held only at that V2 (section 6.4), so its loop runs on the AIS bytes in between. The jump moves the counted place back by about 15 bytes within the container, and the roles of the jump frame carry 232 bits in place of 256. The loop pulls the rate about 32,000 ppm below nominal over the 298 us to the V2, and the hold there freezes an integrator of about -14,000 ppm. The interface, sections 4 and 6.5, promises ones at the nominal rate in AIS. After the recentre, 1,013 us after the jump, the second multiframe runs 6,600 ppm above the rate of the four multiframes before the hold, against the bound of 3,000 ppm (section 6.3). AU-4 0 to 522 with tributary 40 at pointer 10 gives 4,900 ppm. Release 1.0 holds the channel at the jump, sends ones at the nominal rate, recentres 513 us after it and stays within 977 ppm, one bit in a multiframe.
+     - open
+     - open
+   * - G2
+     - minor
+     - One errored H4 in the middle of the count. LOF from one missing frame pulse at AU-4 pointer 0, so that the H4 bytes taken after the frame is found are those of containers C0, C1 and C2, and the one of C1 has a bit error. The pair C0 and C1 disagrees, and so does the pair C1 and C2, since the H4 of C2 follows the true phase. The phase is confirmed at the start of C4, four frames and three rows after the frame is found, two frames later than without the error. The interface, section 6.5, states that each H4 that is wrong delays the end of the AIS by a frame. That holds for a repeated H4 and for an error in the first H4 taken, which each break one pair.
+     - open
+     - open
+   * - G3
+     - minor
+     - A byte of the old container taken as H4 after a path pointer jump. SDH, the AU-4 pointer moves from 0 to 500 by NDF and the source's phase moves as in F2, with the source carrying the old container up to the new J1. The new pointer gives the bytes at ``L`` = 0 to 1499 of that frame the places ``v`` = 849 to 2348, so the byte at ``L`` = 456, a byte of tributary 20, is taken as the H4 that sets the phase of the first container after the jump. When its bits 1:0 are 0 and one bit error in the next H4 makes it read 1 where the source sends 3, the two agree, and the source's V4 container is confirmed as phase 1. Its V4 is read as the first V2 after the end of the AIS and the recentre is sent at N2, as in F3. The specification, section 2.2, states that a single H4 with a wrong phase cannot confirm it. The case holds for every jump to an AU-4 or STS-1 pointer from 348 up, with one chance in four set by the data byte.
+     - open
      - open
