@@ -226,7 +226,10 @@ leaving LOP or AIS, an H4 repeated or errored before the confirmation, a
 decrement at pointer ``B`` at a deciding V2, a ``P_MODE`` write of the
 other mode and the LOF cases above with the added frame, and it found the
 three faults G1 to G3, whose figures come from the reading's model and not
-from a bench run.
+from a bench run. G1 and G3 arise only from the change made for F2, which
+is withdrawn, so a path pointer jump and an exit of the path from LOP or AIS
+behave as in release 1.0 again and F2 stays open as a limit of both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -260,17 +263,17 @@ from a bench run.
    * - F2
      - minor
      - A path pointer jump that moves the multiframe phase. SDH with AU-4 pointer 0 and TU-12 pointer 10. The AU-4 pointer jumps by NDF, and the source's phase moves by two containers with it, as an upstream path switch onto a route two frames longer does. The top counts the first container after the jump as phase 1 where the source sends phase 3, so the source's V4 is the first V2 after the path event. It decides the recentre, which is sent at N2. The H4 in that container corrects only the next one. As in C2, the ``CBYTE`` at ``k`` = 71 is lost and a stuffed bit is delivered as data. The new text confirms the phase after LOF alone, and the path leaving LOP or AIS with a moved phase fails in the same way.
-     - Fixed in release 1.1 as proposed. A path pointer jump and an exit of the path from LOP or AIS mark the path's phase unconfirmed as LOF does, and an H4 taken before the event is dropped, so the tributaries stay in AIS until an H4 taken after it has set the phase (interface, sections 6.3 and 6.5, and specification, sections 2.2 and 3.1). The recentre after such an event can come up to about a multiframe later than in release 1.0, and a V2 in the added span is lost as in F4. No register is added.
+     - Not fixed in release 1.1. The change first made for it, which marked the path's phase unconfirmed at a path pointer jump and at an exit of the path from LOP or AIS as at LOF, was withdrawn because it caused G1 and G3. A jump that moves the phase cannot be told from one that does not until two H4 bytes after it agree, so a fix must delay the recentre after every jump by up to about a multiframe and keep the channels held through the wait, which is not a small change to the routed top. A jump and an exit from LOP or AIS behave as in release 1.0, and the interface, section 6.5, states the limit as behaviour of both releases.
      - open
    * - F3
      - minor
      - An errored H4 at the confirmation. After LOF the phase is confirmed by a single H4, and a byte with a parity error is still used (interface, section 3.1). If bit 1 of the first H4 taken after LOF is wrong, so that it reads 1 where the source sends 3, the top confirms the source's V4 container as phase 1. Its V4 is the first V2 after the end of the AIS, and the recentre is sent at N2 as in C2.
-     - Fixed in release 1.1 as proposed. The phase is confirmed only at a container start that takes it from an H4 taken after LOF or the path event, when the container before took its phase from such an H4 and the two agree (interface, section 6.5, and specification, section 2.2). This keeps the tributaries in AIS for one frame more, up to three frames after the frame is found. Three registers are added, one for each path.
+     - Fixed in release 1.1 as proposed, after LOF. The phase is confirmed only at a container start that takes it from an H4 taken after the LOF, when the container before took its phase from such an H4 and the two agree (interface, section 6.5, and specification, section 2.2). This keeps the tributaries in AIS for one frame more, up to three frames after the frame is found. Three registers are added, one for each path.
      - open
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
-     - Not fixed in release 1.1. The proposed fix, to decide the recentre after the AIS that follows LOF only at a V2 whose word agrees with the active pointer, or at the new pointer that the third equal word gives, needs a flag in every tributary's pointer store entry, and the entry's 32 bits are all in use (specification, section 3.1). Widening the store would change its SRAM, which is not a small change to the routed top. The interface, section 6.5, states the limit as behaviour of both releases, and that release 1.1 lengthens the span by up to three frames after LOF and adds it after a path pointer jump or exit (F2).
+     - Not fixed in release 1.1. The proposed fix, to decide the recentre after the AIS that follows LOF only at a V2 whose word agrees with the active pointer, or at the new pointer that the third equal word gives, needs a flag in every tributary's pointer store entry, and the entry's 32 bits are all in use (specification, section 3.1). Widening the store would change its SRAM, which is not a small change to the routed top. The interface, section 6.5, states the limit as behaviour of both releases, and that release 1.1 lengthens the span by up to three frames after LOF.
      - open
    * - F5
      - minor
@@ -290,7 +293,7 @@ from a bench run.
    * - G1
      - serious
      - A path pointer jump in ordinary traffic. SDH, E1 tributary 0 at TU-12 pointer 60 and locked, and the AU-4 pointer moves from 0 to 300 by NDF about 300 us before the tributary's next V2. From the jump the tributary is in AIS (interface, section 6.5), but its channel is held only at that V2 (section 6.4), so its loop runs on the AIS bytes in between. The jump moves the counted place back by about 15 bytes within the container, and the roles of the jump frame carry 232 bits in place of 256. The loop pulls the rate about 32,000 ppm below nominal over the 298 us to the V2, and the hold there freezes an integrator of about -14,000 ppm. The interface, sections 4 and 6.5, promises ones at the nominal rate in AIS. After the recentre, 1,013 us after the jump, the second multiframe runs 6,600 ppm above the rate of the four multiframes before the hold, against the bound of 3,000 ppm (section 6.3). AU-4 0 to 522 with tributary 40 at pointer 10 gives 4,900 ppm. Release 1.0 holds the channel at the jump, sends ones at the nominal rate, recentres 513 us after it and stays within 977 ppm, one bit in a multiframe.
-     - open
+     - Gone with the withdrawal of the change made for F2. A path pointer jump holds the channel at once as in release 1.0, its tributaries are not put in AIS, and no confirmation of the phase follows it (interface, sections 6.4 and 6.5).
      - open
    * - G2
      - minor
@@ -300,5 +303,5 @@ from a bench run.
    * - G3
      - minor
      - A byte of the old container taken as H4 after a path pointer jump. SDH, the AU-4 pointer moves from 0 to 500 by NDF and the source's phase moves as in F2, with the source carrying the old container up to the new J1. The new pointer gives the bytes at ``L`` = 0 to 1499 of that frame the places ``v`` = 849 to 2348, so the byte at ``L`` = 456, a byte of tributary 20, is taken as the H4 that sets the phase of the first container after the jump. When its bits 1:0 are 0 and one bit error in the next H4 makes it read 1 where the source sends 3, the two agree, and the source's V4 container is confirmed as phase 1. Its V4 is read as the first V2 after the end of the AIS and the recentre is sent at N2, as in F3. The specification, section 2.2, states that a single H4 with a wrong phase cannot confirm it. The case holds for every jump to an AU-4 or STS-1 pointer from 348 up, with one chance in four set by the data byte.
-     - open
+     - Gone with the withdrawal of the change made for F2. The phase is checked only after LOF, and the counted phase runs on across a path pointer jump as in release 1.0 (F2). A jump within the few frames after LOF in which the check runs can still bring it a byte of the old container, so that one errored H4 confirms a wrong phase. That needs LOF, a jump and an error together, and release 1.0 fails there on one errored H4 alone (F3).
      - open

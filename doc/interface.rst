@@ -273,8 +273,8 @@ word leaves LOP or AIS, is the third equal new value, or carries an enabled
 NDF (also one with the active value). It also decides one at the
 tributary's first V2 after a path event: the frame is found after LOF, the
 path leaves LOP or AIS, the path pointer jumps (NDF, or the third equal
-new value), or the path's tributaries leave the AIS in which they wait for
-a confirmed phase (section 6.5). It also decides one at the tributary's first V2 after a write
+new value), or the path's tributaries leave the AIS that follows LOF
+(section 6.5). It also decides one at the tributary's first V2 after a write
 to ``P_MODE`` of its partition through the register port (section 7.2),
 which counts as a path event for the tributaries of that partition alone.
 The channel is held from that V2 (section 6.4), and the recentre is
@@ -391,37 +391,45 @@ roles that its last active pointer gives, with every data byte replaced by
 adjustment is passed on. Its channel is held (section 6.4), so it sends all
 ones at its nominal rate (1024 bits per multiframe for E1, 772 for DS1).
 
-After LOF, after its path pointer jumps and after its path leaves LOP or
-AIS, a tributary also stays in AIS until the first container of its path
-whose multiframe phase two consecutive H4 bytes taken after that event
-agree on (specification, section 2.2). Until then the phase that the top counts may
-differ from the source's, because a Telecom Bus reset or a stopped
-``tbus_clk`` hides container starts and a path pointer jump can move the
-source's phase (as an upstream path switch does). ``TU_STATUS`` bit 10
-shows this AIS too. Its V2 bytes are not interpreted. When H4 counts on
-from container to container it ends at most three frames after the frame is
-found or the path event, and each H4 that repeats its value or is wrong
-delays it by a frame. A path whose H4 does not count keeps its tributaries
-in this AIS. The end of this AIS is a path event (section 6.3), so the tributary's first V2
+After LOF a tributary also stays in AIS until the first container of its
+path whose multiframe phase two consecutive H4 bytes taken after the LOF
+agree on (specification, section 2.2). Until then the phase that the top
+counts may differ from the source's, because a Telecom Bus reset or a
+stopped ``tbus_clk`` hides container starts. ``TU_STATUS`` bit 10 shows
+this AIS too. Its V2 bytes are not interpreted. When H4 counts on from
+container to container it ends at most three frames after the frame is
+found, and each H4 that repeats its value or is wrong delays it by a frame.
+A path whose H4 does not count keeps its tributaries in this AIS. The end
+of this AIS is a path event (section 6.3), so the tributary's first V2
 after it decides a recentre, which replaces one decided at an earlier V2,
 and the recentre is sent at the V5 that follows. The bytes from the end of
 the AIS to the recentre are held.
 
-Release 1.0 ends the AIS with LOF and has none after a path pointer jump
-or an exit from LOP or AIS. From a jump to the tributary's next V2 it deals
-the tributary's bytes as ``HOLD``, where release 1.1 deals them as in AIS
-(0xFF and 0xBF) and holds the channel at that V2. After a Telecom Bus reset that spans frames, or
-a path pointer jump that moves the source's phase, it can then read
-another V byte as V2 and send the recentre at J2, N2 or K4 (J2, Z6 or Z7 in
-DS1), and a stuff bit can be delivered as data (design review, section 4,
-case C2, and section 5, case F2). An H4 with a wrong phase at the end of
+Release 1.0 ends the AIS with LOF. After a Telecom Bus reset that spans
+frames it can then read another V byte as V2 and send the recentre at J2,
+N2 or K4 (J2, Z6 or Z7 in DS1), and a stuff bit can be delivered as data
+(design review, section 4, case C2). An H4 with a wrong phase at the end of
 LOF does the same in release 1.0 (design review, section 5, case F3).
+
+A path pointer jump and an exit of the path from LOP or AIS bring no such
+AIS in either release. The path's tributaries are held from the event
+(section 6.4), and the top counts the phase on across it. When the source's
+phase moves by whole containers at the jump, as after an upstream path
+switch onto a route of another length, the counted phase stays wrong until
+the H4 of the first container after the jump sets the phase of the next
+one. The tributary's first V2 after the jump can then be another V byte,
+and its recentre is sent at J2, N2 or K4 (J2, Z6 or Z7 in DS1), so that a
+C-bit byte is lost and a stuff bit is delivered as data in that
+multiframe (design review, section 5, case F2). The top cannot tell such a
+jump from one that leaves the phase alone until two H4 bytes after it
+agree, so a fix must delay the recentre after every path pointer jump by up
+to about a multiframe and keep the channels held through the wait. This
+limit is therefore left open in release 1.1.
 
 No V2 is interpreted in LOF or in the AIS that follows it, so a pointer
 increment, decrement or NDF that the source sends at a V2 in that span is
 not seen, in both releases. Release 1.1 adds up to three frames to the
-span after LOF, and adds the span after a path pointer jump or exit. The
-tributary's first V2 after the span decides the recentre at the old
+span after LOF. The tributary's first V2 after the span decides the recentre at the old
 pointer, which after an increment or decrement is one byte off the
 source's. The channel then takes byte roles one byte off, delivering
 fixed-stuff and C-bit bytes as data and dropping data bytes, until the

@@ -114,17 +114,16 @@ position and the path's active pointer alone (section 2.1), also during LOF
 and after the frame counter restarts at a pass, a Telecom Bus reset or a
 misplaced frame pulse, so the phase moves only at a byte with ``v = 0``.
 A Telecom Bus reset or a stopped ``tbus_clk`` brings no bytes, so the
-container starts that fall in it are not counted, and a path pointer jump
-or an exit of the path from LOP or AIS can move the source's phase. After
-LOF and after each of these path events the phase of a path is therefore
-confirmed only at a container start that takes its phase from an H4 taken
-after the event, when the container before it also took its phase from
-such an H4 and the later H4 gives the phase after the earlier one. A single
-H4 with a wrong phase, which is still used (interface, section 3.1), then
-cannot confirm it. An H4 taken before the event is dropped, and until the
-confirmation the path's tributaries are in AIS (interface, section 6.5).
-Release 1.0 trusts the counted phase from the end of LOF and across path
-events.
+container starts that fall in it are not counted. After LOF the phase of a
+path is therefore confirmed only at a container start that takes its phase
+from an H4 taken after the LOF, when the container before it also took its
+phase from such an H4 and the later H4 gives the phase after the earlier
+one. A single H4 with a wrong phase, which is still used (interface,
+section 3.1), then cannot confirm it. An H4 taken before the LOF is
+dropped, and until the confirmation the path's tributaries are in AIS
+(interface, section 6.5). Release 1.0 trusts the counted phase from the end
+of LOF. Both releases count the phase on across a path pointer jump and an
+exit of the path from LOP or AIS (interface, section 6.5).
 Byte ``b = 0`` of a tributary is its V byte: V1, V2, V3 or V4 in phases 0
 to 3. Every other byte has the offset
 
@@ -244,7 +243,7 @@ pointer with its count, the pending justification and the AIS history.
 Path events reach the tributaries through a 3-bit generation count of each
 path, which ``au_ptr`` steps when the frame is found, when the path leaves
 LOP or AIS, when its pointer jumps and when ``payload_map`` confirms its
-phase after LOF or after one of these events (section 2.2). ``payload_map`` marks the path's bytes as in
+phase after LOF (section 2.2). ``payload_map`` marks the path's bytes as in
 AIS until that confirmation. Each partition has a 3-bit count of its own,
 which ``tu_ptr`` steps when ``reg_if`` receives the partition's acknowledge
 of a ``P_MODE`` write through the register port. Each byte carries the sum

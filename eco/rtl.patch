@@ -1,33 +1,20 @@
 diff -ruN a/rtl/top/ceu_au_ptr.sv b/rtl/top/ceu_au_ptr.sv
 --- a/rtl/top/ceu_au_ptr.sv
 +++ b/rtl/top/ceu_au_ptr.sv
-@@ -12,6 +12,8 @@
+@@ -12,6 +12,7 @@
    input  logic            frame_h2,
    input  logic            lof,
    input  logic            frame_found,
 +  input  logic [2:0]      phase_confirmed,
-+  output logic [2:0]      path_moved,
    output logic [2:0]      path_down,
    output logic [2:0]      path_lop,
    output logic [2:0]      path_ais,
-@@ -138,6 +140,11 @@
-     end
-   end
- 
-+  // Jump or exit from LOP or AIS, either of which can move the phase
-+  for (genvar k = 0; k < 3; k++) begin : g_moved
-+    assign path_moved[k] = interpret & (path == 2'(k)) & (rule_leave | rule_jump);
-+  end
-+
-   // ------------------------------------------------------------
-   // Path registers
-   // ------------------------------------------------------------
-@@ -182,7 +189,7 @@
+@@ -182,7 +183,7 @@
          end
  
          // Tributaries of the path recentre after their next V2
 -        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found) begin
-+        if (path_moved[k] || frame_found || phase_confirmed[k]) begin
++        if ((interpret && path == 2'(k) && (rule_leave || rule_jump)) || frame_found || phase_confirmed[k]) begin
            path_generation[k] <= path_generation[k] + 3'd1;
          end
        end
@@ -42,13 +29,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    input  logic            frame_valid,
    input  logic [7:0]      frame_data,
    input  logic [1:0]      frame_path,
-@@ -15,11 +16,14 @@
-   input  logic            frame_skip,
-   input  logic            frame_origin,
-   input  logic [2:0]      path_down,
-+  input  logic [2:0]      path_moved,
-   input  logic [2:0]      increment_frame,
-   input  logic [2:0]      decrement_frame,
+@@ -20,6 +21,8 @@
    input  logic [2:0]      pointer_seen,
    input  logic [2:0][9:0] path_pointer,
    input  logic [2:0][2:0] path_generation,
@@ -57,7 +38,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    output logic            byte_valid,
    output logic [6:0]      byte_trib,
    output logic [5:0]      byte_index,
-@@ -50,6 +54,7 @@
+@@ -50,6 +53,7 @@
    logic [2:0][1:0]      phase;
    logic [2:0][1:0]      h4_phase;
    logic [2:0]           h4_seen;
@@ -65,7 +46,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
  
    logic [2:0]           seek_start;
    logic [2:0]           seek_busy;
-@@ -111,6 +116,7 @@
+@@ -111,6 +115,7 @@
    logic [BITS-1:0] current;
    logic [1:0]      current_phase;
    logic            current_down;
@@ -73,7 +54,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    logic [2:0]      current_generation;
  
    always_comb begin
-@@ -119,18 +125,21 @@
+@@ -119,18 +124,21 @@
          current            = position[1];
          current_phase      = phase[1];
          current_down       = path_down[1];
@@ -95,14 +76,13 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
          current_generation = path_generation[0];
        end
      endcase
-@@ -222,6 +231,30 @@
+@@ -222,6 +230,29 @@
    end
  
    // ------------------------------------------------------------
-+  // Phase after LOF or a path event
++  // Phase after LOF
 +  // ------------------------------------------------------------
-+  // A bus reset or a stopped clock brings no container start, and a path
-+  // pointer jump or an exit from LOP or AIS can move the source's phase, so
++  // A bus reset or a stopped clock brings no container start, so after LOF
 +  // the counted phase is trusted again only at a container start where the
 +  // H4 taken since agrees with the H4 before it. One errored H4 then cannot
 +  // set it. The path's bytes count as in AIS until then, and that start
@@ -118,7 +98,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
 +    end else if (restart || lof) begin
 +      phase_unknown <= '1;
 +    end else begin
-+      phase_unknown <= (phase_unknown & ~phase_confirmed) | path_moved;
++      phase_unknown <= phase_unknown & ~phase_confirmed;
 +    end
 +  end
 +
@@ -126,7 +106,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
    // Path registers
    // ------------------------------------------------------------
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -230,11 +263,13 @@
+@@ -230,11 +261,13 @@
        phase    <= '0;
        h4_phase <= '0;
        h4_seen  <= '0;
@@ -140,7 +120,7 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
      end else begin
        for (int k = 0; k < 3; k++) begin
          // A seek lands only between the origin and column 9, or between H2
-@@ -249,11 +284,18 @@
+@@ -249,11 +282,18 @@
          if (payload[k] && container_start) begin
            phase[k]   <= h4_seen[k] ? h4_phase[k] : phase[k] + 2'd1;
            h4_seen[k] <= 1'b0;
@@ -151,15 +131,15 @@ diff -ruN a/rtl/top/ceu_payload_map.sv b/rtl/top/ceu_payload_map.sv
            h4_seen[k]  <= 1'b1;
          end
 +
-+        // An H4 from before the event does not count towards the check
-+        if (lof || path_moved[k]) begin
++        // An H4 from before LOF does not count towards the check
++        if (lof) begin
 +          h4_seen[k] <= 1'b0;
 +          h4_set[k]  <= 1'b0;
 +        end
        end
      end
    end
-@@ -274,7 +316,7 @@
+@@ -274,7 +314,7 @@
      byte_index      <= index;
      byte_phase      <= current_phase;
      byte_data       <= frame_data;
@@ -219,26 +199,24 @@ diff -ruN a/rtl/top/ceu_reg_if.sv b/rtl/top/ceu_reg_if.sv
 diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
 --- a/rtl/top/ceu_top.sv
 +++ b/rtl/top/ceu_top.sv
-@@ -138,6 +138,9 @@
+@@ -138,6 +138,8 @@
    logic [2:0]      pointer_seen;
    logic [2:0][9:0] path_pointer;
    logic [2:0][2:0] path_generation;
 +  logic [2:0]      phase_unknown;
 +  logic [2:0]      phase_confirmed;
-+  logic [2:0]      path_moved;
  
    ceu_au_ptr u_au_ptr (
      .clk             (core_clk),
-@@ -150,6 +153,8 @@
+@@ -150,6 +152,7 @@
      .frame_h2        (frame_h2),
      .lof             (lof),
      .frame_found     (frame_found),
 +    .phase_confirmed (phase_confirmed),
-+    .path_moved      (path_moved),
      .path_down       (path_down),
      .path_lop        (path_lop),
      .path_ais        (path_ais),
-@@ -174,6 +179,7 @@
+@@ -174,6 +177,7 @@
      .raw_rst_n       (core_rst_n),
      .sonet           (sonet),
      .restart         (restart),
@@ -246,13 +224,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .frame_valid     (frame_valid),
      .frame_data      (frame_data),
      .frame_path      (frame_path),
-@@ -182,11 +188,14 @@
-     .frame_skip      (frame_skip),
-     .frame_origin    (frame_origin),
-     .path_down       (path_down),
-+    .path_moved      (path_moved),
-     .increment_frame (increment_frame),
-     .decrement_frame (decrement_frame),
+@@ -187,6 +191,8 @@
      .pointer_seen    (pointer_seen),
      .path_pointer    (path_pointer),
      .path_generation (path_generation),
@@ -261,7 +233,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .byte_valid      (trib_valid),
      .byte_trib       (trib_number),
      .byte_index      (trib_index),
-@@ -208,6 +217,7 @@
+@@ -208,6 +214,7 @@
    logic [6:0] deal_trib;
    logic       deal_all;
    logic       lop_entered;
@@ -269,7 +241,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
  
    ceu_tu_ptr u_tu_ptr (
      .clk             (core_clk),
-@@ -225,6 +235,7 @@
+@@ -225,6 +232,7 @@
      .byte_data       (trib_byte),
      .byte_path_down  (trib_path_down),
      .byte_generation (trib_generation),
@@ -277,7 +249,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .status_request  (status_request),
      .status_trib     (status_trib),
      .status_valid    (status_valid),
-@@ -267,6 +278,7 @@
+@@ -267,6 +275,7 @@
      .path_lop        (path_lop),
      .path_ais        (path_ais),
      .path_down       (path_down),
@@ -285,7 +257,7 @@ diff -ruN a/rtl/top/ceu_top.sv b/rtl/top/ceu_top.sv
      .path_pointer    (path_pointer),
      .parity_error    (fifo_valid & fifo_parity_error),
      .lop_entered     (lop_entered),
-@@ -275,6 +287,7 @@
+@@ -275,6 +284,7 @@
      .status_valid    (status_valid),
      .status_pointer  (status_pointer),
      .status_state    (status_state),
