@@ -298,7 +298,7 @@ releases.
    * - G2
      - minor
      - One errored H4 in the middle of the count. LOF from one missing frame pulse at AU-4 pointer 0, so that the H4 bytes taken after the frame is found are those of containers C0, C1 and C2, and the one of C1 has a bit error. The pair C0 and C1 disagrees, and so does the pair C1 and C2, since the H4 of C2 follows the true phase. The phase is confirmed at the start of C4, four frames and three rows after the frame is found, two frames later than without the error. The interface, section 6.5, states that each H4 that is wrong delays the end of the AIS by a frame. That holds for a repeated H4 and for an error in the first H4 taken, which each break one pair.
-     - open
+     - Fixed in the text of release 1.1. The interface, section 6.5, states that an H4 that repeats the value of the one before, or a wrong first H4 after the frame is found, breaks one pair and delays the end of the AIS by a frame, and that a wrong H4 later in the count breaks two pairs and delays it by two frames. The top is not changed.
      - open
    * - G3
      - minor

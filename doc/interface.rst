@@ -398,8 +398,11 @@ counts may differ from the source's, because a Telecom Bus reset or a
 stopped ``tbus_clk`` hides container starts. ``TU_STATUS`` bit 10 shows
 this AIS too. Its V2 bytes are not interpreted. When H4 counts on from
 container to container it ends at most three frames after the frame is
-found, and each H4 that repeats its value or is wrong delays it by a frame.
-A path whose H4 does not count keeps its tributaries in this AIS. The end
+found. An H4 that repeats the value of the one before breaks one pair and
+delays the end by a frame, as does a wrong first H4 after the frame is
+found. A wrong H4 later in the count breaks the pair before it and the pair
+after it, and delays the end by two frames. A path whose H4 does not count
+keeps its tributaries in this AIS. The end
 of this AIS is a path event (section 6.3), so the tributary's first V2
 after it decides a recentre, which replaces one decided at an earlier V2,
 and the recentre is sent at the V5 that follows. The bytes from the end of
