@@ -12,7 +12,7 @@ ECO_SOURCE_FILES = $(shell find rtl tb model tests tools -type f | LC_ALL=C sort
                    design.json scripts/eco_source.sh scripts/eco_design.py
 
 # Bench runs that the patch adds; each must fail on the released RTL
-ECO_NEW_RUNS    ?=
+ECO_NEW_RUNS    ?= recentre_e1 recentre_ds1 recentre_mode recentre_lof
 
 .PHONY: eco-source eco-release-source eco-bench eco-bench-four-state eco-bench-on-release
 
