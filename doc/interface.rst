@@ -523,7 +523,10 @@ two multiframes (1 ms) of the acknowledge. When that V2 carries an
 increment at the last pointer (139 or 103), the V5 of pointer 0 comes just
 after the second V2 (section 6.3), and the channel is live again up to
 5 us later than 1 ms, since a V2 is followed by the byte at ``b = 1``
-within 3.3 us (TU-12) or 4.5 us (VT1.5). Release 1.0 leaves the top's pointer
+within 3.3 us (TU-12) or 4.5 us (VT1.5). The pass leaves the channel's
+store at zero and the tributary's bytes are held until the recentre, so
+the first 256 + ``D`` bits that the channel sends after it are zeros
+(about 125 us for E1) before its tributary's data. Release 1.0 leaves the top's pointer
 entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
