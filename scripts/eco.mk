@@ -8,13 +8,13 @@ ECO_RELEASE_SRC  = $(ECO_DIR)/release_bench
 ECO_RTL_PATCH    = eco/rtl.patch
 ECO_BENCH_PATCH  = eco/bench.patch
 ECO_PATCHES      = $(wildcard $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
-ECO_SOURCE_FILES = $(shell find rtl tb model tests tools -type f | LC_ALL=C sort) \
+ECO_SOURCE_FILES = $(shell find rtl tb model tests tools doc -type f | LC_ALL=C sort) \
                    design.json scripts/eco_source.sh scripts/eco_design.py
 
 # Bench runs that the patch adds; each must fail on the released RTL
 ECO_NEW_RUNS    ?= recentre_e1 recentre_ds1 recentre_mode recentre_lof
 
-.PHONY: eco-source eco-release-source eco-bench eco-bench-four-state eco-bench-on-release
+.PHONY: eco-source eco-release-source eco-bench eco-bench-four-state eco-bench-on-release eco-model-check
 
 # ================================================================
 # Patched copies
@@ -41,6 +41,9 @@ eco-bench: eco-source
 eco-bench-four-state: eco-source
 	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench-four-state BENCH_BUILD=$(abspath $(ECO_DIR)/tb) \
 	  BENCH_RUNS="$(BENCH_RUNS) $(ECO_NEW_RUNS)"
+
+eco-model-check: eco-source
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk model-check BENCH_BUILD=$(abspath $(ECO_DIR)/tb)
 
 # The new runs on release 1.0's RTL: every one must fail, and its
 # failing lines stay in the log for the run record.

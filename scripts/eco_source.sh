@@ -12,7 +12,7 @@ shift
 
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl tb model tests tools "$out"/
+cp -r rtl tb model tests tools doc "$out"/
 
 for patch in "$@"; do
     patch -p1 -s -d "$out" --no-backup-if-mismatch < "$patch"
