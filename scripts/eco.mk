@@ -23,12 +23,12 @@ ECO_NEW_RUNS    ?= recentre_e1 recentre_ds1 recentre_mode recentre_lof
 # The whole patch, RTL and bench
 eco-source:
 	@$(STAGE) $(ECO_SRC)/design.json $(ECO_SOURCE_FILES) $(ECO_PATCHES) -- \
-	  scripts/eco_source.sh $(ECO_SRC) $(ECO_PATCHES)
+	  env ECO_RUNS="$(ECO_NEW_RUNS)" scripts/eco_source.sh $(ECO_SRC) $(ECO_PATCHES)
 
 # The bench's part alone, on the released RTL
 eco-release-source:
 	@$(STAGE) $(ECO_RELEASE_SRC)/design.json $(ECO_SOURCE_FILES) $(wildcard $(ECO_BENCH_PATCH)) -- \
-	  scripts/eco_source.sh $(ECO_RELEASE_SRC) $(wildcard $(ECO_BENCH_PATCH))
+	  env ECO_RUNS="$(ECO_NEW_RUNS)" scripts/eco_source.sh $(ECO_RELEASE_SRC) $(wildcard $(ECO_BENCH_PATCH))
 
 # ================================================================
 # Bench of the patched copy

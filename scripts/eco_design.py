@@ -13,6 +13,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--prefix", required=True)
+parser.add_argument("--runs", default="", help="bench runs that the patch adds")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -41,6 +42,10 @@ bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
 design["model"] = moved(design["model"])
+# The added runs read their scripts from the copy, since the bench runs
+# from the project's root
+for run in args.runs.split():
+    bench["plusargs"].append(f"+test={run} +cases={moved('tests/cases')}/")
 
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -5,7 +5,7 @@
 # eco_source.sh OUT PATCH...
 # OUT gets the release's RTL, bench, model, test cases and tool settings,
 # with each patch applied in the order given, and a design description
-# whose paths lead into OUT.
+# whose paths lead into OUT and whose bench runs add those in ECO_RUNS.
 set -e
 out=$1
 shift
@@ -24,4 +24,4 @@ if find "$out" -name '*.rej' -o -name '*.orig' | grep -q .; then
     exit 1
 fi
 
-python3 scripts/eco_design.py --design design.json --prefix "$out" > "$out/design.json"
+python3 scripts/eco_design.py --design design.json --prefix "$out" --runs "$ECO_RUNS" > "$out/design.json"
