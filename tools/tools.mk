@@ -32,6 +32,9 @@ CLOCK_CHECK_RUN     ?= $(ROUTER_TOOL) -threads $(TIMING_THREADS) -no_splash -exi
 route = env FLOW_LEVEL=$(1) FLOW_THREADS=$(TOOL_THREADS) \
 	$(ROUTER_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(2)
 
+# Netlist update of the ECO stage, sourced by flow/stages/eco_netlist.tcl
+ECO_NETLIST_HOOK    ?= tools/eco_update.tcl
+
 # ================================================================
 # Simulator
 # ================================================================
@@ -55,9 +58,12 @@ simulate = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
 # folder, so it runs in the real folder with its inputs one below.
 # Scan outputs leave both designs, and scan_en is held at 0.
 
+# Slow Liberty of a macro: the kit's for an SRAM, the partition's own view
+equiv_macro_lib = $(if $(filter RM_IHPSG13_%,$(1)),$(KIT_SRAM_LIB_DIR)/$(1)_slow_1p08V_125C.lib,$(abspath build/part/views/$(1)_slow.lib))
+
 # $(call equiv_reference,TOP,FILES,MACROS,DIR)
 equiv_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_CELL_LIB) \
-	$(foreach macro,$(3),--lib $(KIT_SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib) \
+	$(foreach macro,$(3),--lib $(call equiv_macro_lib,$(macro))) \
 	--remove-port scan_out --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(2)
 
 # $(call equiv_job,TOP,CLOCKS,MACROS,DIR)
@@ -68,7 +74,7 @@ define equiv_job
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(strip '$(KIT_CELL_LIB)' $(foreach macro,$(3),'$(KIT_SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib')))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip '$(KIT_CELL_LIB)' $(foreach macro,$(3),'$(call equiv_macro_lib,$(macro))')))]" \
 	  "mode: replace" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(strip $(2)))]" \
