@@ -114,7 +114,7 @@ $(1)-check: $(1)-scan-stitch
 endef
 
 # ================================================================
-# Clock tree, routing and outputs of one level
+# Clock tree and routing of one level
 # ================================================================
 
 # $(call level_route,NAME,LEVEL,DIR,TOP,EXTRA,STREAM_LEF,STREAM_GDS)
@@ -146,6 +146,21 @@ $(1)-detail-route: $(1)-antenna
 	  flow/stages/detail_route.tcl constraints/$(4).sdc $(5) -- \
 	  $(call route,$(2),flow/stages/detail_route.tcl)
 
+$(1)-final-picture: $(1)-final-db
+	@$(STAGE) $(3)/13_final.png $(3)/13_final.def flow/stages/final_picture.tcl $(5) -- \
+	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(2) \
+	  $(PICTURE_TOOL) -no_splash -exit flow/stages/final_picture.tcl
+
+$(1)-route: $(1)-detail-route
+
+$(1)-final: $(1)-gds $(1)-final-timing $(1)-final-picture
+
+endef
+
+# Fill, final database, timing and GDS, which the ECO stage shares.
+# $(call level_outputs,NAME,LEVEL,DIR,TOP,EXTRA,STREAM_LEF,STREAM_GDS)
+define level_outputs
+
 $(1)-filler-cells: $(1)-detail-route
 	@FLOW_DIR=$(3) $(STAGE) $(3)/12_fill.odb $(3)/11_detail_route.odb $(FLOW_COMMON) \
 	  flow/stages/fill.tcl $(5) -- \
@@ -170,15 +185,6 @@ $(1)-gds: $(1)-final-db
 	  --def $(3)/13_final.def $(foreach lef,$(6),--lef $(lef)) $(foreach gds,$(7),--gds $(gds)) \
 	  --out $(3)/13_final.gds
 
-$(1)-final-picture: $(1)-final-db
-	@$(STAGE) $(3)/13_final.png $(3)/13_final.def flow/stages/final_picture.tcl $(5) -- \
-	  env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(2) \
-	  $(PICTURE_TOOL) -no_splash -exit flow/stages/final_picture.tcl
-
-$(1)-route: $(1)-detail-route
-
-$(1)-final: $(1)-gds $(1)-final-timing $(1)-final-picture
-
 endef
 
 # ================================================================
@@ -191,6 +197,7 @@ PART_STREAM_GDS = $(CELL_GDS) $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/gds/$(m
 
 $(eval $(call level_stages,part,part,build/part,ceu_part,$(PART_RTL),,$(PART_MACROS),))
 $(eval $(call level_route,part,part,build/part,ceu_part,,$(PART_STREAM_LEF),$(PART_STREAM_GDS)))
+$(eval $(call level_outputs,part,part,build/part,ceu_part,,$(PART_STREAM_LEF),$(PART_STREAM_GDS)))
 
 # The views come from the routed partition, one corner to a session, so
 # that each keeps its own clock-to-output.
@@ -217,6 +224,7 @@ TOP_STREAM_GDS  = $(CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gd
 
 $(eval $(call level_stages,top,top,build/top,ceu_top,$(TOP_RTL),ceu_part,$(TOP_MACROS),$(PART_VIEWS)))
 $(eval $(call level_route,top,top,build/top,ceu_top,$(PART_VIEWS),$(TOP_STREAM_LEF),$(TOP_STREAM_GDS)))
+$(eval $(call level_outputs,top,top,build/top,ceu_top,$(PART_VIEWS),$(TOP_STREAM_LEF),$(TOP_STREAM_GDS)))
 
 $(PART_VIEWS): part-views
 build/part/13_final.gds: part-gds

@@ -3,7 +3,11 @@
 # ----------------------------------------------------------------
 
 source flow/setup.tcl
-read_db $build_dir/5_scan_stitch.odb
+if {[info exists env(EQUIV_DB)]} {
+    read_db $env(EQUIV_DB)
+} else {
+    read_db $build_dir/5_scan_stitch.odb
+}
 
 # The RTL ties scan_out low and the layout drives it from the chains, so
 # the equivalence check compares the design without those ports.
