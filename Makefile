@@ -18,6 +18,7 @@ include scripts/views.mk
 include scripts/doc.mk
 include scripts/mutant_proofs.mk
 include scripts/eco.mk
+include flow/eco.mk
 
 .PHONY: ci ci-signoff-part ci-signoff-top ci-early ci-check-bad-inputs signoff clean
 

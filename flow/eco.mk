@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------
+# eco.mk  functional ECO of the top on its released layout
+# ----------------------------------------------------------------
+
+ECO_TOP_DIR      ?= build/top_eco
+ECO_START_DB      = build/top/13_final.odb
+ECO_TOP_RTL       = $(ECO_SRC)/rtl/common/ceu_pkg.sv \
+                    $(filter-out $(ECO_SRC)/rtl/common/ceu_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))) \
+                    $(ECO_SRC)/rtl/part/ceu_part.sv $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+ECO_EQUIV         = $(ECO_TOP_DIR)/equiv
+
+.PHONY: top-eco top-eco-partition-check top-eco-synth top-eco-scan-links top-eco-target \
+        top-eco-netlist top-eco-place top-eco-detail-route top-eco-scan-check top-eco-equiv
+
+# ================================================================
+# Patched RTL
+# ================================================================
+
+# Only the top takes the ECO: a patch that reaches the partition's RTL
+# would change its released layout, and stops here.
+top-eco-partition-check: eco-source
+	@for folder in rtl/common rtl/part; do \
+	  diff -r -q $$folder $(ECO_SRC)/$$folder || \
+	    { echo "top-eco: the patch changes $$folder, which the partition shares"; exit 1; }; \
+	done
+
+# Synthesized as the release's top, by the same script, constraints and
+# partition views.
+top-eco-synth: tech top-eco-partition-check $(PART_VIEWS)
+	@$(STAGE) $(ECO_TOP_DIR)/synth/synth.v $(ECO_TOP_RTL) constraints/ceu_top.sdc tools/synth.tcl \
+	  $(TECH_FILES) $(PART_VIEWS) -- \
+	  $(call synthesize,ceu_top,$(ECO_TOP_RTL),constraints/ceu_top.sdc,$(ECO_TOP_DIR)/synth,ceu_part,$(TOP_MACROS))
+
+# ================================================================
+# Target netlist
+# ================================================================
+
+# The new netlist lacks the scan of the layout, so it takes the released
+# links of every flop and scan output before it is compared.
+top-eco-scan-links: top-final-db
+	@$(STAGE) $(ECO_TOP_DIR)/eco/scan_links.txt $(ECO_START_DB) $(FLOW_COMMON) flow/stages/eco_scan_links.tcl -- \
+	  env ECO_START_DB=$(ECO_START_DB) ECO_SCAN_LINKS=$(ECO_TOP_DIR)/eco/scan_links.txt \
+	  $(call route,top,flow/stages/eco_scan_links.tcl)
+
+top-eco-target: top-eco-synth top-eco-scan-links
+	@$(STAGE) $(ECO_TOP_DIR)/eco/target.v $(ECO_TOP_DIR)/synth/synth.v $(ECO_TOP_DIR)/eco/scan_links.txt \
+	  $(FLOW_COMMON) flow/stages/eco_target.tcl -- \
+	  env ECO_SYNTH_NETLIST=$(ECO_TOP_DIR)/synth/synth.v ECO_SCAN_LINKS=$(ECO_TOP_DIR)/eco/scan_links.txt \
+	  ECO_NEW_FLOPS=$(ECO_TOP_DIR)/eco/new_flops.txt ECO_TARGET=$(ECO_TOP_DIR)/eco/target.v \
+	  $(call route,top,flow/stages/eco_target.tcl)
+
+# ================================================================
+# ECO stages
+# ================================================================
+
+top-eco-netlist: top-eco-target
+	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/9_eco_netlist.odb $(ECO_START_DB) \
+	  $(ECO_TOP_DIR)/eco/target.v $(FLOW_COMMON) flow/stages/eco_netlist.tcl $(ECO_NETLIST_HOOK) -- \
+	  env ECO_START_DB=$(ECO_START_DB) ECO_TARGET=$(ECO_TOP_DIR)/eco/target.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
+	  $(call route,top,flow/stages/eco_netlist.tcl)
+
+top-eco-place: top-eco-netlist
+	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/10_eco_place.odb $(ECO_TOP_DIR)/9_eco_netlist.odb \
+	  $(FLOW_COMMON) flow/top/plan.tcl flow/stages/eco_place.tcl -- \
+	  $(call route,top,flow/stages/eco_place.tcl)
+
+top-eco-detail-route: top-eco-place
+	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/11_detail_route.odb $(ECO_TOP_DIR)/10_eco_place.odb \
+	  $(FLOW_COMMON) $(ROUTE_COMMON) flow/stages/eco_route.tcl constraints/ceu_top.sdc $(PART_VIEWS) -- \
+	  $(call route,top,flow/stages/eco_route.tcl)
+
+# Fill, final database, timing, GDS and fill as at the release
+$(eval $(call level_outputs,top-eco,top,$(ECO_TOP_DIR),ceu_top,$(PART_VIEWS),$(TOP_STREAM_LEF),$(TOP_STREAM_GDS)))
+$(eval $(call level_fill,top-eco,top,$(ECO_TOP_DIR),,build/part/views/ceu_part.lef))
+top-eco-gds: part-fill
+
+top-eco: top-eco-fill top-eco-final-timing top-eco-scan-check
+	@cat $(ECO_TOP_DIR)/reports/9_eco_netlist.rpt | sed -n '1,6p'
+	@sed -n '1,4p' $(ECO_TOP_DIR)/reports/11_eco_route.rpt
+
+# ================================================================
+# Scan links after the ECO
+# ================================================================
+
+# Every released link stands, but where a new flop is spliced in ahead
+# of a released one.
+top-eco-scan-check: top-eco-final-db
+	@$(STAGE) $(ECO_TOP_DIR)/eco/scan_links_final.txt $(ECO_TOP_DIR)/13_final.odb $(FLOW_COMMON) \
+	  flow/stages/eco_scan_links.tcl -- \
+	  env ECO_START_DB=$(ECO_TOP_DIR)/13_final.odb ECO_SCAN_LINKS=$(ECO_TOP_DIR)/eco/scan_links_final.txt \
+	  $(call route,top,flow/stages/eco_scan_links.tcl)
+	@python3 scripts/eco_scan_check.py --released $(ECO_TOP_DIR)/eco/scan_links.txt \
+	  --final $(ECO_TOP_DIR)/eco/scan_links_final.txt
+
+# ================================================================
+# Equivalence of the ECO netlist with the patched RTL
+# ================================================================
+
+top-eco-equiv: top-eco-final-db
+	rm -rf $(ECO_EQUIV)
+	mkdir -p $(ECO_EQUIV)/in
+	cp -r $(ECO_TOP_DIR)/synth/stages $(ECO_EQUIV)/in/stages
+	FLOW_DIR=$(ECO_TOP_DIR) EQUIV_DB=$(ECO_TOP_DIR)/13_final.odb EQUIV_NETLIST=$(ECO_EQUIV)/in/net.v \
+	  $(call route,top,flow/stages/equiv_netlist.tcl) > $(ECO_EQUIV)/netlist.log 2>&1
+	$(call equiv_reference,ceu_top,$(ECO_TOP_RTL),$(TOP_MACROS),$(ECO_EQUIV))
+	$(call equiv_job,ceu_top,core_clk tbus_clk reg_clk,$(TOP_MACROS),$(ECO_EQUIV))
+	$(call equiv_check,"$$(realpath $(ECO_EQUIV))")

@@ -1,0 +1,306 @@
+# ----------------------------------------------------------------
+# eco_place.tcl  new cells placed legally around locked ones
+# ----------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/$level/plan.tcl
+read_db $build_dir/9_eco_netlist.odb
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set eco_dir $build_dir/eco
+set reports $build_dir/reports
+
+proc read_list {path} {
+    set file  [open $path]
+    set items [split [string trim [read $file]] \n]
+    close $file
+    return [lsearch -all -inline -not -exact $items ""]
+}
+set added        [read_list $eco_dir/added_cells.txt]
+set changed_nets [read_list $eco_dir/changed_nets.txt]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------
+# Clock leaves of the new flops
+# ----------------------------------------------------------------
+
+# The router hangs a new flop on a leaf of the released tree, which can
+# leave that leaf with more sinks than the tree builder gave any leaf
+# (the cells' fanout limit). Such a flop moves to another leaf of the
+# same clock net, gate or port that has room and already reaches that
+# far; where none does, a copy of the full leaf's buffer beside it
+# drives the flop, so that its clock arrives as its neighbours' does.
+proc leaf_root {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list [$net getName] $inverted]
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return [list [$net getName] $inverted]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    error "eco_place: clock tree above [$net getName] is too deep"
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] ix iy
+    expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+proc input_count {net} {
+    llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]
+}
+
+set scan_masters [dict values $tech_scan_map]
+set new_flops {}
+foreach name $added {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        lappend new_flops $inst
+    }
+}
+
+# Released leaves: root, sinks and how far their driver reaches
+set leaves [dict create]
+set leaf_limit 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $added} continue
+    set net  [[$inst findITerm CLK] getNet]
+    set name [$net getName]
+    if {![dict exists $leaves $name]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict set leaves $name [dict create root [leaf_root $net] sinks 0 reach 0 driver [$driver getInst]]
+    }
+    lassign [$inst getLocation] x y
+    set reach [expr {max([dict get $leaves $name reach], [distance [dict get $leaves $name driver] $x $y])}]
+    dict set leaves $name reach $reach
+    dict set leaves $name sinks [expr {[dict get $leaves $name sinks] + 1}]
+    set leaf_limit [expr {max($leaf_limit, [dict get $leaves $name sinks])}]
+}
+
+set rehung {}
+set copies 0
+foreach flop $new_flops {
+    set clock_pin [$flop findITerm CLK]
+    set leaf [$clock_pin getNet]
+    if {[input_count $leaf] <= $leaf_limit} continue
+
+    set root [leaf_root $leaf]
+    lassign [$flop getLocation] x y
+    set nearest ""
+    set best ""
+    dict for {name entry} $leaves {
+        if {[dict get $entry root] ne $root || [dict get $entry sinks] >= $leaf_limit} continue
+        set span [distance [dict get $entry driver] $x $y]
+        if {$span > [dict get $entry reach] || ($best ne "" && $span >= $best)} continue
+        set best $span
+        set nearest $name
+    }
+    if {$nearest ne ""} {
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $nearest]
+        dict set leaves $nearest sinks [expr {[dict get $leaves $nearest sinks] + 1}]
+        lappend rehung [list [$flop getName] [$leaf getName] $nearest]
+        lappend changed_nets [$leaf getName] $nearest
+        continue
+    }
+
+    set full_driver [[$leaf getFirstOutput] getInst]
+    set parent [[$full_driver findITerm A] getNet]
+    if {[input_count $parent] >= $leaf_limit} {
+        error "eco_place: [$parent getName] has no room for a leaf of [$flop getName]"
+    }
+    set copy [odb::dbInst_create $block [$full_driver getMaster] "clkbuf_eco_$copies"]
+    set copy_net [odb::dbNet_create $block "clknet_eco_$copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $copy_net
+    $clock_pin disconnect
+    $clock_pin connect $copy_net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend added [$copy getName]
+    lappend rehung [list [$flop getName] [$leaf getName] "[$copy getName] ([[$copy getMaster] getName])"]
+    lappend changed_nets [$leaf getName] [$parent getName] [$copy_net getName]
+    incr copies
+}
+global_connect
+
+# ----------------------------------------------------------------
+# Legal places for the new cells
+# ----------------------------------------------------------------
+
+# Every released cell is locked, so that the legalizer moves only the
+# new ones; the fillers go and come back in the fill stage, by the same
+# names wherever a gap is unchanged.
+remove_fillers
+
+set released [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $added} continue
+    dict set released [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+detailed_placement
+
+dict for {name state} $released {
+    lassign $state status location
+    set inst [$block findInst $name]
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+set moved {}
+dict for {name state} $released {
+    if {[[$block findInst $name] getLocation] ne [lindex $state 1]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "eco_place: [llength $moved] released cells moved, first [lindex $moved 0]"
+}
+
+# ----------------------------------------------------------------
+# New registers into the scan chains
+# ----------------------------------------------------------------
+
+# Each new scan flop is spliced in ahead of the nearest released flop of
+# its clock that is not a synchronizer's first stage: it takes over that
+# flop's scan input, and feeds the flop from its own output. Chain ends
+# and the scan ports stay as released.
+proc clock_port {net} {
+    global tech_clock_gate
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $tech_clock_gate} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set splices {}
+if {[llength $new_flops]} {
+    set released_flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $added} continue
+        if {[regexp $plan_sync_first_stage [$inst getName]]} continue
+        lappend released_flops $inst
+    }
+    foreach flop $new_flops {
+        set clock [clock_port [[$flop findITerm CLK] getNet]]
+        lassign [$flop getLocation] x y
+        set nearest ""
+        set best    ""
+        foreach other $released_flops {
+            if {[clock_port [[$other findITerm CLK] getNet]] ne $clock} continue
+            lassign [$other getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $other
+            }
+        }
+        if {$nearest eq ""} {
+            error "eco_place: no released scan flop on the clock of [$flop getName]"
+        }
+        set link [[$nearest findITerm SCD] getNet]
+        set output [[$flop findITerm Q] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block "[$flop getName]_scan"]
+            [$flop findITerm Q] connect $output
+        }
+        [$flop findITerm SCD] connect $link
+        [$nearest findITerm SCD] disconnect
+        [$nearest findITerm SCD] connect $output
+        lappend splices [list [$flop getName] [$nearest getName] $clock [expr {double($best) / $dbu}]]
+        lappend changed_nets [$link getName] [$output getName]
+    }
+}
+
+# ----------------------------------------------------------------
+# Wires of the changed nets
+# ----------------------------------------------------------------
+
+# The router's update left the nets that it rewired without wires; the
+# nets of the new cells and of the splices lose theirs here, and global
+# routing gives them all new guides.
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend changed_nets [$net getName]
+        }
+    }
+}
+set changed_nets [lsort -unique $changed_nets]
+set unwired 0
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------
+# Lists and report
+# ----------------------------------------------------------------
+
+set file [open $eco_dir/reroute_nets.txt w]
+foreach name $changed_nets {
+    puts $file $name
+}
+close $file
+
+set file [open $reports/10_eco_place.rpt w]
+puts $file [format "%-24s %6d" "cells placed"        [llength $added]]
+puts $file [format "%-24s %6d" "clock leaf copies"   $copies]
+puts $file [format "%-24s %6d" "released cells moved" [llength $moved]]
+puts $file [format "%-24s %6d" "nets to reroute"     [llength $changed_nets]]
+puts $file [format "%-24s %6d" "wires removed here"  $unwired]
+puts $file "\nnew cells"
+foreach name [lsort $added] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $file [format "  %-60s %-18s %9.2f %9.2f" $name [[$inst getMaster] getName] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $file "\nclock leaves of new flops (flop, router's leaf, leaf taken); largest released leaf $leaf_limit sinks"
+foreach move $rehung {
+    puts $file [format "  %-50s %-34s %s" {*}$move]
+}
+puts $file "\nscan splices (new flop, ahead of, clock, distance um)"
+foreach splice $splices {
+    puts $file [format "  %-50s %-50s %-9s %8.2f" {*}$splice]
+}
+close $file
+puts "eco_place: [llength $added] cells placed, [llength $splices] flops spliced,\
+      [llength $changed_nets] nets to reroute"
+
+save_stage 10_eco_place

@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------
+# eco_route.tcl  changed nets routed, repair where they need it
+# ----------------------------------------------------------------
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+source flow/margins.tcl
+source flow/stages/reports.tcl
+read_db $build_dir/10_eco_place.odb
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells -quiet $tech_dont_use]
+
+set block   [ord::get_db_block]
+set eco_dir $build_dir/eco
+set reports $build_dir/reports
+file mkdir $reports
+
+set file [open $eco_dir/reroute_nets.txt]
+set reroute [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+close $file
+
+# A wire is known by its path and via points, as the decoder walks them.
+proc wire_shapes {} {
+    set shapes  [dict create]
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set points {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            lappend points $opcode [$decoder getPoint]
+        }
+        dict set shapes [$net getName] $points
+    }
+    return $shapes
+}
+set wires_before [wire_shapes]
+
+# ----------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------
+
+detailed_route -output_drc $reports/11_drc_first.rpt -verbose 1
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 11_eco_route_first
+
+# ----------------------------------------------------------------
+# Repair where the change needs it
+# ----------------------------------------------------------------
+
+proc worst_slack {path} {
+    with_output_to_variable text { report_worst_slack -$path -digits 3 }
+    if {![regexp {worst slack \S+ (\S+)} $text -> slack]} {
+        error "eco_route: no worst $path slack in '$text'"
+    }
+    return $slack
+}
+
+proc limit_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    return [regexp -all -line {VIOLATED} $text]
+}
+
+set setup_slack  [worst_slack max]
+set hold_slack   [worst_slack min]
+set limit_misses [limit_violations]
+puts [format "eco_route: setup %.3f ns, hold %.3f ns, %d limit violations" $setup_slack $hold_slack $limit_misses]
+
+# Repair may touch only the rerouted nets and the cells on them; the
+# rest of the layout is dont_touch for its span, and every cell that was
+# there before stays where it is.
+set repaired 0
+if {$setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limit_misses > 0} {
+    set repaired 1
+    set open_nets [dict create]
+    set open_cells [dict create]
+    foreach name $reroute {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set open_nets $name 1
+        foreach iterm [$net getITerms] {
+            dict set open_cells [[$iterm getInst] getName] 1
+        }
+    }
+    set placed_cells [dict create]
+    set held {}
+    foreach inst [$block getInsts] {
+        dict set placed_cells [$inst getName] 1
+        if {![dict exists $open_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $margin(detail_route) -skip_pin_swap
+    unset_dont_use [get_lib_cells $tech_delay_cells]
+    repair_timing -hold -hold_margin $margin(hold) -skip_pin_swap
+    set_dont_use [get_lib_cells $tech_delay_cells]
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $reports/11_drc.rpt -verbose 1
+
+} elseif {[file exists $reports/11_drc_first.rpt]} {
+    file copy -force $reports/11_drc_first.rpt $reports/11_drc.rpt
+}
+check_antennas -report_file $reports/11_antenna.rpt
+
+# ----------------------------------------------------------------
+# Rerouted nets
+# ----------------------------------------------------------------
+
+# Any net whose wire differs from the placed stage's, those that the
+# router moved out of the way included.
+set wires_after [wire_shapes]
+set rerouted {}
+dict for {name data} $wires_after {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $data} {
+        lappend rerouted $name
+    }
+}
+set file [open $reports/11_eco_route.rpt w]
+puts $file [format "%-28s %6d" "nets to reroute"           [llength $reroute]]
+puts $file [format "%-28s %6d" "nets with new wires"       [llength $rerouted]]
+puts $file [format "%-28s %6d" "of them beside the change" \
+                [llength [lmap name $rerouted { expr {$name in $reroute ? [continue] : $name} }]]]
+puts $file [format "%-28s %6d" "repair run"                $repaired]
+puts $file [format "%-28s %9.3f" "setup slack first (ns)"   $setup_slack]
+puts $file [format "%-28s %9.3f" "hold slack first (ns)"    $hold_slack]
+puts $file "\nnets with new wires"
+foreach name [lsort $rerouted] {
+    puts $file "  $name"
+}
+close $file
+
+# Extraction drops the router's patches, so it runs after the save.
+save_stage 11_detail_route
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 11_detail_route
