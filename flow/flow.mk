@@ -283,10 +283,14 @@ layout: part-final top-final part-fill top-fill
 # Floorplan check on the routed levels
 # ================================================================
 
+# Released levels by default; the ECO points the top at its own DEF.
+FLOORPLAN_PART_DEF ?= build/part/13_final.def
+FLOORPLAN_TOP_DEF  ?= build/top/13_final.def
+
 floorplan-routed: part-final-db top-final-db
-	python3 scripts/floorplan_check.py --level part --def build/part/13_final.def --placed routed \
+	python3 scripts/floorplan_check.py --level part --def $(FLOORPLAN_PART_DEF) --placed routed \
 	  --plan flow/part/plan.tcl --layers $(TECH_DIR)/layers.tcl --outline build/part/reports/1_outline.rpt
-	python3 scripts/floorplan_check.py --level top --def build/top/13_final.def --placed routed \
+	python3 scripts/floorplan_check.py --level top --def $(FLOORPLAN_TOP_DEF) --placed routed \
 	  --plan flow/top/plan.tcl --layers $(TECH_DIR)/layers.tcl
 
 # ================================================================

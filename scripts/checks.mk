@@ -2,7 +2,7 @@
 # checks.mk  scan shift and reset checks of both levels
 # ----------------------------------------------------------------
 
-CHECKS_DIR          = build/checks
+CHECKS_DIR         ?= build/checks
 CHECK_THREADS       = 2
 
 # Placed levels by default; point these at the routed DEFs, or set the
@@ -21,9 +21,12 @@ CHECK_SRAMS         = $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v 
                       $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                       $(CHECK_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-CHECK_COMMON_RTL    = rtl/common/ceu_pkg.sv $(filter-out rtl/common/ceu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-CHECK_PART_RTL      = $(CHECK_COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
-CHECK_TOP_RTL       = $(CHECK_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
+# The released RTL by default; the ECO points this at its patched copy.
+CHECK_RTL_DIR      ?= rtl
+CHECK_COMMON_RTL    = $(CHECK_RTL_DIR)/common/ceu_pkg.sv \
+                      $(filter-out $(CHECK_RTL_DIR)/common/ceu_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/common/*.sv)))
+CHECK_PART_RTL      = $(CHECK_COMMON_RTL) $(sort $(wildcard $(CHECK_RTL_DIR)/part/*.sv))
+CHECK_TOP_RTL       = $(CHECK_PART_RTL) $(sort $(wildcard $(CHECK_RTL_DIR)/top/*.sv))
 
 # Simulator options of each step come from tools/tools.mk.
 
@@ -85,10 +88,10 @@ reset-xcheck-rtl-top:
 reset-xcheck-rtl: reset-xcheck-rtl-part reset-xcheck-rtl-top
 
 reset-xcheck-part: $(PART_CHECK_NETLIST)
-	@$(call reset_xcheck,part,part,rtl/common/ceu_pkg.sv $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+	@$(call reset_xcheck,part,part,$(CHECK_RTL_DIR)/common/ceu_pkg.sv $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
 reset-xcheck-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
-	@$(call reset_xcheck,top,top,rtl/common/ceu_pkg.sv $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
+	@$(call reset_xcheck,top,top,$(CHECK_RTL_DIR)/common/ceu_pkg.sv $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
 checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top fill-keepout
 

@@ -2,7 +2,7 @@
 # timing.mk  flat timing, clock split, RC correlation and margins
 # ----------------------------------------------------------------
 
-TIMING_DIR          = build/timing
+TIMING_DIR         ?= build/timing
 TIMING_THREADS      = 2
 TIMING_PARTITIONS   = u_part0 u_part1 u_part2 u_part3
 

@@ -2,12 +2,14 @@
 # views.mk  hand-off views of both levels and their read-back
 # ----------------------------------------------------------------
 
-VIEWS_DIR          = build/views
+VIEWS_DIR         ?= build/views
 VIEWS_THREADS      = 3
 
-# Fill stage of each level, which writes the GDS with fill
+# Routed top, and the fill stage of each level, which writes the GDS
+# with fill; the ECO points these at its own stages.
+VIEWS_TOP_BUILD   ?= build/top
 PART_FILLED_GDS   ?= build/part/14_filled.gds
-TOP_FILLED_GDS    ?= build/top/14_filled.gds
+TOP_FILLED_GDS    ?= $(VIEWS_TOP_BUILD)/14_filled.gds
 PART_FILL_TARGET  ?= part-fill
 TOP_FILL_TARGET   ?= top-fill
 
@@ -27,14 +29,14 @@ VIEWS_SCALE_min    = $(RC_SCALE_min)
 # Views of one level
 # ================================================================
 
-# $(call level_views,LEVEL,TOP,FILLED_GDS,FILL_TARGET,PART_LEF)
+# $(call level_views,LEVEL,TOP,FILLED_GDS,FILL_TARGET,PART_LEF,DIR)
 define level_views
 
 .PHONY: views-$(1) views-$(1)-parasitics views-$(1)-netlist views-$(1)-sdc views-$(1)-gds
 
 views-$(1)-parasitics: $(1)-final-db $(if $(5),part-views)
-	@$(STAGE) $(VIEWS_DIR)/$(2)/$(2)_nom.spef build/$(1)/13_final.def $(5) flow/stages/views_parasitics.tcl -- \
-	  env FLOW_LEVEL=$(1) VIEWS_DEF=build/$(1)/13_final.def VIEWS_PART_LEF=$(5) \
+	@$(STAGE) $(VIEWS_DIR)/$(2)/$(2)_nom.spef $(6)/13_final.def $(5) flow/stages/views_parasitics.tcl -- \
+	  env FLOW_LEVEL=$(1) VIEWS_DEF=$(6)/13_final.def VIEWS_PART_LEF=$(5) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/$(2)/$(2)_nom.spef $(VIEWS_TIMER_RUN) flow/stages/views_parasitics.tcl
 	@for pair in max:$(VIEWS_SCALE_max) min:$(VIEWS_SCALE_min); do \
 	  rc=$$$${pair%%:*}; \
@@ -44,12 +46,12 @@ views-$(1)-parasitics: $(1)-final-db $(if $(5),part-views)
 	done
 
 views-$(1)-netlist: $(1)-final-db
-	@$(STAGE) $(VIEWS_DIR)/$(2)/$(2).v build/$(1)/13_final.odb $(FLOW_COMMON) flow/stages/views_netlist.tcl -- \
+	@FLOW_DIR=$(6) $(STAGE) $(VIEWS_DIR)/$(2)/$(2).v $(6)/13_final.odb $(FLOW_COMMON) flow/stages/views_netlist.tcl -- \
 	  env VIEWS_DIR=$(VIEWS_DIR)/$(2) $(call route,$(1),flow/stages/views_netlist.tcl)
 
 views-$(1)-sdc: views-$(1)-parasitics
 	@for mode in func shift; do \
-	  $(STAGE) $(VIEWS_DIR)/$(2)/$(2)_$$$$mode.sdc build/$(1)/13_final.odb $(VIEWS_DIR)/$(2)/$(2)_max.spef \
+	  FLOW_DIR=$(6) $(STAGE) $(VIEWS_DIR)/$(2)/$(2)_$$$$mode.sdc $(6)/13_final.odb $(VIEWS_DIR)/$(2)/$(2)_max.spef \
 	    $(VIEWS_DIR)/$(2)/$(2)_nom.spef $(VIEWS_DIR)/$(2)/$(2)_min.spef $(FLOW_COMMON) flow/stages/views_sdc.tcl \
 	    constraints/$(2).sdc $(if $(5),$(PART_VIEWS)) -- \
 	    env VIEWS_DIR=$(VIEWS_DIR)/$(2) FLOW_MODE=$$$$mode $(call route,$(1),flow/stages/views_sdc.tcl) || exit 1; \
@@ -66,8 +68,8 @@ views-$(1): views-$(1)-parasitics views-$(1)-netlist views-$(1)-sdc views-$(1)-g
 
 endef
 
-$(eval $(call level_views,part,ceu_part,$(PART_FILLED_GDS),$(PART_FILL_TARGET),))
-$(eval $(call level_views,top,ceu_top,$(TOP_FILLED_GDS),$(TOP_FILL_TARGET),build/part/views/ceu_part.lef))
+$(eval $(call level_views,part,ceu_part,$(PART_FILLED_GDS),$(PART_FILL_TARGET),,build/part))
+$(eval $(call level_views,top,ceu_top,$(TOP_FILLED_GDS),$(TOP_FILL_TARGET),build/part/views/ceu_part.lef,$(VIEWS_TOP_BUILD)))
 
 # ================================================================
 # Partition: abstract and timing views from the flow
@@ -89,7 +91,7 @@ views-top: views-top-abstract
 views-top-abstract: views-top-parasitics part-views
 	@for pair in $(VIEWS_CORNERS); do \
 	  corner=$${pair%%:*}; rc=$${pair##*:}; \
-	  $(STAGE) $(VIEWS_DIR)/ceu_top/ceu_top_$$corner.lib build/top/13_final.odb \
+	  FLOW_DIR=$(VIEWS_TOP_BUILD) $(STAGE) $(VIEWS_DIR)/ceu_top/ceu_top_$$corner.lib $(VIEWS_TOP_BUILD)/13_final.odb \
 	    $(VIEWS_DIR)/ceu_top/ceu_top_$$rc.spef $(FLOW_COMMON) flow/stages/top_views.tcl constraints/ceu_top.sdc \
 	    $(PART_VIEWS) -- \
 	    env VIEWS_DIR=$(VIEWS_DIR)/ceu_top FLOW_CORNER=$$corner $(call route,top,flow/stages/top_views.tcl) || exit 1; \
@@ -109,11 +111,11 @@ views: views-part views-top
 # Read-back of the views
 # ================================================================
 
-VIEWS_CHECK_DIR        = build/views_check
+VIEWS_CHECK_DIR       ?= build/views_check
 VIEWS_SIGNOFF_ceu_part ?= build/signoff/ceu_part/report.json
 VIEWS_SIGNOFF_ceu_top  ?= build/signoff/ceu_top/report.json
 VIEWS_DEF_ceu_part     ?= build/part/13_final.def
-VIEWS_DEF_ceu_top      ?= build/top/13_final.def
+VIEWS_DEF_ceu_top      ?= $(VIEWS_TOP_BUILD)/13_final.def
 
 # 1% of the core clock period of the specification
 VIEWS_BAND             = 0.087
@@ -121,7 +123,7 @@ VIEWS_BAND             = 0.087
 # A session that stops early leaves an Error line in its log, which the
 # judge reads as a failed read.
 # $(call views_session,RUN,SCRIPT,NAME,SETTINGS)
-views_session = { env VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) \
+views_session = { env VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_TOP_DEF=$(VIEWS_DEF_ceu_top) \
 	VIEWS_SUMMARY=$(VIEWS_CHECK_DIR)/$(3).txt $(4) $(1) $(2) > $(VIEWS_CHECK_DIR)/$(3).log 2>&1 || \
 	echo "Error: the session exited with $$?" >> $(VIEWS_CHECK_DIR)/$(3).log; }
 

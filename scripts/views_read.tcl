@@ -88,7 +88,7 @@ if {$task eq "supplies"} {
 # into a small test design, on the first site of a core about 50 um
 # larger on each side, which is kept on the rows' grid.
 if {$design eq "ceu_part"} {
-    read_def build/top/13_final.def
+    read_def $env(VIEWS_TOP_DEF)
 } else {
     read_verilog $env(VIEWS_WRAPPER)
     link_design views_$design
