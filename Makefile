@@ -53,20 +53,32 @@ ROUTED_CHECKS = PART_CHECK_DEF=build/part/13_final.def TOP_CHECK_DEF=build/top/1
 # SIGNOFF_ARGS passes the release bars (--release) and --record.
 SIGNOFF_ARGS ?=
 
-# The strict antenna check takes about half an hour on one core, so it
-# runs beside the other steps and is waited for at the end.
-signoff: layout part-views
-	@failed=""; mkdir -p $(BUILD)/checks; rm -f $(BUILD)/checks/antenna_strict.rc; \
+# The strict antenna checks take about half an hour each on one core,
+# so they run beside the other steps and are waited for at the end. The
+# ECO'd top follows the two released levels with the same steps.
+signoff: layout part-views top-eco
+	@failed=""; mkdir -p $(BUILD)/checks $(BUILD)/checks_eco; \
+	rm -f $(BUILD)/checks/antenna_strict.rc $(BUILD)/checks_eco/antenna_strict.rc; \
 	( $(MAKE) antenna-strict > $(BUILD)/checks/antenna_strict.log 2>&1; \
 	  echo $$? > $(BUILD)/checks/antenna_strict.rc ) & antenna=$$!; \
+	( $(MAKE) antenna-strict-top $(ECO_CHECK_VARS) > $(BUILD)/checks_eco/antenna_strict.log 2>&1; \
+	  echo $$? > $(BUILD)/checks_eco/antenna_strict.rc ) & antenna_eco=$$!; \
 	$(MAKE) checks $(ROUTED_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) floorplan-routed || failed="$$failed floorplan-routed"; \
 	$(MAKE) timing-checks || failed="$$failed timing-checks"; \
 	signoff run signoff/ceu_part.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ceu_part || failed="$$failed ceu_part"; \
 	signoff run signoff/ceu_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ceu_top || failed="$$failed ceu_top"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
+	$(MAKE) top-eco-equiv || failed="$$failed eco-equiv"; \
+	$(MAKE) checks $(ECO_CHECK_VARS) || failed="$$failed eco-checks"; \
+	$(MAKE) floorplan-routed $(ECO_FLOOR_VARS) || failed="$$failed eco-floorplan-routed"; \
+	$(MAKE) timing-checks $(ECO_TIMING_VARS) || failed="$$failed eco-timing-checks"; \
+	signoff run signoff/ceu_top_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ceu_top_eco || failed="$$failed ceu_top_eco"; \
+	$(MAKE) views views-check $(ECO_VIEWS_VARS) || failed="$$failed eco-views"; \
 	wait $$antenna; cat $(BUILD)/checks/antenna_strict.log; \
 	[ "$$(cat $(BUILD)/checks/antenna_strict.rc 2>/dev/null)" = 0 ] || failed="$$failed antenna-strict"; \
+	wait $$antenna_eco; cat $(BUILD)/checks_eco/antenna_strict.log; \
+	[ "$$(cat $(BUILD)/checks_eco/antenna_strict.rc 2>/dev/null)" = 0 ] || failed="$$failed eco-antenna-strict"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

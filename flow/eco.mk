@@ -9,6 +9,7 @@ ECO_TOP_RTL       = $(ECO_SRC)/rtl/common/ceu_pkg.sv \
                     $(ECO_SRC)/rtl/part/ceu_part.sv $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
 ECO_EQUIV         = $(ECO_TOP_DIR)/equiv
 
+.PHONY: top-eco-checks top-eco-floorplan top-eco-timing-checks top-eco-views top-eco-antenna-strict
 .PHONY: top-eco top-eco-partition-check top-eco-synth top-eco-scan-links top-eco-target \
         top-eco-netlist top-eco-place top-eco-detail-route top-eco-scan-check top-eco-equiv
 
@@ -74,8 +75,12 @@ $(eval $(call level_outputs,top-eco,top,$(ECO_TOP_DIR),ceu_top,$(PART_VIEWS),$(T
 $(eval $(call level_fill,top-eco,top,$(ECO_TOP_DIR),,build/part/views/ceu_part.lef))
 top-eco-gds: part-fill
 
+# The stage margin check reads the estimates of the released stages
+# ahead of the ECO beside the ECO's own.
 top-eco: top-eco-fill top-eco-final-timing top-eco-scan-check
-	@cat $(ECO_TOP_DIR)/reports/9_eco_netlist.rpt | sed -n '1,6p'
+	@cp build/top/reports/6_wns.rpt build/top/reports/8_clock_repair.rpt build/top/reports/9_global_route.rpt \
+	  $(ECO_TOP_DIR)/reports/
+	@sed -n '1,6p' $(ECO_TOP_DIR)/reports/9_eco_netlist.rpt
 	@sed -n '1,4p' $(ECO_TOP_DIR)/reports/11_eco_route.rpt
 
 # ================================================================
@@ -105,3 +110,37 @@ top-eco-equiv: top-eco-final-db
 	$(call equiv_reference,ceu_top,$(ECO_TOP_RTL),$(TOP_MACROS),$(ECO_EQUIV))
 	$(call equiv_job,ceu_top,core_clk tbus_clk reg_clk,$(TOP_MACROS),$(ECO_EQUIV))
 	$(call equiv_check,"$$(realpath $(ECO_EQUIV))")
+
+# ================================================================
+# Project checks on the ECO'd top
+# ================================================================
+
+# Each check runs as at the release, with its variables pointed at the
+# ECO's layout, the patched RTL and folders of its own. The partition's
+# layout is the released one.
+ECO_CHECK_VARS   = CHECKS_DIR=build/checks_eco CHECK_RTL_DIR=$(ECO_SRC)/rtl \
+                   PART_CHECK_DEF=build/part/13_final.def TOP_CHECK_DEF=$(ECO_TOP_DIR)/13_final.def \
+                   FILL_TOP_GDS=$(ECO_TOP_DIR)/14_filled.gds TOP_ANTENNA_GDS=$(ECO_TOP_DIR)/13_final.gds
+ECO_FLOOR_VARS   = FLOORPLAN_TOP_DEF=$(ECO_TOP_DIR)/13_final.def
+ECO_TIMING_VARS  = TIMING_DIR=build/timing_eco TIMING_TOP_NETLIST=$(ECO_TOP_DIR)/13_final.v \
+                   TIMING_TOP_SPEF=$(ECO_TOP_DIR)/13_final.spef TIMING_TOP_DEF=$(ECO_TOP_DIR)/13_final.def \
+                   TIMING_TOP_REPORTS=$(ECO_TOP_DIR)/reports
+ECO_VIEWS_VARS   = VIEWS_DIR=build/views_eco VIEWS_CHECK_DIR=build/views_eco_check \
+                   VIEWS_TOP_BUILD=$(ECO_TOP_DIR) TOP_FILL_TARGET=top-eco-fill \
+                   VIEWS_SIGNOFF_ceu_top=build/signoff/ceu_top_eco/report.json
+
+top-eco-checks: top-eco
+	$(MAKE) checks $(ECO_CHECK_VARS)
+
+top-eco-floorplan: top-eco
+	$(MAKE) floorplan-routed $(ECO_FLOOR_VARS)
+
+top-eco-timing-checks: top-eco
+	$(MAKE) timing-checks $(ECO_TIMING_VARS)
+
+# The read-back compares with the ECO's own sign-off run.
+top-eco-views: top-eco
+	$(MAKE) views views-check $(ECO_VIEWS_VARS)
+
+top-eco-antenna-strict: top-eco
+	$(MAKE) antenna-strict-top $(ECO_CHECK_VARS)
