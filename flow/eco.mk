@@ -9,6 +9,7 @@ ECO_TOP_RTL       = $(ECO_SRC)/rtl/common/ceu_pkg.sv \
                     $(ECO_SRC)/rtl/part/ceu_part.sv $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
 ECO_EQUIV         = $(ECO_TOP_DIR)/equiv
 
+.PHONY: top-eco-unchanged top-eco-unchanged-fails eco-scan-check-fails
 .PHONY: top-eco-checks top-eco-floorplan top-eco-timing-checks top-eco-views top-eco-antenna-strict
 .PHONY: top-eco top-eco-partition-check top-eco-synth top-eco-scan-links top-eco-target \
         top-eco-netlist top-eco-place top-eco-detail-route top-eco-scan-check top-eco-equiv
@@ -96,6 +97,41 @@ top-eco-scan-check: top-eco-final-db
 	  $(call route,top,flow/stages/eco_scan_links.tcl)
 	@python3 scripts/eco_scan_check.py --released $(ECO_TOP_DIR)/eco/scan_links.txt \
 	  --final $(ECO_TOP_DIR)/eco/scan_links_final.txt
+
+# ================================================================
+# The ECO on the released RTL
+# ================================================================
+
+# Without a patch the stage must leave the released top as it is: no
+# cell or net changed, the DEF, netlist and SPEF equal to the release's
+# byte for byte and its GDS files equal by content.
+ECO_UNCHANGED_DIR = build/top_eco_unchanged
+
+top-eco-unchanged:
+	$(MAKE) top-eco ECO_SRC=$(ECO_DIR)/unchanged ECO_PATCHES= ECO_TOP_DIR=$(ECO_UNCHANGED_DIR)
+	$(STREAM_PYTHON) scripts/eco_unchanged.py --released build/top --eco $(ECO_UNCHANGED_DIR)
+
+# The ECO of the patch is the bad input: the same comparison must fail.
+top-eco-unchanged-fails: top-eco
+	@test -n "$(ECO_PATCHES)" || { echo "top-eco-unchanged-fails: no patch to compare"; exit 1; }
+	@if $(STREAM_PYTHON) scripts/eco_unchanged.py --released build/top --eco $(ECO_TOP_DIR); then \
+	  echo "top-eco-unchanged-fails: FAIL, the patched ECO passed as unchanged"; exit 1; \
+	else \
+	  echo "top-eco-unchanged-fails: the comparison failed as it should"; \
+	fi
+
+# A spliced flop that the case leaves off its link, and a released link
+# that it cuts, must each fail the scan link check.
+eco-scan-check-fails:
+	@python3 scripts/eco_scan_check.py --released tests/cases/eco_scan_check/released.txt \
+	  --final tests/cases/eco_scan_check/final_good.txt > /dev/null || \
+	  { echo "eco-scan-check-fails: FAIL, the good case failed"; exit 1; }
+	@if python3 scripts/eco_scan_check.py --released tests/cases/eco_scan_check/released.txt \
+	    --final tests/cases/eco_scan_check/final_bad.txt; then \
+	  echo "eco-scan-check-fails: FAIL, the check passed a cut link"; exit 1; \
+	else \
+	  echo "eco-scan-check-fails: the check failed as it should"; \
+	fi
 
 # ================================================================
 # Equivalence of the ECO netlist with the patched RTL

@@ -73,6 +73,22 @@ proc clock_tree_cells {} {
 set masters_before [cell_masters]
 set pins_before    [net_pins]
 set clock_cells    [clock_tree_cells]
+
+# Each released wire by a checksum of its path and via points, against
+# which the route stage counts the rerouted nets.
+set decoder [odb::dbWireDecoder]
+set file [open $eco_dir/released_wires.txt w]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set points {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        lappend points $opcode [$decoder getPoint]
+    }
+    puts $file "[$net getName]\t[zlib crc32 $points]"
+}
+close $file
 puts "eco_netlist: [dict size $masters_before] cells, [dict size $clock_cells] in the clock trees"
 
 # ----------------------------------------------------------------

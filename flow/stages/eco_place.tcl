@@ -28,26 +28,27 @@ global_route -start_incremental
 
 # The router hangs a new flop on a leaf of the released tree, which can
 # leave that leaf with more sinks than the tree builder gave any leaf
-# (the cells' fanout limit). Such a flop moves to another leaf of the
-# same clock net, gate or port that has room and already reaches that
-# far; where none does, a copy of the full leaf's buffer beside it
-# drives the flop, so that its clock arrives as its neighbours' does.
-proc leaf_root {net} {
+# (the cells' fanout limit). Such a flop moves to a leaf of the same
+# clock net, gate or port that has room and already reaches that far.
+# Where none does, it gets a new leaf: a copy of the full leaf's buffer,
+# hung on the nearest net of the full leaf's parent level that has room,
+# so that its clock arrives through as many buffers as its neighbours'.
+
+# Root net, inversion and buffer depth of a net of the clock trees
+proc tree_position {net} {
     set inverted 0
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [list [$net getName] $inverted]
-        }
+    set depth 0
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set master [[[$driver getInst] getMaster] getName]
         if {[string match sg13g2_inv_* $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![string match sg13g2_buf_* $master]} {
-            return [list [$net getName] $inverted]
+            break
         }
         set net [[[$driver getInst] findITerm A] getNet]
+        incr depth
     }
-    error "eco_place: clock tree above [$net getName] is too deep"
+    return [list [$net getName] $inverted $depth]
 }
 
 proc distance {inst x y} {
@@ -61,15 +62,17 @@ proc input_count {net} {
 
 set scan_masters [dict values $tech_scan_map]
 set new_flops {}
-foreach name $added {
+foreach name [lsort $added] {
     set inst [$block findInst $name]
     if {[[$inst getMaster] getName] in $scan_masters} {
         lappend new_flops $inst
     }
 }
 
-# Released leaves: root, sinks and how far their driver reaches
-set leaves [dict create]
+# Released leaves and their parents: position, sinks and the reach of
+# each leaf's driver
+set leaves  [dict create]
+set parents [dict create]
 set leaf_limit 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $added} continue
@@ -78,13 +81,38 @@ foreach inst [$block getInsts] {
     if {![dict exists $leaves $name]} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        dict set leaves $name [dict create root [leaf_root $net] sinks 0 reach 0 driver [$driver getInst]]
+        set driver [$driver getInst]
+        dict set leaves $name [dict create position [tree_position $net] sinks 0 reach 0 driver $driver]
+        set parent [[$driver findITerm A] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver ne "NULL" && ![dict exists $parents [$parent getName]]} {
+            dict set parents [$parent getName] [dict create position [tree_position $parent] \
+                sinks [input_count $parent] driver [$parent_driver getInst]]
+        }
     }
     lassign [$inst getLocation] x y
-    set reach [expr {max([dict get $leaves $name reach], [distance [dict get $leaves $name driver] $x $y])}]
-    dict set leaves $name reach $reach
+    dict set leaves $name reach [expr {max([dict get $leaves $name reach], \
+                                           [distance [dict get $leaves $name driver] $x $y])}]
     dict set leaves $name sinks [expr {[dict get $leaves $name sinks] + 1}]
     set leaf_limit [expr {max($leaf_limit, [dict get $leaves $name sinks])}]
+}
+
+# Nearest entry of a table that matches a position, has room and, where
+# reach is asked for, reaches (x, y)
+proc nearest_with_room {table position x y use_reach} {
+    global leaf_limit
+    set nearest ""
+    set best ""
+    dict for {name entry} $table {
+        if {[dict get $entry position] ne $position || [dict get $entry sinks] >= $leaf_limit} continue
+        set span [distance [dict get $entry driver] $x $y]
+        if {$use_reach && $span > [dict get $entry reach]} continue
+        if {$best eq "" || $span < $best} {
+            set best $span
+            set nearest $name
+        }
+    }
+    return $nearest
 }
 
 set rehung {}
@@ -94,44 +122,36 @@ foreach flop $new_flops {
     set leaf [$clock_pin getNet]
     if {[input_count $leaf] <= $leaf_limit} continue
 
-    set root [leaf_root $leaf]
+    set position [tree_position $leaf]
     lassign [$flop getLocation] x y
-    set nearest ""
-    set best ""
-    dict for {name entry} $leaves {
-        if {[dict get $entry root] ne $root || [dict get $entry sinks] >= $leaf_limit} continue
-        set span [distance [dict get $entry driver] $x $y]
-        if {$span > [dict get $entry reach] || ($best ne "" && $span >= $best)} continue
-        set best $span
-        set nearest $name
+    set target [nearest_with_room $leaves $position $x $y 1]
+    if {$target eq ""} {
+        set full_driver [[$leaf getFirstOutput] getInst]
+        set parent_position [tree_position [[$full_driver findITerm A] getNet]]
+        set parent [nearest_with_room $parents $parent_position $x $y 0]
+        if {$parent eq ""} {
+            error "eco_place: no net beside [[$full_driver findITerm A] getNet] has room for a leaf of [$flop getName]"
+        }
+        set copy [odb::dbInst_create $block [$full_driver getMaster] "clkbuf_eco_$copies"]
+        set target "clknet_eco_$copies"
+        set copy_net [odb::dbNet_create $block $target]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [$block findNet $parent]
+        [$copy findITerm X] connect $copy_net
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend added [$copy getName]
+        lappend changed_nets $parent $target
+        dict set parents $parent sinks [expr {[dict get $parents $parent sinks] + 1}]
+        dict set leaves $target [dict create position $position sinks 0 driver $copy \
+                                     reach [dict get $leaves [$leaf getName] reach]]
+        incr copies
     }
-    if {$nearest ne ""} {
-        $clock_pin disconnect
-        $clock_pin connect [$block findNet $nearest]
-        dict set leaves $nearest sinks [expr {[dict get $leaves $nearest sinks] + 1}]
-        lappend rehung [list [$flop getName] [$leaf getName] $nearest]
-        lappend changed_nets [$leaf getName] $nearest
-        continue
-    }
-
-    set full_driver [[$leaf getFirstOutput] getInst]
-    set parent [[$full_driver findITerm A] getNet]
-    if {[input_count $parent] >= $leaf_limit} {
-        error "eco_place: [$parent getName] has no room for a leaf of [$flop getName]"
-    }
-    set copy [odb::dbInst_create $block [$full_driver getMaster] "clkbuf_eco_$copies"]
-    set copy_net [odb::dbNet_create $block "clknet_eco_$copies"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $copy_net
     $clock_pin disconnect
-    $clock_pin connect $copy_net
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    lappend added [$copy getName]
-    lappend rehung [list [$flop getName] [$leaf getName] "[$copy getName] ([[$copy getMaster] getName])"]
-    lappend changed_nets [$leaf getName] [$parent getName] [$copy_net getName]
-    incr copies
+    $clock_pin connect [$block findNet $target]
+    dict set leaves $target sinks [expr {[dict get $leaves $target sinks] + 1}]
+    lappend rehung [list [$flop getName] [$leaf getName] $target]
+    lappend changed_nets [$leaf getName] $target
 }
 global_connect
 

@@ -22,7 +22,8 @@ set file [open $eco_dir/reroute_nets.txt]
 set reroute [lsearch -all -inline -not -exact [split [read $file] \n] ""]
 close $file
 
-# A wire is known by its path and via points, as the decoder walks them.
+# A wire is known by a checksum of its path and via points, as the
+# decoder walks them; the netlist stage wrote the released ones.
 proc wire_shapes {} {
     set shapes  [dict create]
     set decoder [odb::dbWireDecoder]
@@ -34,11 +35,17 @@ proc wire_shapes {} {
         while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             lappend points $opcode [$decoder getPoint]
         }
-        dict set shapes [$net getName] $points
+        dict set shapes [$net getName] [zlib crc32 $points]
     }
     return $shapes
 }
-set wires_before [wire_shapes]
+
+set released_wires [dict create]
+set file [open $eco_dir/released_wires.txt]
+while {[gets $file line] >= 0} {
+    dict set released_wires {*}[split $line \t]
+}
+close $file
 
 # ----------------------------------------------------------------
 # Routes
@@ -111,6 +118,15 @@ if {$setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limi
     foreach object $held {
         $object setDoNotTouch 0
     }
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend reroute [[$iterm getNet] getName]
+            }
+        }
+    }
+    set reroute [lsort -unique $reroute]
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -136,25 +152,39 @@ check_antennas -report_file $reports/11_antenna.rpt
 # Rerouted nets
 # ----------------------------------------------------------------
 
-# Any net whose wire differs from the placed stage's, those that the
-# router moved out of the way included.
+# Any net whose wire differs from the release's, those that the router
+# moved out of the way included.
 set wires_after [wire_shapes]
+set reroute_set [dict create]
+foreach name $reroute {
+    dict set reroute_set $name 1
+}
 set rerouted {}
-dict for {name data} $wires_after {
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $data} {
+set beside {}
+dict for {name crc} $wires_after {
+    if {![dict exists $released_wires $name] || [dict get $released_wires $name] ne $crc} {
         lappend rerouted $name
+        if {![dict exists $reroute_set $name]} {
+            lappend beside $name
+        }
+    }
+}
+set unwired 0
+dict for {name crc} $released_wires {
+    if {[$block findNet $name] eq "NULL"} {
+        incr unwired
     }
 }
 set file [open $reports/11_eco_route.rpt w]
 puts $file [format "%-28s %6d" "nets to reroute"           [llength $reroute]]
-puts $file [format "%-28s %6d" "nets with new wires"       [llength $rerouted]]
-puts $file [format "%-28s %6d" "of them beside the change" \
-                [llength [lmap name $rerouted { expr {$name in $reroute ? [continue] : $name} }]]]
+puts $file [format "%-28s %6d" "nets rerouted"             [llength $rerouted]]
+puts $file [format "%-28s %6d" "of them beside the change" [llength $beside]]
+puts $file [format "%-28s %6d" "released nets removed"     $unwired]
 puts $file [format "%-28s %6d" "repair run"                $repaired]
 puts $file [format "%-28s %9.3f" "setup slack first (ns)"   $setup_slack]
 puts $file [format "%-28s %9.3f" "hold slack first (ns)"    $hold_slack]
-puts $file "\nnets with new wires"
-foreach name [lsort $rerouted] {
+puts $file "\nnets rerouted beside the change"
+foreach name [lsort $beside] {
     puts $file "  $name"
 }
 close $file
