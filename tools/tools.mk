@@ -90,6 +90,9 @@ endef
 # $(call equiv_check,DIR)
 equiv_check = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 
+# The checker's line for a proof that found a difference
+EQUIV_DIFFERENT = Verdict: NOT-EQUIVALENT
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
