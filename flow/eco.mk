@@ -7,9 +7,10 @@ ECO_START_DB      = build/top/13_final.odb
 ECO_TOP_RTL       = $(ECO_SRC)/rtl/common/ceu_pkg.sv \
                     $(filter-out $(ECO_SRC)/rtl/common/ceu_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))) \
                     $(ECO_SRC)/rtl/part/ceu_part.sv $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
-ECO_EQUIV         = $(ECO_TOP_DIR)/equiv
+ECO_EQUIV        ?= $(ECO_TOP_DIR)/equiv
+ECO_EQUIV_RTL    ?= $(ECO_TOP_RTL)
 
-.PHONY: top-eco-unchanged top-eco-unchanged-fails eco-scan-check-fails
+.PHONY: top-eco-unchanged top-eco-unchanged-fails eco-scan-check-fails top-eco-equiv-fails
 .PHONY: top-eco-checks top-eco-floorplan top-eco-timing-checks top-eco-views top-eco-antenna-strict
 .PHONY: top-eco top-eco-partition-check top-eco-synth top-eco-scan-links top-eco-target \
         top-eco-netlist top-eco-place top-eco-detail-route top-eco-scan-check top-eco-equiv
@@ -143,7 +144,7 @@ top-eco-equiv: top-eco-final-db
 	cp -r $(ECO_TOP_DIR)/synth/stages $(ECO_EQUIV)/in/stages
 	FLOW_DIR=$(ECO_TOP_DIR) EQUIV_DB=$(ECO_TOP_DIR)/13_final.odb EQUIV_NETLIST=$(ECO_EQUIV)/in/net.v \
 	  $(call route,top,flow/stages/equiv_netlist.tcl) > $(ECO_EQUIV)/netlist.log 2>&1
-	$(call equiv_reference,ceu_top,$(ECO_TOP_RTL),$(TOP_MACROS),$(ECO_EQUIV))
+	$(call equiv_reference,ceu_top,$(ECO_EQUIV_RTL),$(TOP_MACROS),$(ECO_EQUIV))
 	$(call equiv_job,ceu_top,core_clk tbus_clk reg_clk,$(TOP_MACROS),$(ECO_EQUIV))
 	$(call equiv_check,"$$(realpath $(ECO_EQUIV))")
 
@@ -180,3 +181,16 @@ top-eco-views: top-eco
 
 top-eco-antenna-strict: top-eco
 	$(MAKE) antenna-strict-top $(ECO_CHECK_VARS)
+
+# Against the released RTL, which lacks the patch, the same proof must
+# fail.
+top-eco-equiv-fails: top-eco-final-db
+	@test -n "$(ECO_PATCHES)" || { echo "top-eco-equiv-fails: no patch to compare"; exit 1; }
+	@if $(MAKE) --no-print-directory top-eco-equiv ECO_EQUIV_RTL="$(TOP_RTL)" ECO_EQUIV=$(ECO_TOP_DIR)/equiv_released \
+	    > $(ECO_TOP_DIR)/equiv_released.log 2>&1; then \
+	  echo "top-eco-equiv-fails: FAIL, the ECO netlist proved equal to the released RTL"; exit 1; \
+	elif ! grep -q "$(EQUIV_DIFFERENT)" $(ECO_TOP_DIR)/equiv_released.log; then \
+	  echo "top-eco-equiv-fails: FAIL, the proof ended without finding a difference"; exit 1; \
+	else \
+	  echo "top-eco-equiv-fails: the proof found the patch's difference, as it should"; \
+	fi
