@@ -69,7 +69,9 @@ top-eco-place: top-eco-netlist
 
 top-eco-detail-route: top-eco-place
 	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/11_detail_route.odb $(ECO_TOP_DIR)/10_eco_place.odb \
-	  $(FLOW_COMMON) $(ROUTE_COMMON) flow/stages/eco_route.tcl constraints/ceu_top.sdc $(PART_VIEWS) -- \
+	  $(FLOW_COMMON) $(ROUTE_COMMON) flow/stages/eco_route.tcl scripts/flat_timing_spef.py \
+	  constraints/ceu_top.sdc $(PART_VIEWS) -- \
+	  env ECO_RC_SCALE_MAX=$(RC_SCALE_max) ECO_RC_SCALE_MIN=$(RC_SCALE_min) \
 	  $(call route,top,flow/stages/eco_route.tcl)
 
 # Fill, final database, timing, GDS and fill as at the release

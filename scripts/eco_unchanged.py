@@ -23,7 +23,7 @@ FIGURES = {
                                   "nets removed"],
     "reports/10_eco_place.rpt": ["cells placed", "clock leaf copies", "released cells moved"],
     "reports/11_eco_route.rpt": ["nets to reroute", "nets rerouted", "released nets removed",
-                                 "repair run"],
+                                 "repair rounds"],
 }
 BYTE_EQUAL = ["13_final.def", "13_final.v", "13_final.spef"]
 GDS_EQUAL = ["13_final.gds", "14_filled.gds"]

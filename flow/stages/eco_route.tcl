@@ -48,16 +48,23 @@ while {[gets $file line] >= 0} {
 close $file
 
 # ----------------------------------------------------------------
-# Routes
+# Timing at sign-off's RC corners
 # ----------------------------------------------------------------
 
-detailed_route -output_drc $reports/11_drc_first.rpt -verbose 1
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage 11_eco_route_first
-
-# ----------------------------------------------------------------
-# Repair where the change needs it
-# ----------------------------------------------------------------
+# The flow's extraction is nominal, and the new logic's long wires on
+# small gates read up to 0.52 ns slower at sign-off's maximum RC than
+# there (first ECO of the C3 and C1 fixes). Each corner is therefore
+# timed on the extraction scaled as sign-off scales it.
+proc time_corners {} {
+    global eco_dir platform env
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_dir/route_nom.spef
+    foreach {corner rc scale} [list slow max $env(ECO_RC_SCALE_MAX) fast min $env(ECO_RC_SCALE_MIN)] {
+        exec python3 scripts/flat_timing_spef.py $eco_dir/route_nom.spef $eco_dir/route_$rc.spef \
+            --capacitance $scale
+        read_spef -corner $corner $eco_dir/route_$rc.spef
+    }
+}
 
 proc worst_slack {path} {
     with_output_to_variable text { report_worst_slack -$path -digits 3 }
@@ -72,17 +79,31 @@ proc limit_violations {} {
     return [regexp -all -line {VIOLATED} $text]
 }
 
-set setup_slack  [worst_slack max]
-set hold_slack   [worst_slack min]
-set limit_misses [limit_violations]
-puts [format "eco_route: setup %.3f ns, hold %.3f ns, %d limit violations" $setup_slack $hold_slack $limit_misses]
+# ----------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------
+
+detailed_route -output_drc $reports/11_drc_first.rpt -verbose 1
+time_corners
+report_stage 11_eco_route_first
+
+# ----------------------------------------------------------------
+# Repair where the change needs it
+# ----------------------------------------------------------------
 
 # Repair may touch only the rerouted nets and the cells on them; the
 # rest of the layout is dont_touch for its span, and every cell that was
-# there before stays where it is.
-set repaired 0
-if {$setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limit_misses > 0} {
-    set repaired 1
+# there before stays where it is. Up to three rounds, each routed and
+# timed again.
+set setup_slack  [worst_slack max]
+set hold_slack   [worst_slack min]
+set limit_misses [limit_violations]
+set first [list $setup_slack $hold_slack $limit_misses]
+puts [format "eco_route: setup %.3f ns, hold %.3f ns, %d limit violations" {*}$first]
+
+set rounds 0
+while {$rounds < 3 && ($setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limit_misses > 0)} {
+    incr rounds
     set open_nets [dict create]
     set open_cells [dict create]
     foreach name $reroute {
@@ -143,8 +164,19 @@ if {$setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limi
     global_route -end_incremental
     detailed_route -output_drc $reports/11_drc.rpt -verbose 1
 
-} elseif {[file exists $reports/11_drc_first.rpt]} {
+    time_corners
+    set setup_slack  [worst_slack max]
+    set hold_slack   [worst_slack min]
+    set limit_misses [limit_violations]
+    puts [format "eco_route: round %d, setup %.3f ns, hold %.3f ns, %d limit violations" \
+              $rounds $setup_slack $hold_slack $limit_misses]
+}
+if {$rounds == 0 && [file exists $reports/11_drc_first.rpt]} {
     file copy -force $reports/11_drc_first.rpt $reports/11_drc.rpt
+}
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+    error [format "eco_route: after %d rounds setup %.3f ns, hold %.3f ns, %d limit violations" \
+               $rounds $setup_slack $hold_slack $limit_misses]
 }
 check_antennas -report_file $reports/11_antenna.rpt
 
@@ -180,9 +212,10 @@ puts $file [format "%-28s %6d" "nets to reroute"           [llength $reroute]]
 puts $file [format "%-28s %6d" "nets rerouted"             [llength $rerouted]]
 puts $file [format "%-28s %6d" "of them beside the change" [llength $beside]]
 puts $file [format "%-28s %6d" "released nets removed"     $unwired]
-puts $file [format "%-28s %6d" "repair run"                $repaired]
-puts $file [format "%-28s %9.3f" "setup slack first (ns)"   $setup_slack]
-puts $file [format "%-28s %9.3f" "hold slack first (ns)"    $hold_slack]
+puts $file [format "%-28s %6d" "repair rounds"             $rounds]
+puts $file [format "%-28s %9.3f %9.3f" "setup slack first, last (ns)" [lindex $first 0] $setup_slack]
+puts $file [format "%-28s %9.3f %9.3f" "hold slack first, last (ns)"  [lindex $first 1] $hold_slack]
+puts $file "slacks at sign-off's RC corners: maximum at the slow corner, minimum at the fast"
 puts $file "\nnets rerouted beside the change"
 foreach name [lsort $beside] {
     puts $file "  $name"
