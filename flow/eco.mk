@@ -7,6 +7,7 @@ ECO_START_DB      = build/top/13_final.odb
 ECO_TOP_RTL       = $(ECO_SRC)/rtl/common/ceu_pkg.sv \
                     $(filter-out $(ECO_SRC)/rtl/common/ceu_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))) \
                     $(ECO_SRC)/rtl/part/ceu_part.sv $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+ECO_CELL_PREFIX   = eco_
 ECO_EQUIV        ?= $(ECO_TOP_DIR)/equiv
 ECO_EQUIV_RTL    ?= $(ECO_TOP_RTL)
 
@@ -50,6 +51,7 @@ top-eco-target: top-eco-synth top-eco-scan-links
 	  $(FLOW_COMMON) flow/stages/eco_target.tcl -- \
 	  env ECO_SYNTH_NETLIST=$(ECO_TOP_DIR)/synth/synth.v ECO_SCAN_LINKS=$(ECO_TOP_DIR)/eco/scan_links.txt \
 	  ECO_NEW_FLOPS=$(ECO_TOP_DIR)/eco/new_flops.txt ECO_TARGET=$(ECO_TOP_DIR)/eco/target.v \
+	  ECO_CELL_PREFIX=$(ECO_CELL_PREFIX) \
 	  $(call route,top,flow/stages/eco_target.tcl)
 
 # ================================================================

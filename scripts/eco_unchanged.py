@@ -19,8 +19,8 @@ args = parser.parse_args()
 
 # Figures of the ECO's reports that must be zero
 FIGURES = {
-    "reports/9_eco_netlist.rpt": ["cells added", "cells removed", "cells resized", "nets changed",
-                                  "nets removed"],
+    "reports/9_eco_netlist.rpt": ["cells added", "cells removed", "cells resized", "cells put back",
+                                  "nets changed", "nets removed"],
     "reports/10_eco_place.rpt": ["cells placed", "clock leaf copies", "released cells moved"],
     "reports/11_eco_route.rpt": ["nets to reroute", "nets rerouted", "released nets removed",
                                  "repair rounds"],

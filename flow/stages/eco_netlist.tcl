@@ -22,6 +22,14 @@ proc cell_masters {} {
     return $masters
 }
 
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -71,6 +79,7 @@ proc clock_tree_cells {} {
 }
 
 set masters_before [cell_masters]
+set places_before  [cell_places]
 set pins_before    [net_pins]
 set clock_cells    [clock_tree_cells]
 
@@ -109,6 +118,20 @@ global_route -end_incremental
 
 set masters_after [cell_masters]
 set pins_after    [net_pins]
+
+# A released cell that the router moved goes back to its released place,
+# which is legal, so that only new and resized cells are placed.
+set restored 0
+dict for {name place} $places_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        lassign $place x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+}
 
 set added {}
 set removed {}
@@ -170,6 +193,7 @@ proc write_list {path items} {
     close $file
 }
 write_list $eco_dir/added_cells.txt   [lsort $added]
+write_list $eco_dir/placed_cells.txt  [lsort [concat $added $resized]]
 write_list $eco_dir/removed_cells.txt [lsort $removed]
 write_list $eco_dir/resized_cells.txt [lsort $resized]
 write_list $eco_dir/changed_nets.txt  [lsort $changed_nets]
@@ -178,6 +202,7 @@ set file [open $reports/9_eco_netlist.rpt w]
 puts $file [format "%-22s %6d" "cells added"    [llength $added]]
 puts $file [format "%-22s %6d" "cells removed"  [llength $removed]]
 puts $file [format "%-22s %6d" "cells resized"  [llength $resized]]
+puts $file [format "%-22s %6d" "cells put back" $restored]
 puts $file [format "%-22s %6d" "nets changed"   [llength $changed_nets]]
 puts $file [format "%-22s %6d" "nets removed"   [llength $gone_nets]]
 puts $file [format "%-22s %6d" "router's changed nets" $eco_changed_nets]
@@ -198,6 +223,7 @@ foreach name [lsort $gone_nets] {
 }
 close $file
 puts "eco_netlist: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
+      $restored put back to their released places,\
       [llength $changed_nets] nets changed, [llength $gone_nets] removed"
 
 save_stage 9_eco_netlist

@@ -17,7 +17,7 @@ proc read_list {path} {
     close $file
     return [lsearch -all -inline -not -exact $items ""]
 }
-set added        [read_list $eco_dir/added_cells.txt]
+set added        [read_list $eco_dir/placed_cells.txt]
 set changed_nets [read_list $eco_dir/changed_nets.txt]
 
 global_route -start_incremental

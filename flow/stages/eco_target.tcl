@@ -130,6 +130,24 @@ dict for {port last} $outputs {
 }
 
 # ----------------------------------------------------------------
+# Gate names
+# ----------------------------------------------------------------
+
+# Synthesis numbers its gates afresh, so a released gate's name can stand
+# for other logic in the new netlist, and the router would then rebuild
+# that gate where it is. The new netlist's gates take a prefix instead:
+# registers, clock gates and blocks keep the names that pair them, the
+# released gates stay wherever they still serve, and every new gate is
+# known by its prefix.
+set renamed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getName] eq $tech_clock_gate} continue
+    $inst rename "$env(ECO_CELL_PREFIX)[$inst getName]"
+    incr renamed
+}
+
+# ----------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------
 
@@ -139,5 +157,5 @@ foreach name $new_flops {
 }
 close $file
 puts "eco_target: [dict size $sources] released links, $removed released flops gone,\
-      [llength $new_flops] new flops unlinked"
+      [llength $new_flops] new flops unlinked, $renamed gates renamed"
 write_verilog $env(ECO_TARGET)
