@@ -297,6 +297,11 @@ foreach name $changed_nets {
     puts $file $name
 }
 close $file
+set file [open $eco_dir/new_cells.txt w]
+foreach name [lsort $added] {
+    puts $file $name
+}
+close $file
 
 set file [open $reports/10_eco_place.rpt w]
 puts $file [format "%-24s %6d" "cells placed"        [llength $added]]

@@ -18,9 +18,17 @@ set eco_dir $build_dir/eco
 set reports $build_dir/reports
 file mkdir $reports
 
-set file [open $eco_dir/reroute_nets.txt]
-set reroute [lsearch -all -inline -not -exact [split [read $file] \n] ""]
-close $file
+proc read_list {path} {
+    set file  [open $path]
+    set items [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+    close $file
+    return $items
+}
+set reroute [read_list $eco_dir/reroute_nets.txt]
+set new_cells [dict create]
+foreach name [read_list $eco_dir/new_cells.txt] {
+    dict set new_cells $name 1
+}
 
 # A wire is known by a checksum of its path and via points, as the
 # decoder walks them; the netlist stage wrote the released ones.
@@ -91,10 +99,10 @@ report_stage 11_eco_route_first
 # Repair where the change needs it
 # ----------------------------------------------------------------
 
-# Repair may touch only the rerouted nets and the cells on them; the
-# rest of the layout is dont_touch for its span, and every cell that was
-# there before stays where it is. Up to three rounds, each routed and
-# timed again.
+# Repair may size only the new cells and buffer only the rerouted nets;
+# every released cell and net is dont_touch for its span, so that no
+# released cell changes size or place. Up to three rounds, each routed
+# and timed again.
 set setup_slack  [worst_slack max]
 set hold_slack   [worst_slack min]
 set limit_misses [limit_violations]
@@ -105,20 +113,14 @@ set rounds 0
 while {$rounds < 3 && ($setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limit_misses > 0)} {
     incr rounds
     set open_nets [dict create]
-    set open_cells [dict create]
     foreach name $reroute {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
         dict set open_nets $name 1
-        foreach iterm [$net getITerms] {
-            dict set open_cells [[$iterm getInst] getName] 1
-        }
     }
     set placed_cells [dict create]
     set held {}
     foreach inst [$block getInsts] {
         dict set placed_cells [$inst getName] 1
-        if {![dict exists $open_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
@@ -141,6 +143,7 @@ while {$rounds < 3 && ($setup_slack < $margin(detail_route) || $hold_slack < $ma
     }
     foreach inst [$block getInsts] {
         if {[dict exists $placed_cells [$inst getName]]} continue
+        dict set new_cells [$inst getName] 1
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
                 lappend reroute [[$iterm getNet] getName]
