@@ -36,7 +36,7 @@ ci-signoff-top:
 	signoff run signoff/ceu_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
 
 # Own checks seen to fail on their bad inputs
-ci-check-bad-inputs: floorplan-check-fails model-check bench-fault
+ci-check-bad-inputs: floorplan-check-fails model-check bench-fault eco-scan-check-fails
 
 ci-early: $(PART_PLACED_DEF) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/ceu_part.toml -j 4 --early $(PART_PLACED_DEF) --out $(BUILD)/ci/early_part
