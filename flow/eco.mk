@@ -152,6 +152,19 @@ top-eco-equiv: top-eco-final-db
 	$(call equiv_job,ceu_top,core_clk tbus_clk reg_clk,$(TOP_MACROS),$(ECO_EQUIV))
 	$(call equiv_check,"$$(realpath $(ECO_EQUIV))")
 
+# Against the released RTL, which lacks the patch, the same proof must
+# fail.
+top-eco-equiv-fails: top-eco-final-db
+	@test -n "$(ECO_PATCHES)" || { echo "top-eco-equiv-fails: no patch to compare"; exit 1; }
+	@if $(MAKE) --no-print-directory top-eco-equiv ECO_EQUIV_RTL="$(TOP_RTL)" ECO_EQUIV=$(ECO_TOP_DIR)/equiv_released \
+	    > $(ECO_TOP_DIR)/equiv_released.log 2>&1; then \
+	  echo "top-eco-equiv-fails: FAIL, the ECO netlist proved equal to the released RTL"; exit 1; \
+	elif ! grep -q "$(EQUIV_DIFFERENT)" $(ECO_TOP_DIR)/equiv_released.log; then \
+	  echo "top-eco-equiv-fails: FAIL, the proof ended without finding a difference"; exit 1; \
+	else \
+	  echo "top-eco-equiv-fails: the proof found the patch's difference, as it should"; \
+	fi
+
 # ================================================================
 # Project checks on the ECO'd top
 # ================================================================
@@ -185,16 +198,3 @@ top-eco-views: top-eco
 
 top-eco-antenna-strict: top-eco
 	$(MAKE) antenna-strict-top $(ECO_CHECK_VARS)
-
-# Against the released RTL, which lacks the patch, the same proof must
-# fail.
-top-eco-equiv-fails: top-eco-final-db
-	@test -n "$(ECO_PATCHES)" || { echo "top-eco-equiv-fails: no patch to compare"; exit 1; }
-	@if $(MAKE) --no-print-directory top-eco-equiv ECO_EQUIV_RTL="$(TOP_RTL)" ECO_EQUIV=$(ECO_TOP_DIR)/equiv_released \
-	    > $(ECO_TOP_DIR)/equiv_released.log 2>&1; then \
-	  echo "top-eco-equiv-fails: FAIL, the ECO netlist proved equal to the released RTL"; exit 1; \
-	elif ! grep -q "$(EQUIV_DIFFERENT)" $(ECO_TOP_DIR)/equiv_released.log; then \
-	  echo "top-eco-equiv-fails: FAIL, the proof ended without finding a difference"; exit 1; \
-	else \
-	  echo "top-eco-equiv-fails: the proof found the patch's difference, as it should"; \
-	fi
