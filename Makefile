@@ -43,7 +43,7 @@ ci-early: $(PART_PLACED_DEF) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/ceu_top.toml -j 4 --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top
 
 # ----------------------------------------------------------------
-# Sign-off of both levels from a clean checkout
+# Sign-off of both levels and the ECO'd top from a clean checkout
 # ----------------------------------------------------------------
 ROUTED_CHECKS = PART_CHECK_DEF=build/part/13_final.def TOP_CHECK_DEF=build/top/13_final.def
 
