@@ -66,7 +66,7 @@ top-eco-netlist: top-eco-target
 
 top-eco-place: top-eco-netlist
 	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/10_eco_place.odb $(ECO_TOP_DIR)/9_eco_netlist.odb \
-	  $(FLOW_COMMON) flow/top/plan.tcl flow/stages/eco_place.tcl -- \
+	  $(ECO_TOP_DIR)/eco/scan_links.txt $(FLOW_COMMON) flow/top/plan.tcl flow/stages/eco_place.tcl -- \
 	  $(call route,top,flow/stages/eco_place.tcl)
 
 top-eco-detail-route: top-eco-place

@@ -31,13 +31,13 @@ reason = "the fixes add fifteen registers, and the new clock leaf buffers that c
 #   netlist update       174 gates, 17 tie cells, 15 registers added;
 #                        17 gates removed; no released cell resized
 #   clock leaves           5 buffers
-#   repair on new logic   53 buffers; only new cells are sized
+#   repair on new logic   31 buffers in two rounds; only new cells sized
 #   placement            released cells locked, none moved
-#   routing              444 nets changed by the ECO, 105 neighbours
+#   routing              423 nets changed by the ECO, 96 neighbours
 #                        moved by the router, 9 released nets removed
 [[goal]]
 figure = "cells_added"
-max = 264                      # 206 + 5 + 53
+max = 242                      # 206 + 5 + 31
 
 [[goal]]
 figure = "cells_removed"
@@ -53,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 558                      # 444 + 105 + 9
+max = 528                      # 423 + 96 + 9
 
 # ----------------------------------------------------------------
 # Modes

@@ -196,10 +196,13 @@ if {[llength $moved]} {
 # New registers into the scan chains
 # ----------------------------------------------------------------
 
-# Each new scan flop is spliced in ahead of the nearest released flop of
-# its clock that is not a synchronizer's first stage: it takes over that
-# flop's scan input, and feeds the flop from its own output. Chain ends
-# and the scan ports stay as released.
+# Each new scan flop is spliced into a chain of its clock, ahead of the
+# nearest released flop of that chain that is not a synchronizer's first
+# stage: it takes over that flop's scan input and feeds the flop from
+# its own output, so chain ends and scan ports stay as released. The
+# chains of one clock must stay within one flop of each other, so each
+# takes new flops up to an even share, the flops with most to lose by a
+# farther chain choosing first.
 proc clock_port {net} {
     global tech_clock_gate
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -221,43 +224,116 @@ proc clock_port {net} {
     return ""
 }
 
-set splices {}
-if {[llength $new_flops]} {
-    set released_flops {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $added} continue
-        if {[regexp $plan_sync_first_stage [$inst getName]]} continue
-        lappend released_flops $inst
+# Released chains: the members that remain, walked from each scan input
+set successor [dict create]
+set file [open $eco_dir/scan_links.txt]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] kind name source_kind source
+    if {$kind eq "flop"} {
+        dict set successor "$source_kind $source" $name
     }
-    foreach flop $new_flops {
-        set clock [clock_port [[$flop findITerm CLK] getNet]]
-        lassign [$flop getLocation] x y
-        set nearest ""
-        set best    ""
-        foreach other $released_flops {
-            if {[clock_port [[$other findITerm CLK] getNet]] ne $clock} continue
-            lassign [$other getLocation] ox oy
-            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set nearest $other
+}
+close $file
+set members [dict create]
+set lengths [dict create]
+dict for {clock chains} $plan_scan_chains {
+    foreach chain $chains {
+        set list {}
+        set length 0
+        set step "port scan_in\[$chain\]"
+        while {[dict exists $successor $step]} {
+            set name [dict get $successor $step]
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                incr length
+                if {![regexp $plan_sync_first_stage $name]} {
+                    lappend list $inst
+                }
             }
+            set step "flop $name"
         }
-        if {$nearest eq ""} {
-            error "eco_place: no released scan flop on the clock of [$flop getName]"
-        }
-        set link [[$nearest findITerm SCD] getNet]
-        set output [[$flop findITerm Q] getNet]
-        if {$output eq "NULL"} {
-            set output [odb::dbNet_create $block "[$flop getName]_scan"]
-            [$flop findITerm Q] connect $output
-        }
-        [$flop findITerm SCD] connect $link
-        [$nearest findITerm SCD] disconnect
-        [$nearest findITerm SCD] connect $output
-        lappend splices [list [$flop getName] [$nearest getName] $clock [expr {double($best) / $dbu}]]
-        lappend changed_nets [$link getName] [$output getName]
+        dict set members $chain $list
+        dict set lengths $chain $length
     }
+}
+
+proc nearest_member {chain x y} {
+    global members
+    set nearest ""
+    set best ""
+    foreach inst [dict get $members $chain] {
+        set span [distance $inst $x $y]
+        if {$best eq "" || $span < $best} {
+            set best $span
+            set nearest $inst
+        }
+    }
+    list $nearest $best
+}
+
+# Chain and released flop for each new flop
+set choices {}
+foreach flop $new_flops {
+    set clock [clock_port [[$flop findITerm CLK] getNet]]
+    if {![dict exists $plan_scan_chains $clock]} {
+        error "eco_place: [$flop getName] is clocked from $clock, which has no scan chain"
+    }
+    lassign [$flop getLocation] x y
+    set options {}
+    foreach chain [dict get $plan_scan_chains $clock] {
+        lappend options [list $chain {*}[nearest_member $chain $x $y]]
+    }
+    set options [lsort -integer -index 2 $options]
+    set regret [expr {[llength $options] > 1 ? [lindex $options 1 2] - [lindex $options 0 2] : 0}]
+    lappend choices [list $flop $clock $regret $options]
+}
+
+# Room of each chain: its even share of its clock's flops, old and new
+set new_count [dict create]
+foreach choice $choices {
+    dict incr new_count [lindex $choice 1]
+}
+set room [dict create]
+dict for {clock count} $new_count {
+    set chains [dict get $plan_scan_chains $clock]
+    set total $count
+    foreach chain $chains {
+        incr total [dict get $lengths $chain]
+    }
+    set share [expr {($total + [llength $chains] - 1) / [llength $chains]}]
+    foreach chain $chains {
+        dict set room $chain [expr {$share - [dict get $lengths $chain]}]
+    }
+}
+
+set splices {}
+foreach choice [lsort -integer -decreasing -index 2 $choices] {
+    lassign $choice flop clock regret options
+    set taken ""
+    foreach option $options {
+        lassign $option chain nearest span
+        if {$nearest ne "" && [dict get $room $chain] > 0} {
+            set taken $option
+            break
+        }
+    }
+    if {$taken eq ""} {
+        error "eco_place: no chain of $clock has room for [$flop getName]"
+    }
+    lassign $taken chain nearest span
+    dict incr room $chain -1
+
+    set link [[$nearest findITerm SCD] getNet]
+    set output [[$flop findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm Q] connect $output
+    }
+    [$flop findITerm SCD] connect $link
+    [$nearest findITerm SCD] disconnect
+    [$nearest findITerm SCD] connect $output
+    lappend splices [list [$flop getName] [$nearest getName] $chain [expr {double($span) / $dbu}]]
+    lappend changed_nets [$link getName] [$output getName]
 }
 
 # ----------------------------------------------------------------
@@ -320,9 +396,9 @@ puts $file "\nclock leaves of new flops (flop, router's leaf, leaf taken); large
 foreach move $rehung {
     puts $file [format "  %-50s %-34s %s" {*}$move]
 }
-puts $file "\nscan splices (new flop, ahead of, clock, distance um)"
+puts $file "\nscan splices (new flop, ahead of, chain, distance um)"
 foreach splice $splices {
-    puts $file [format "  %-50s %-50s %-9s %8.2f" {*}$splice]
+    puts $file [format "  %-50s %-50s %5s %8.2f" {*}$splice]
 }
 close $file
 puts "eco_place: [llength $added] cells placed, [llength $splices] flops spliced,\
