@@ -19,6 +19,7 @@ include scripts/doc.mk
 include scripts/mutant_proofs.mk
 include scripts/eco.mk
 include flow/eco.mk
+include scripts/ir_trace.mk
 
 .PHONY: ci ci-signoff-part ci-signoff-top ci-early ci-check-bad-inputs signoff clean
 
