@@ -14,46 +14,50 @@ gds   = "build/top_eco/14_filled.gds"
 # ----------------------------------------------------------------
 # The ECO starts from the released routed top. Pins, pin order and
 # outline stay, so the integrator's abstract and floorplan hold. The
-# clock tree stays but for the fifteen registers that the fixes add
-# (the partition counts of C3, the phase flags of C2) and the five leaf
-# buffers that clock them, since their router-chosen leaves were full.
+# clock tree stays but for the eighteen registers that the fixes add
+# (the partition counts of C3, the phase flags of C2 and the H4 marks
+# of F3) and the five leaf buffers that clock them, since the leaves
+# nearest to them already had as many sinks as the tree gives a leaf.
 [frozen]
 start  = "build/top/13_final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_tu_ptr.partition_generation*", "u_payload_map.phase_unknown*", "clkbuf_eco_*"]
-reason = "the fixes add fifteen registers, and the new clock leaf buffers that clock them"
+except = ["u_tu_ptr.partition_generation*", "u_payload_map.phase_unknown*", "u_payload_map.h4_set*",
+          "clkbuf_eco_*"]
+reason = "the fixes add eighteen registers, and the new clock leaf buffers that clock them"
 
 # ----------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------
 # Bounds of this ECO, not of the specification, from the ECO stage's
-# reports on the patch of C1, C2 and C3:
-#   netlist update       174 gates, 17 tie cells, 15 registers added;
-#                        17 gates removed; no released cell resized
+# reports on the patch of release 1.1:
+#   netlist update       210 gates, 17 tie cells, 18 registers added;
+#                        19 gates removed
 #   clock leaves           5 buffers
-#   repair on new logic   31 buffers in two rounds; only new cells sized
-#   placement            released cells locked, none moved
-#   routing              423 nets changed by the ECO, 96 neighbours
-#                        moved by the router, 9 released nets removed
+#   repair                15 fanout and 8 hold buffers; 26 released
+#                        cells upsized on the new logic's paths, 10 of
+#                        them shifted by up to 10 um to fit
+#   placement            every other released cell locked
+#   routing              508 nets changed by the ECO, 98 neighbours
+#                        moved by the router, 12 released nets removed
 [[goal]]
 figure = "cells_added"
-max = 242                      # 206 + 5 + 31
+max = 273                      # 245 + 5 + 23
 
 [[goal]]
 figure = "cells_removed"
-max = 17
+max = 19
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 26
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 528                      # 423 + 96 + 9
+max = 618                      # 508 + 98 + 12
 
 # ----------------------------------------------------------------
 # Modes

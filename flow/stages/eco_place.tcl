@@ -159,9 +159,12 @@ global_connect
 # Legal places for the new cells
 # ----------------------------------------------------------------
 
-# Every released cell is locked, so that the legalizer moves only the
-# new ones; the fillers go and come back in the fill stage, by the same
-# names wherever a gap is unchanged.
+# Every released cell is locked, so that the placer and the legalizer
+# move only the new ones; the fillers go and come back in the fill
+# stage, by the same names wherever a gap is unchanged. The router's
+# netlist update leaves new cells near one of their loads, which strung
+# long wires on small gates, so they first take the places of least wire
+# length among their locked neighbours.
 remove_fillers
 
 set released [dict create]
@@ -173,6 +176,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+global_placement -skip_nesterov_place
 detailed_placement
 
 dict for {name state} $released {

@@ -99,10 +99,40 @@ report_stage 11_eco_route_first
 # Repair where the change needs it
 # ----------------------------------------------------------------
 
-# Repair may size only the new cells and buffer only the rerouted nets;
-# every released cell and net is dont_touch for its span, so that no
-# released cell changes size or place. Up to three rounds, each routed
+# Repair may work on the rerouted nets, the new cells, the released
+# cells that drive those nets, and the cells and nets of the paths that
+# miss a margin: the release met every margin, so a path that misses one
+# now carries the change. The patch hangs new loads on released drivers
+# and puts new logic behind long released paths, which then bind. Every
+# other cell and net is dont_touch for its span, and the legalizer may
+# move only the new and resized cells. Up to three rounds, each routed
 # and timed again.
+proc path_objects {path_delay margin} {
+    set cells {}
+    set nets {}
+    foreach end [find_timing_paths -path_delay $path_delay -slack_max $margin \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                lappend nets [get_full_name $net]
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne ""} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+    }
+    list [lsort -unique $cells] [lsort -unique $nets]
+}
+
+set released_masters [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+        dict set released_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
 set setup_slack  [worst_slack max]
 set hold_slack   [worst_slack min]
 set limit_misses [limit_violations]
@@ -112,15 +142,29 @@ puts [format "eco_route: setup %.3f ns, hold %.3f ns, %d limit violations" {*}$f
 set rounds 0
 while {$rounds < 3 && ($setup_slack < $margin(detail_route) || $hold_slack < $margin(hold) || $limit_misses > 0)} {
     incr rounds
-    set open_nets [dict create]
+    set open_nets  [dict create]
+    set open_cells $new_cells
     foreach name $reroute {
         dict set open_nets $name 1
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+            dict set open_cells [[$driver getInst] getName] 1
+        }
+    }
+    foreach {path_delay path_margin} [list max $margin(detail_route) min $margin(hold)] {
+        lassign [path_objects $path_delay $path_margin] cells nets
+        foreach name $cells {
+            dict set open_cells $name 1
+        }
+        foreach name $nets {
+            dict set open_nets $name 1
+        }
     }
     set placed_cells [dict create]
     set held {}
     foreach inst [$block getInsts] {
         dict set placed_cells [$inst getName] 1
-        if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {![dict exists $open_cells [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
@@ -154,7 +198,9 @@ while {$rounds < 3 && ($setup_slack < $margin(detail_route) || $hold_slack < $ma
 
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_cells [$inst getName]]} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_masters $name] &&
+            [dict get $released_masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -164,6 +210,21 @@ while {$rounds < 3 && ($setup_slack < $margin(detail_route) || $hold_slack < $ma
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # A resized cell has pins of other shapes, so its nets are rerouted.
+    dict for {name master} $released_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend reroute [$net getName]
+        }
+    }
+    set reroute [lsort -unique $reroute]
     global_route -end_incremental
     detailed_route -output_drc $reports/11_drc.rpt -verbose 1
 
@@ -204,6 +265,14 @@ dict for {name crc} $wires_after {
         }
     }
 }
+set resized {}
+dict for {name master} $released_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        lappend resized "$name $master [[$inst getMaster] getName]"
+    }
+}
+
 set unwired 0
 dict for {name crc} $released_wires {
     if {[$block findNet $name] eq "NULL"} {
@@ -215,10 +284,15 @@ puts $file [format "%-28s %6d" "nets to reroute"           [llength $reroute]]
 puts $file [format "%-28s %6d" "nets rerouted"             [llength $rerouted]]
 puts $file [format "%-28s %6d" "of them beside the change" [llength $beside]]
 puts $file [format "%-28s %6d" "released nets removed"     $unwired]
+puts $file [format "%-28s %6d" "released cells resized"    [llength $resized]]
 puts $file [format "%-28s %6d" "repair rounds"             $rounds]
 puts $file [format "%-28s %9.3f %9.3f" "setup slack first, last (ns)" [lindex $first 0] $setup_slack]
 puts $file [format "%-28s %9.3f %9.3f" "hold slack first, last (ns)"  [lindex $first 1] $hold_slack]
 puts $file "slacks at sign-off's RC corners: maximum at the slow corner, minimum at the fast"
+puts $file "\nreleased cells resized (cell, released, now)"
+foreach line $resized {
+    puts $file [format "  %-40s %-20s %s" {*}$line]
+}
 puts $file "\nnets rerouted beside the change"
 foreach name [lsort $beside] {
     puts $file "  $name"
