@@ -60,11 +60,13 @@ def worst_setup(path):
     raise CannotRun(f"{path}: no worst setup slack line")
 
 
-def check_level(level, reports, margins, fill):
+def check_level(level, reports, margins, fill, stages):
     extracted = min(worst_setup(os.path.join(reports, name)) for name in EXTRACTED_REPORTS)
     filled = extracted - fill
     rows = []
     for stage in STAGE_REPORTS:
+        if stage not in stages:
+            continue
         estimate = worst_setup(os.path.join(reports, STAGE_REPORTS[stage]))
         held = estimate - margins[stage] <= filled + ROUNDING
         rows.append((level, stage, margins[stage], estimate, estimate - margins[stage], extracted, filled,
@@ -77,13 +79,25 @@ def main():
     parser.add_argument("--margins", required=True)
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "REPORTS"))
     parser.add_argument("--report", required=True)
+    # A level that only some stages made, as an ECO that starts from a
+    # routed layout: the others' estimates are of another netlist.
+    parser.add_argument("--stages", nargs="+", action="append", default=[], metavar="LEVEL STAGE")
     args = parser.parse_args()
 
     try:
         margins, fill = read_margins(args.margins)
+        only = {}
+        for level, *stages in args.stages:
+            unknown = sorted(set(stages) - set(STAGE_REPORTS))
+            if not stages or unknown:
+                raise CannotRun(f"--stages {level}: no known stage among {' '.join(stages) or 'none'}")
+            only[level] = set(stages)
         rows = []
+        skipped = []
         for level, reports in args.level:
-            rows += check_level(level, reports, margins, fill)
+            stages = only.get(level, set(STAGE_REPORTS))
+            rows += check_level(level, reports, margins, fill, stages)
+            skipped += [f"{level} {stage}" for stage in STAGE_REPORTS if stage not in stages]
     except (CannotRun, OSError, ValueError) as error:
         print(f"margin-check: FAIL, cannot run: {error}")
         return 1
@@ -96,6 +110,8 @@ def main():
     for level, stage, margin, estimate, less, extracted, filled, needs, held in rows:
         lines.append(f"{level:<6} {stage:<13} {margin:7.2f} {estimate:9.3f} {less:12.3f} {extracted:10.3f} "
                      f"{filled:10.3f} {needs:7.3f}  {'holds' if held else 'FAILS'}")
+    if skipped:
+        lines += ["", "not checked, since that layout did not run these stages: " + ", ".join(skipped)]
     failed = [row for row in rows if not row[8]]
 
     with open(args.report, "w") as report:

@@ -111,12 +111,16 @@ TIMING_TOP_REPORTS  ?= build/top/reports
 MARGIN_TABLE        ?= flow/margins.tcl
 MARGIN_DIR          = $(TIMING_DIR)/margin
 
+# Stages that made the top's layout, where not all of them did
+MARGIN_TOP_STAGES   ?=
+
 .PHONY: margin-check
 
 margin-check:
 	@mkdir -p $(MARGIN_DIR)
 	@python3 scripts/margin_check.py --margins $(MARGIN_TABLE) --report $(MARGIN_DIR)/margin_check.rpt \
-	  --level part $(TIMING_PART_REPORTS) --level top $(TIMING_TOP_REPORTS)
+	  --level part $(TIMING_PART_REPORTS) --level top $(TIMING_TOP_REPORTS) \
+	  $(if $(MARGIN_TOP_STAGES),--stages top $(MARGIN_TOP_STAGES))
 
 # ================================================================
 # All four checks
