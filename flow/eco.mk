@@ -81,11 +81,7 @@ $(eval $(call level_outputs,top-eco,top,$(ECO_TOP_DIR),ceu_top,$(PART_VIEWS),$(T
 $(eval $(call level_fill,top-eco,top,$(ECO_TOP_DIR),,build/part/views/ceu_part.lef))
 top-eco-gds: part-fill
 
-# The stage margin check reads the estimates of the released stages
-# ahead of the ECO beside the ECO's own.
 top-eco: top-eco-fill top-eco-final-timing top-eco-scan-check
-	@cp build/top/reports/6_wns.rpt build/top/reports/8_clock_repair.rpt build/top/reports/9_global_route.rpt \
-	  $(ECO_TOP_DIR)/reports/
 	@sed -n '1,6p' $(ECO_TOP_DIR)/reports/9_eco_netlist.rpt
 	@sed -n '1,4p' $(ECO_TOP_DIR)/reports/11_eco_route.rpt
 
@@ -171,14 +167,15 @@ top-eco-equiv-fails: top-eco-final-db
 
 # Each check runs as at the release, with its variables pointed at the
 # ECO's layout, the patched RTL and folders of its own. The partition's
-# layout is the released one.
+# layout is the released one. The ECO reruns only the top's detailed
+# route, so only that stage's margin is held against its extraction.
 ECO_CHECK_VARS   = CHECKS_DIR=build/checks_eco CHECK_RTL_DIR=$(ECO_SRC)/rtl \
                    PART_CHECK_DEF=build/part/13_final.def TOP_CHECK_DEF=$(ECO_TOP_DIR)/13_final.def \
                    FILL_TOP_GDS=$(ECO_TOP_DIR)/14_filled.gds TOP_ANTENNA_GDS=$(ECO_TOP_DIR)/13_final.gds
 ECO_FLOOR_VARS   = FLOORPLAN_TOP_DEF=$(ECO_TOP_DIR)/13_final.def
 ECO_TIMING_VARS  = TIMING_DIR=build/timing_eco TIMING_TOP_NETLIST=$(ECO_TOP_DIR)/13_final.v \
                    TIMING_TOP_SPEF=$(ECO_TOP_DIR)/13_final.spef TIMING_TOP_DEF=$(ECO_TOP_DIR)/13_final.def \
-                   TIMING_TOP_REPORTS=$(ECO_TOP_DIR)/reports
+                   TIMING_TOP_REPORTS=$(ECO_TOP_DIR)/reports MARGIN_TOP_STAGES=detail_route
 ECO_VIEWS_VARS   = VIEWS_DIR=build/views_eco VIEWS_CHECK_DIR=build/views_eco_check \
                    VIEWS_TOP_BUILD=$(ECO_TOP_DIR) TOP_FILL_TARGET=top-eco-fill \
                    VIEWS_SIGNOFF_ceu_top=build/signoff/ceu_top_eco/report.json
