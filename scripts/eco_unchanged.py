@@ -3,8 +3,8 @@
 # eco_unchanged.py  ECO outputs against the released top
 # ----------------------------------------------------------------
 """Pass only if the ECO stage changed nothing: no cell or net in its
-reports, the DEF, netlist and parasitics equal to the release's byte for
-byte, and the GDS files equal by content."""
+reports, the synthesized netlist, DEF, netlist and parasitics equal to
+the release's byte for byte, and the GDS files equal by content."""
 
 import argparse
 import filecmp
@@ -25,7 +25,7 @@ FIGURES = {
     "reports/11_eco_route.rpt": ["nets to reroute", "nets rerouted", "released nets removed",
                                  "repair rounds"],
 }
-BYTE_EQUAL = ["13_final.def", "13_final.v", "13_final.spef"]
+BYTE_EQUAL = ["synth/synth.v", "13_final.def", "13_final.v", "13_final.spef"]
 GDS_EQUAL = ["13_final.gds", "14_filled.gds"]
 
 
@@ -84,8 +84,8 @@ def main():
             print(f"  MISS {miss}")
         print(f"eco-unchanged: FAIL, the ECO on the released RTL changed {len(misses)} things")
         return 1
-    print("eco-unchanged: PASS, no cell or net changed; DEF, netlist and SPEF equal byte for byte, "
-          "GDS equal by content")
+    print("eco-unchanged: PASS, no cell or net changed; synthesis, DEF, netlist and SPEF equal byte for "
+          "byte, GDS equal by content")
     return 0
 
 
