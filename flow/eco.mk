@@ -104,8 +104,8 @@ top-eco-scan-check: top-eco-final-db
 # ================================================================
 
 # Without a patch the stage must leave the released top as it is: no
-# cell or net changed, the DEF, netlist and SPEF equal to the release's
-# byte for byte and its GDS files equal by content.
+# cell or net changed, the synthesized netlist, DEF, netlist and SPEF
+# equal to the release's byte for byte and its GDS files by content.
 ECO_UNCHANGED_DIR = build/top_eco_unchanged
 
 top-eco-unchanged:
