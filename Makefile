@@ -21,14 +21,14 @@ include scripts/eco.mk
 include flow/eco.mk
 include scripts/ir_trace.mk
 
-.PHONY: ci ci-signoff-part ci-signoff-top ci-early ci-check-bad-inputs signoff clean
+.PHONY: ci ci-signoff-part ci-signoff-top ci-signoff-top-eco ci-early ci-check-bad-inputs signoff clean
 
 # ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 ci:
-	$(MAKE) -j3 ci-signoff-part ci-signoff-top ci-flow
-	$(MAKE) ci-early ci-check-bad-inputs
+	$(MAKE) -j4 ci-signoff-part ci-signoff-top ci-signoff-top-eco ci-flow
+	$(MAKE) ci-early ci-check-bad-inputs eco-bench
 
 ci-signoff-part:
 	signoff run signoff/ceu_part.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_part
@@ -36,8 +36,13 @@ ci-signoff-part:
 ci-signoff-top:
 	signoff run signoff/ceu_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
 
-# Own checks seen to fail on their bad inputs
-ci-check-bad-inputs: floorplan-check-fails model-check bench-fault eco-scan-check-fails
+# The ECO's configuration on the patched copy of the sources
+ci-signoff-top-eco: eco-source
+	signoff run signoff/ceu_top_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top_eco
+
+# Own checks seen to fail on their bad inputs; the new bench runs of the
+# ECO must each fail on the released RTL
+ci-check-bad-inputs: floorplan-check-fails model-check bench-fault eco-scan-check-fails eco-bench-on-release
 
 ci-early: $(PART_PLACED_DEF) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/ceu_part.toml -j 4 --early $(PART_PLACED_DEF) --out $(BUILD)/ci/early_part
@@ -67,10 +72,12 @@ signoff: layout part-views top-eco
 	$(MAKE) checks $(ROUTED_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) floorplan-routed || failed="$$failed floorplan-routed"; \
 	$(MAKE) timing-checks || failed="$$failed timing-checks"; \
+	$(MAKE) release-compare || failed="$$failed release-compare"; \
 	signoff run signoff/ceu_part.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ceu_part || failed="$$failed ceu_part"; \
 	signoff run signoff/ceu_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ceu_top || failed="$$failed ceu_top"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
 	$(MAKE) top-eco-equiv || failed="$$failed eco-equiv"; \
+	$(MAKE) eco-bench eco-bench-four-state BENCH_JOBS=3 || failed="$$failed eco-bench"; \
 	$(MAKE) checks $(ECO_CHECK_VARS) || failed="$$failed eco-checks"; \
 	$(MAKE) floorplan-routed $(ECO_FLOOR_VARS) || failed="$$failed eco-floorplan-routed"; \
 	$(MAKE) timing-checks $(ECO_TIMING_VARS) || failed="$$failed eco-timing-checks"; \
