@@ -156,17 +156,17 @@ The three cases that failed are listed below. None has a test yet.
      - minor
      - E1 with pointer 10, whose V5 (``b`` = 11) comes before the justification byte at offset 35. The tributary's first V2 after a path pointer jump, or a V2 that decides a pending recentre again, carries an increment. The pointer moves to 11 at once, so the recentre is sent at container byte 1, and the bytes at offsets 12 to 34, which carry container bytes 2 to 24, take the roles of bytes 1 to 23. Data byte 2 is dropped as fixed stuff, and the stuff byte at offset 35 is delivered as data, so the channel sends 8 false bits 22 bytes after the recentre. A decrement at pointer 10 delivers fixed-stuff byte 1 as data and drops data byte 25, which V3 carries. The same holds for increments at pointers 0 to 32 and 139 and decrements at 1 to 33 (E1), and for increments at 0 to 24 and 103 and decrements at 1 to 25 (DS1). The list of open items counts only one data byte, lost inside the break.
      - The adjustment is applied where it falls, at V3 or offset ``B``, as at any other V2. When V5 comes first, the recentre is sent at that V5 and the adjustment is passed to the channel after it, so that the leak takes it out. Otherwise nothing is passed, as now (interface, sections 6.3 and 8).
-     - open, taken up in section 5
+     - taken up in section 5; C1 steps of ``recentre_e1`` and ``recentre_ds1`` (run R25)
    * - C2
      - minor
      - SDH with AU-4 pointer 0 and TU-12 pointer 10, after a Telecom Bus reset that spans six frames. The top counts no container start during the reset, so its multiframe phase stays two behind the source's. The first H4 after the frame is found lies in the first container, which starts in row 3 of the frame that ends LOF, and sets only the phase of the container after it. When the source sends that container as phase 3, its V4 is read as the first V2 after the path event and decides a recentre, and the top's V5 at ``b`` = 11 is the source's N2 (``k`` = 70). The recentre is sent there, although every recentre decided is to be sent at a V5. The CBYTE at ``k`` = 71 is taken as fixed stuff, so CLAST decides S1 from its own vote alone and a stuffed bit is delivered as data. The H4 before the first container falls in LOF for every path pointer from 0 to 86 and from 522 to 782, and the recentre falls on J2, N2 or K4 (J2, Z6 or Z7 in DS1) for every tributary pointer below ``B``.
      - The path's generation count is stepped again at the first H4 after the frame is found. A recentre decided at a V2 before that H4 is then replaced at the next V2 and sent at the true V5, and the bytes between are held (specification, section 3.1, and interface, section 6.3).
-     - open, taken up in section 5
+     - taken up in section 5; C2 steps of ``recentre_lof`` and ``recentre_ds1`` (run R25)
    * - C3
      - minor
      - SONET with every pointer in NORM. A register write of 1 to ``P_MODE`` of partition 1, the mode that it already has, runs that partition's clearing pass alone, so ``P_LIVE`` reads 0 and tributaries 21 to 41 go silent. The top's pointer entries do not change, so no V2 decides a recentre. Each channel stays silent until its tributary's next NDF, new pointer, exit from LOP or AIS, or path event, which on a stable path never comes.
      - A ``P_MODE`` write through the register port also marks the top's pointer entries of that partition's tributaries stale, as a path event does, so that each decides a recentre at its next V2 (interface, sections 5.4 and 7.2).
-     - open, taken up in section 5
+     - taken up in section 5; C3 steps of ``recentre_mode`` and ``recentre_ds1`` (run R25)
 
 5 Release 1.1 recentre fixes
 ============================
@@ -244,22 +244,22 @@ releases.
      - minor
      - The case of section 4 with the new text. At E1 pointer 10 the deciding V2 carries an increment. The recentre is sent at offset 10 with the ``D`` of ``b`` = 11, offsets 11 to 34 carry container bytes 1 to 24, offset 35 is the stuff byte and V4 deals ``INC``. With a decrement V3 carries byte 25 as data and V4 deals ``DEC``. Every pointer of the ranges listed there, and every other one of E1 and DS1, follows the same rule. The V5 of an increment at the last pointer comes after the next V2, which decides the recentre again. Closed, apart from F1.
      - Release 1.1 text (interface, sections 6.3, 8 and 9, and specification, sections 3.1 and 3.6).
-     - bench step to be named
+     - C1 steps of ``recentre_e1`` (E1) and ``recentre_ds1`` (DS1), run R25
    * - C2
      - minor
      - The case of section 4 with the new text. After the reset of six frames the tributaries stay in AIS until the container whose phase the first H4 after LOF set. The end of that AIS steps the path's generation, the first V2 after it is a true V2, and the recentre is sent at the true V5. Closed for LOF of every cause, apart from F3. A path pointer jump can still bring the same stale phase (F2).
      - Release 1.1 text (interface, sections 6.3 and 6.5, and specification, sections 2.2, 2.3 and 3.1). The step at the first H4 proposed in section 4 would still have sent this recentre on N2, since the false V5 lies in row 2 of the first container and its H4 in row 5.
-     - bench step to be named
+     - C2 steps of ``recentre_lof`` (E1) and ``recentre_ds1`` (DS1), run R25
    * - C3
      - minor
      - The case of section 4 with the new text. The partition's acknowledge of the ``P_MODE`` write steps its count, so each tributary of partition 1 is held from its next byte, its next V2 decides a recentre and the V5 after it sends it. Each channel is live again with ``P_RECENTRE`` set. Closed, apart from F5 to F7.
      - Release 1.1 text (interface, sections 5.4, 6.3, 6.4 and 7.2, and specification, section 3.1).
-     - bench step to be named
+     - C3 steps of ``recentre_mode`` (SDH) and ``recentre_ds1`` (SONET), run R25
    * - F1
      - minor
      - A decrement at pointer ``B`` (E1 35, DS1 26) at a deciding V2. The recentre is sent at V3 with the ``D`` of ``b`` = ``B`` (E1 1, DS1 4). The bytes after V3 follow it in the order and spacing of the bytes after a V5 at ``b`` = 1 (pointer ``B``), except J2, N2 and K4 (J2, Z6 and Z7 in DS1), which carry no data. A locked channel therefore has the fill of ``b`` = 1 at V3 (E1 -7, DS1 -3), to within a bit. The fill is set 8 bits (E1) or 7 bits (DS1) high, and at about 1,000 or 1,300 ppm for each bit (specification, section 3.6) the first multiframe runs about 8,000 ppm (E1) or 9,000 ppm (DS1) fast, against the bound of 3,000 ppm. Release 1.0 sends this recentre at offset ``B - 1``, with the ``D`` of that place, and loses no data there, so the case is new in release 1.1.
      - Fixed in release 1.1. The recentre at V3 takes the ``D`` of ``b`` = 1 (interface, section 6.3, and specification, section 3.6). A V byte now takes place 1 where the fill offset is looked up, and no register is added.
-     - open
+     - F1 step of ``recentre_e1`` (E1 pointer 35); the rate of its first multiframe is not measured, run R25
    * - F2
      - minor
      - A path pointer jump that moves the multiframe phase. SDH with AU-4 pointer 0 and TU-12 pointer 10. The AU-4 pointer jumps by NDF, and the source's phase moves by two containers with it, as an upstream path switch onto a route two frames longer does. The top counts the first container after the jump as phase 1 where the source sends phase 3, so the source's V4 is the first V2 after the path event. It decides the recentre, which is sent at N2. The H4 in that container corrects only the next one. As in C2, the ``CBYTE`` at ``k`` = 71 is lost and a stuffed bit is delivered as data. The new text confirms the phase after LOF alone, and the path leaving LOP or AIS with a moved phase fails in the same way.
@@ -269,7 +269,7 @@ releases.
      - minor
      - An errored H4 at the confirmation. After LOF the phase is confirmed by a single H4, and a byte with a parity error is still used (interface, section 3.1). If bit 1 of the first H4 taken after LOF is wrong, so that it reads 1 where the source sends 3, the top confirms the source's V4 container as phase 1. Its V4 is the first V2 after the end of the AIS, and the recentre is sent at N2 as in C2.
      - Fixed in release 1.1 as proposed, after LOF. The phase is confirmed only at a container start that takes it from an H4 taken after the LOF, when the container before took its phase from such an H4 and the two agree (interface, section 6.5, and specification, section 2.2). This keeps the tributaries in AIS for one frame more, up to three frames after the frame is found. Three registers are added, one for each path.
-     - open
+     - F3 step of ``recentre_lof`` (a wrong first H4 after a dropped frame pulse), run R25
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
@@ -279,29 +279,29 @@ releases.
      - minor
      - A ``P_MODE`` write of the other mode. In SDH mode 1 (DS1) is written to ``P_MODE`` of partition 0. The new text recentres tributaries 0 to 15 within two multiframes, and ``P_LIVE`` and ``P_RECENTRE`` show them live. The partition now runs from the DS1 nominal word and takes the E1 bytes by the DS1 rules of the deal port (interface, section 9), so it takes bit 1 of each ``CBYTE`` and bits 2 and 1 of ``CLAST`` as data and one bit of each ``SBYTE`` in place of eight. Every multiframe carries false bits and loses data bits, and no register shows it. Release 1.0 leaves these channels silent.
      - Fixed in release 1.1, in the text and in the top. The interface, sections 5.4 and 7.2, states that ``P_MODE`` must be written with the mode of ``CTRL.MODE`` and what a partition of the other mode sends. A write of the other mode no longer steps the partition's count, so its channels stay silent with ``P_LIVE`` at 0 as in release 1.0, in place of coming live with false bits that no register shows. No register is added.
-     - open
+     - F5 step of ``recentre_mode``, run R25
    * - F6
      - minor
      - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
      - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last V2 saw, has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
-     - open
+     - open, no step writes eight times within 0.5 ms
    * - F7
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
      - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3.
-     - open
+     - C3 step of ``recentre_mode`` with the acknowledge just after the V2 bytes and a tributary at pointer 139, run R25
    * - G1
      - serious
      - A path pointer jump in ordinary traffic. SDH, E1 tributary 0 at TU-12 pointer 60 and locked, and the AU-4 pointer moves from 0 to 300 by NDF about 300 us before the tributary's next V2. From the jump the tributary is in AIS (interface, section 6.5), but its channel is held only at that V2 (section 6.4), so its loop runs on the AIS bytes in between. The jump moves the counted place back by about 15 bytes within the container, and the roles of the jump frame carry 232 bits in place of 256. The loop pulls the rate about 32,000 ppm below nominal over the 298 us to the V2, and the hold there freezes an integrator of about -14,000 ppm. The interface, sections 4 and 6.5, promises ones at the nominal rate in AIS. After the recentre, 1,013 us after the jump, the second multiframe runs 6,600 ppm above the rate of the four multiframes before the hold, against the bound of 3,000 ppm (section 6.3). AU-4 0 to 522 with tributary 40 at pointer 10 gives 4,900 ppm. Release 1.0 holds the channel at the jump, sends ones at the nominal rate, recentres 513 us after it and stays within 977 ppm, one bit in a multiframe.
      - Gone with the withdrawal of the change made for F2. A path pointer jump holds the channel at once as in release 1.0, its tributaries are not put in AIS, and no confirmation of the phase follows it (interface, sections 6.4 and 6.5).
-     - open
+     - open, no step; the change that caused it was withdrawn
    * - G2
      - minor
      - One errored H4 in the middle of the count. LOF from one missing frame pulse at AU-4 pointer 0, so that the H4 bytes taken after the frame is found are those of containers C0, C1 and C2, and the one of C1 has a bit error. The pair C0 and C1 disagrees, and so does the pair C1 and C2, since the H4 of C2 follows the true phase. The phase is confirmed at the start of C4, four frames and three rows after the frame is found, two frames later than without the error. The interface, section 6.5, states that each H4 that is wrong delays the end of the AIS by a frame. That holds for a repeated H4 and for an error in the first H4 taken, which each break one pair.
      - Fixed in the text of release 1.1. The interface, section 6.5, states that an H4 that repeats the value of the one before, or a wrong first H4 after the frame is found, breaks one pair and delays the end of the AIS by a frame, and that a wrong H4 later in the count breaks two pairs and delays it by two frames. The top is not changed.
-     - open
+     - open, no step
    * - G3
      - minor
      - A byte of the old container taken as H4 after a path pointer jump. SDH, the AU-4 pointer moves from 0 to 500 by NDF and the source's phase moves as in F2, with the source carrying the old container up to the new J1. The new pointer gives the bytes at ``L`` = 0 to 1499 of that frame the places ``v`` = 849 to 2348, so the byte at ``L`` = 456, a byte of tributary 20, is taken as the H4 that sets the phase of the first container after the jump. When its bits 1:0 are 0 and one bit error in the next H4 makes it read 1 where the source sends 3, the two agree, and the source's V4 container is confirmed as phase 1. Its V4 is read as the first V2 after the end of the AIS and the recentre is sent at N2, as in F3. The specification, section 2.2, states that a single H4 with a wrong phase cannot confirm it. The case holds for every jump to an AU-4 or STS-1 pointer from 348 up, with one chance in four set by the data byte.
      - Gone with the withdrawal of the change made for F2. The phase is checked only after LOF, and the counted phase runs on across a path pointer jump as in release 1.0 (F2). A jump within the few frames after LOF in which the check runs can still bring it a byte of the old container, so that one errored H4 confirms a wrong phase. That needs LOF, a jump and an error together, and release 1.0 fails there on one errored H4 alone (F3).
-     - open
+     - open, no step
