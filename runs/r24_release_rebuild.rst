@@ -34,7 +34,7 @@ else differs.
 
 The check was seen to fail on a bad input: ``make release-compare-fails``
 changes one digest of the committed list and is caught. The comparison
-runs again in every ``make signoff`` (run R26).
+runs again in every ``make signoff`` (run R27).
 
 Not compared: the logs, the pictures and the reports of the flow, whose
 run times and paths differ between builds.
