@@ -14,7 +14,7 @@ ECO_EQUIV_RTL    ?= $(ECO_TOP_RTL)
 .PHONY: top-eco-unchanged top-eco-unchanged-fails eco-scan-check-fails top-eco-equiv-fails
 .PHONY: top-eco-checks top-eco-floorplan top-eco-timing-checks top-eco-views top-eco-antenna-strict
 .PHONY: top-eco top-eco-partition-check top-eco-synth top-eco-scan-links top-eco-target \
-        top-eco-netlist top-eco-place top-eco-detail-route top-eco-scan-check top-eco-equiv
+        top-eco-netlist top-eco-place top-eco-route top-eco-detail-route top-eco-scan-check top-eco-equiv
 
 # ================================================================
 # Patched RTL
@@ -69,12 +69,22 @@ top-eco-place: top-eco-netlist
 	  $(ECO_TOP_DIR)/eco/scan_links.txt $(FLOW_COMMON) flow/top/plan.tcl flow/stages/eco_place.tcl -- \
 	  $(call route,top,flow/stages/eco_place.tcl)
 
-top-eco-detail-route: top-eco-place
-	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/11_detail_route.odb $(ECO_TOP_DIR)/10_eco_place.odb \
+top-eco-route: top-eco-place
+	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/11_eco_route.odb $(ECO_TOP_DIR)/10_eco_place.odb \
 	  $(FLOW_COMMON) $(ROUTE_COMMON) flow/stages/eco_route.tcl scripts/flat_timing_spef.py \
 	  constraints/ceu_top.sdc $(PART_VIEWS) -- \
 	  env ECO_RC_SCALE_MAX=$(RC_SCALE_max) ECO_RC_SCALE_MIN=$(RC_SCALE_min) \
 	  $(call route,top,flow/stages/eco_route.tcl)
+
+# The supply lanes over the partitions are carried out to the die edges,
+# where the chip meets them (run R23). The ECO of the released RTL leaves
+# them as released, so that it changes nothing.
+ECO_LANE_ENDS ?= 1
+
+top-eco-detail-route: top-eco-route
+	@FLOW_DIR=$(ECO_TOP_DIR) $(STAGE) $(ECO_TOP_DIR)/11_detail_route.odb $(ECO_TOP_DIR)/11_eco_route.odb \
+	  $(FLOW_COMMON) flow/stages/eco_lanes.tcl flow/stages/grid_lane_ends.tcl -- \
+	  env ECO_LANE_ENDS=$(ECO_LANE_ENDS) $(call route,top,flow/stages/eco_lanes.tcl)
 
 # Fill, final database, timing, GDS and fill as at the release
 $(eval $(call level_outputs,top-eco,top,$(ECO_TOP_DIR),ceu_top,$(PART_VIEWS),$(TOP_STREAM_LEF),$(TOP_STREAM_GDS)))
@@ -109,7 +119,7 @@ top-eco-scan-check: top-eco-final-db
 ECO_UNCHANGED_DIR = build/top_eco_unchanged
 
 top-eco-unchanged:
-	$(MAKE) top-eco ECO_SRC=$(ECO_DIR)/unchanged ECO_PATCHES= ECO_TOP_DIR=$(ECO_UNCHANGED_DIR)
+	$(MAKE) top-eco ECO_SRC=$(ECO_DIR)/unchanged ECO_PATCHES= ECO_TOP_DIR=$(ECO_UNCHANGED_DIR) ECO_LANE_ENDS=0
 	$(STREAM_PYTHON) scripts/eco_unchanged.py --released build/top --eco $(ECO_UNCHANGED_DIR)
 
 # The ECO of the patch is the bad input: the same comparison must fail.

@@ -10,6 +10,6 @@ read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $env(IR_PART_LEF)
 read_def $env(IR_TOP_DEF)
 
-source scripts/grid_lane_ends.tcl
+source flow/stages/grid_lane_ends.tcl
 
 write_def $env(IR_TRIAL_DEF)

@@ -189,3 +189,15 @@ reason = "the request's fields are held while the request is up and are taken in
 scheme = "qualified"
 from   = ["u_reg_if.core_read_data"]
 reason = "the read data is held while the core acknowledge is up and is taken in reg_clk only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------
+# Supply feed
+# ----------------------------------------------------------------
+# The chip feeds the block at both ends of each TopMetal2 strap, at the
+# west and east edges (integration notes, section 3.2), which the ECO's
+# lane ends now reach. The points below are those ends, 1.46 um inside
+# the die, as scripts/ir_trace.py (sources) writes them from the ECO's
+# routed DEF. The release's sign-off fed each rail at its pin shapes.
+[power]
+sources.VDD = [["TopMetal2", 1.460, 44.34], ["TopMetal2", 4246.540, 44.34], ["TopMetal2", 1.460, 108.34], ["TopMetal2", 4246.540, 108.34], ["TopMetal2", 1.460, 172.34], ["TopMetal2", 4246.540, 172.34], ["TopMetal2", 1.460, 236.34], ["TopMetal2", 4246.540, 236.34], ["TopMetal2", 1.460, 300.34], ["TopMetal2", 4246.540, 300.34], ["TopMetal2", 1.460, 364.34], ["TopMetal2", 4246.540, 364.34], ["TopMetal2", 1.460, 428.34], ["TopMetal2", 4246.540, 428.34], ["TopMetal2", 1.460, 492.34], ["TopMetal2", 4246.540, 492.34], ["TopMetal2", 1.460, 556.34], ["TopMetal2", 4246.540, 556.34], ["TopMetal2", 1.460, 620.34], ["TopMetal2", 4246.540, 620.34], ["TopMetal2", 1.460, 684.34], ["TopMetal2", 4246.540, 684.34], ["TopMetal2", 1.460, 748.34], ["TopMetal2", 4246.540, 748.34], ["TopMetal2", 1.460, 812.34], ["TopMetal2", 4246.540, 812.34], ["TopMetal2", 1.460, 876.34], ["TopMetal2", 4246.540, 876.34], ["TopMetal2", 1.460, 940.34], ["TopMetal2", 4246.540, 940.34], ["TopMetal2", 1.460, 1004.34], ["TopMetal2", 4246.540, 1004.34], ["TopMetal2", 1.460, 1068.34], ["TopMetal2", 4246.540, 1068.34], ["TopMetal2", 1.460, 1132.34], ["TopMetal2", 4246.540, 1132.34], ["TopMetal2", 1.460, 1196.34], ["TopMetal2", 4246.540, 1196.34], ["TopMetal2", 1.460, 1260.34], ["TopMetal2", 4246.540, 1260.34], ["TopMetal2", 1.460, 1313.34], ["TopMetal2", 4246.540, 1313.34]]
+sources.VSS = [["TopMetal2", 1.460, 20.34], ["TopMetal2", 4246.540, 20.34], ["TopMetal2", 1.460, 84.34], ["TopMetal2", 4246.540, 84.34], ["TopMetal2", 1.460, 148.34], ["TopMetal2", 4246.540, 148.34], ["TopMetal2", 1.460, 212.34], ["TopMetal2", 4246.540, 212.34], ["TopMetal2", 1.460, 276.34], ["TopMetal2", 4246.540, 276.34], ["TopMetal2", 1.460, 340.34], ["TopMetal2", 4246.540, 340.34], ["TopMetal2", 1.460, 404.34], ["TopMetal2", 4246.540, 404.34], ["TopMetal2", 1.460, 468.34], ["TopMetal2", 4246.540, 468.34], ["TopMetal2", 1.460, 532.34], ["TopMetal2", 4246.540, 532.34], ["TopMetal2", 1.460, 596.34], ["TopMetal2", 4246.540, 596.34], ["TopMetal2", 1.460, 660.34], ["TopMetal2", 4246.540, 660.34], ["TopMetal2", 1.460, 724.34], ["TopMetal2", 4246.540, 724.34], ["TopMetal2", 1.460, 788.34], ["TopMetal2", 4246.540, 788.34], ["TopMetal2", 1.460, 852.34], ["TopMetal2", 4246.540, 852.34], ["TopMetal2", 1.460, 916.34], ["TopMetal2", 4246.540, 916.34], ["TopMetal2", 1.460, 980.34], ["TopMetal2", 4246.540, 980.34], ["TopMetal2", 1.460, 1044.34], ["TopMetal2", 4246.540, 1044.34], ["TopMetal2", 1.460, 1108.34], ["TopMetal2", 4246.540, 1108.34], ["TopMetal2", 1.460, 1172.34], ["TopMetal2", 4246.540, 1172.34], ["TopMetal2", 1.460, 1236.34], ["TopMetal2", 4246.540, 1236.34], ["TopMetal2", 1.460, 1300.34], ["TopMetal2", 4246.540, 1300.34]]

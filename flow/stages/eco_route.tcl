@@ -300,6 +300,6 @@ foreach name [lsort $beside] {
 close $file
 
 # Extraction drops the router's patches, so it runs after the save.
-save_stage 11_detail_route
+save_stage 11_eco_route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 11_detail_route
