@@ -26,3 +26,17 @@ ceu_top,setup_slack_ns,1.30753
 ceu_top,synth_cells,7162
 ceu_top,timed_endpoints,8354
 ceu_top,wire_length_um,935704
+ceu_top_eco,bench_trib_kbps,129602
+ceu_top_eco,cell_area_um2,201123
+ceu_top_eco,core_area_um2,5.56941e+06
+ceu_top_eco,die_area_um2,5.60405e+06
+ceu_top_eco,excepted_endpoints,432
+ceu_top_eco,exceptions,16
+ceu_top_eco,hold_slack_ns,0.131255
+ceu_top_eco,max_delays_ns,44
+ceu_top_eco,period_ns,8.695
+ceu_top_eco,power_mw,112.662
+ceu_top_eco,setup_slack_ns,0.246844
+ceu_top_eco,synth_cells,7266
+ceu_top_eco,timed_endpoints,8444
+ceu_top_eco,wire_length_um,959701

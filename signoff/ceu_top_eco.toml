@@ -39,6 +39,7 @@ reason = "the fixes add eighteen registers, and the new clock leaf buffers that 
 #   placement            every other released cell locked
 #   routing              508 nets changed by the ECO, 98 neighbours
 #                        moved by the router, 12 released nets removed
+#   supply               VDD and VSS, whose lanes reach the die edges
 [[goal]]
 figure = "cells_added"
 max = 273                      # 245 + 5 + 23
@@ -57,7 +58,7 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 618                      # 508 + 98 + 12
+max = 620                      # 508 + 98 + 12 + 2
 
 # ----------------------------------------------------------------
 # Modes
