@@ -205,3 +205,13 @@ top-eco-views: top-eco
 
 top-eco-antenna-strict: top-eco
 	$(MAKE) antenna-strict-top $(ECO_CHECK_VARS)
+
+# ================================================================
+# Picture of the ECO
+# ================================================================
+
+top-eco-picture: top-eco-final-db
+	@$(STAGE) $(ECO_TOP_DIR)/13_eco.png $(ECO_TOP_DIR)/13_final.def $(ECO_TOP_DIR)/eco/new_cells.txt \
+	  flow/stages/eco_picture.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen ECO_TOP_DIR=$(ECO_TOP_DIR) \
+	  $(PICTURE_TOOL) -no_splash -exit flow/stages/eco_picture.tcl
