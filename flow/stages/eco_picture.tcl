@@ -25,7 +25,8 @@ foreach name $names {
 }
 puts "eco_picture: [llength $names] cells marked"
 
-save_image -width 2000 \
+# The top's own logic lies in the south strip under the partitions
+save_image -width 2400 -area {0 0 4248 230} \
     -display_option [list "Instances/Physical/Fill cell" false] \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
