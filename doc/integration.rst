@@ -85,21 +85,47 @@ halo of 40 um are the block's own concern.
 4 Power
 =======
 
-The block has one supply, VDD and VSS, on the TopMetal2 straps of section
-3.2. Power at the workload was found by sign-off from the bench's
-``workload`` run at the typical corner, with the four partitions included,
-and each rail carries it as current.
+The block has one supply, VDD and VSS, on 21 TopMetal2 straps per rail,
+8 um wide at a pitch of 64 um (the north VDD strap is 2 um), each running
+from 0.96 um inside the west edge to 0.96 um inside the east edge. Four
+straps of each rail cross the south strip and the north margin. The other
+17, the lanes, cross the four partitions and join each partition's
+TopMetal1 supply straps with a TopVia2 array at every crossing. The chip
+feeds the block at both ends of every strap (section 3.2).
+
+The block's LEF keeps the supply pins of release 1.0. For each rail they
+are the four straps of the south strip and the north margin, whole, and
+the 17 lanes as stubs of 21.76 um in one channel (VDD between ``u_part2``
+and ``u_part3``, VSS between ``u_part0`` and ``u_part1``). The rest of each
+lane lies under the LEF's TopMetal2 obstruction, and the chip's straps must
+nevertheless meet every lane at both edges. In release 1.0 the lanes stop
+28 to 51 um inside the west and east edges, where the chip cannot reach
+them, and a chip that feeds only the straps that reach the edges feeds the
+lanes through a single TopMetal1 strap per rail: the top then drops 5.5%
+(VDD) and 5.1% (VSS), over the block's 3% (run R23). Release 1.1 carries
+the lanes out to the edges.
+
+Power at the workload was found by sign-off from the bench's ``workload``
+run at the typical corner, with the four partitions included, and each
+rail carries it as current.
 
 The specification's static IR-drop limit is 3% per rail, counted from
 the block's supply pins to its cells. Sign-off holds the partition and the
-top to 1.5% each (specification, section 7), each measured from its own
-supply pins (the partition's TopMetal1 straps and the top's TopMetal2
-straps), and the block's drop is the sum of the two. The drop of the
-chip's own grid up to the block's TopMetal2 straps comes on top of that
-and is the chip team's to budget. The measured drops of the two levels are
-given below.
+top to 1.5% each (specification, section 7), and the block's drop is the
+sum of the two. The partition is measured from its TopMetal1 straps. The
+drop of the chip's own grid up to the block's edges comes on top and is
+the chip team's to budget. The measured drops of release 1.0 are given
+below, with the top fed at its pin shapes, as that release's sign-off fed
+it.
 
 .. include:: tables/int_supply.rst
+
+Fed at its pin shapes, release 1.0's top puts an ideal supply on the stubs,
+so its 0.47% and 0.50% hold for no connection that the chip can make. The
+sign-off of release 1.1 feeds the top at both ends of every strap, 42
+points per rail, and measured 0.31% on each rail (runs R26 and R27), so the
+block drops at most 0.33% per rail with the partition's 0.025%. Power at
+the workload is 112.7 mW in release 1.1.
 
 5 Clock and port timing
 =======================

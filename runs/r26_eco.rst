@@ -96,7 +96,7 @@ Supply
 
 The ECO's sign-off feeds each rail at both ends of every TopMetal2 strap,
 42 points, where the chip's straps meet the block. The drop was 0.306%
-on VSS (3.67 mV). Release 1.0 fed at these points drops 5.5% (VDD) and
+on each rail (3.67 mV), worst in the south strip's logic. Release 1.0 fed at these points drops 5.5% (VDD) and
 5.1% (VSS), since 17 of its 21 straps per rail stopped short of the edges
 (run R23).
 
