@@ -79,7 +79,8 @@ On release 1.1
 
 Every run passes on the patched copy in two states (``make eco-bench``)
 and four states (``make eco-bench-four-state``), as do ``bench-fault`` and
-the model's own check (``make eco-model-check``). Times with four runs side
+the model's own check (``make eco-model-check``). Times before the step for
+the frame-found mutant below was added, with four runs side
 by side and a load of 6 to 7 on the machine:
 
 ============== ========== ===========
@@ -100,8 +101,33 @@ command's advice of 40 s for its gate and mutant runs (run R26).
 The sign-off command's mutants on the patched copy (run R26) left three
 survivors: ``ceu_clear`` line 19 and ``ceu_vc_seek`` line 102, which
 survive release 1.0 too (run R20), and ``ceu_frame_align`` line 96
-(``aligned_once`` stuck at 0), which release 1.0's bench killed and the
-patched bench does not. It is listed open.
+(``aligned_once`` stuck at 0), which release 1.0's ``ports`` run killed.
+That mutant only stops ``frame_found`` from stepping each path's count of
+path events. In 1.1 the confirmation of the phase after every LOF steps
+the count again, so the missing step shows at the ports only where a
+tributary's count wraps at eight between two of its V2 bytes (interface,
+section 7.2). A step added to ``recentre_mode`` finds the frame after the
+V2 bytes and writes ``P_MODE`` of partition 1 seven times before the next
+ones: the design then sees nine steps and recentres the partition, and a
+copy that drops the frame-found step sees eight and stays silent::
+
+    recentre_mode FAIL  BENCH FAIL C3: P_LIVE of partition 1 reads 0x000000 1002 us after the acknowledge of a P_MODE write of the mode it has, made 7 times after the frame was found, expected 0x00ffff: 16 channels stay silent
+
+With that step in, the times of the runs on the patched copy were:
+
+============== ========== ===========
+Run            Two states Four states
+============== ========== ===========
+workload       12.8 s     47.2 s
+sdh            11.8 s     43.2 s
+ports          8.1 s      25.8 s
+recentre_e1    7.1 s      22.9 s
+recentre_ds1   7.4 s      27.7 s
+recentre_mode  6.6 s      23.2 s
+recentre_lof   6.3 s      22.0 s
+============== ========== ===========
+
+Run R27 repeats the sign-off command's mutants with it.
 
 Open
 ====
