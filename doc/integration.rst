@@ -42,6 +42,12 @@ SPEF, one for each extraction corner        read-back slack
 SDC, one for each mode (func and shift)     read-back slack
 =========================================== ===================================================
 
+Release 1.1 is the ECO'd top (release notes, section 1), and ``make
+views`` writes its views into ``build/views_eco/ceu_top/`` and
+``build/views_eco/ceu_part/``, read back against the ECO's own sign-off
+run. The partition's views and the top's LEF are those of release 1.0.
+The top's GDS, both netlists, its Liberty, SPEF and SDC are new.
+
 The read-back script times the block from its views alone, in each mode
 and at each corner, and compares the worst setup and hold slack with those
 of sign-off. It fails where the two differ by more than 1% of the clock's
@@ -223,6 +229,10 @@ own clock, so the tester drives all three clocks. A load of the longest
 chain takes as many shift cycles as it has flops.
 
 .. include:: tables/int_scan.rst
+
+The table gives release 1.0. Release 1.1's ECO splices its 18 new flops
+into chains 8 and 9, which hold 716 and 717 flops, and the scan shift
+check passed through every chain of the ECO'd top (run R27).
 
 8 Software
 ==========

@@ -40,6 +40,12 @@ R21    2026-12-20 top      sign-off        +1.308    0        +0.129  0         
 R22    2026-12-20 part     release         +1.218    0        +0.113  0          0     20,460    362,230 (cells)
 R22    2026-12-20 top      release         +1.308    0        +0.129  0          0     11,151    197,868 (cells)
 R23    2026-12-20 top      static drop     .         .        .       .          .     .         L16 drop traced
+R24    2026-12-20 both     clean rebuild   .         .        .       .          .     .         equal to R21/R22
+R25    2026-12-20 both     bench           .         .        .       .          .     .         release 1.1 steps
+R26    2026-12-20 top      ECO sign-off    +0.247    0        +0.131  0          0     11,405    201,123 (cells)
+R27    2026-12-20 part     release         +1.218    0        +0.113  0          0     20,460    362,230 (cells)
+R27    2026-12-20 top      release         +1.308    0        +0.129  0          0     11,151    197,868 (cells)
+R27    2026-12-20 top ECO  release         +0.247    0        +0.131  0          0     11,405    201,123 (cells)
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -85,3 +91,11 @@ Records:
 * ``r23_ir_trace.rst``: the top's static drop on L16 traced to the
   supply pins that feed it, measured again at the chip's feed, and the
   lane ends proposed for the ECO
+* ``r24_release_rebuild.rst``: release 1.0 rebuilt from a clean clone and
+  compared with runs R21 and R22 by content
+* ``r25_eco_bench.rst``: the bench steps of release 1.1 on both releases,
+  the refill guard and the mutants
+* ``r26_eco.rst``: the ECO of the top, its cells, nets and timing, and the
+  first whole sign-off of its configuration
+* ``r27_release_1_1.rst``: the release run of release 1.1 on a clean clone,
+  release 1.0 rebuilt and the ECO signed off with it
