@@ -152,3 +152,8 @@ and their logs, and the technology set-up) are byte for byte those of
 the release, of the release's own views copy and of the committed
 technology set-up, and only their dates changed. The target no longer
 names either file, and the build folder holds copies, not links.
+
+Release 1.1's ECO takes the lane ends as a stage of its own, and its
+sign-off feeds each rail at both ends of every strap. DRC, LVS, the fill,
+the fill keep-out check and both antenna checks passed on it, and the drop
+read 0.31% per rail (runs R26 and R27).
