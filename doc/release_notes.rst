@@ -16,7 +16,9 @@ of the top stay as released. ``rtl/`` still holds release 1.0, which
 RTL (run R26). It is signed off by run R27: ``make signoff`` with the
 release bars on a clean clone gave SIGNOFF PASS for ``ceu_part``,
 ``ceu_top`` and ``ceu_top_eco``, and every project script passed on both
-releases' layouts.
+releases' layouts. CI (``make ci``, which now also runs the ECO's
+configuration and bench) passed on a clean clone with an empty ``HOME`` in
+17 min 17 s at commit e2f3f40.
 
 1.1 Changes
 -----------
