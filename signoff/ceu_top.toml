@@ -108,7 +108,7 @@ reason = "each reset asserts asynchronously and is released through a two-stage 
 [[crossing]]
 scheme = "reset"
 from   = ["u_rst_ctrl.tbus_ready"]
-reason = "the core reset indication, synchronized into tbus_clk, holds the FIFO's write side in reset so that both pointers restart together"
+reason = "the Telecom Bus reset indication, synchronized into core_clk, gates and flushes the FIFO's read side and restarts frame alignment"
 
 [[crossing]]
 scheme = "synchroniser"
