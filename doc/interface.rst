@@ -472,8 +472,11 @@ cycle after its release.
        and ``trib_data`` are low. The FIFO's write pointer is held at 0
        through a synchronizer in the ``tbus_clk`` domain until the pass
        after the release has ended, so both pointers restart together.
-       ``reg_ack`` keeps a value already given and holds back one not yet
-       given.
+       ``reg_ack`` keeps a value already given. An acknowledge that has
+       reached the ``reg_clk`` synchronizer when the reset is asserted still
+       rises, with the data read before the reset, because the core's read
+       data has no reset. One that has not is held back, and the access is
+       made after the pass.
      - The clearing pass runs (section 7.2). Until it ends no byte is dealt,
        every ``trib_strobe`` stays low and no register access is
        acknowledged. A request raised in the first cycle after the release
