@@ -77,7 +77,8 @@ The frame position is kept by a row and column counter that advances with
 every byte. ``tbus_fp`` at any other position than (0, 0) restarts the
 counter at that byte and declares loss of frame (LOF). A frame start at which
 ``tbus_fp`` is low also declares LOF. LOF ends with the second consecutive
-``tbus_fp`` that falls on the position that the counter expects. LOF is also
+``tbus_fp`` that falls on the position that the counter expects, not
+counting the one that restarted the counter. LOF is also
 declared when no byte has been read from the crossing FIFO for 64 byte slots
 (256 ``core_clk`` cycles), as when ``tbus_clk`` stops. During LOF the counter
 keeps running, pointers are not interpreted, and every tributary carries AIS
@@ -127,9 +128,22 @@ happens in the core.
 The address, write flag and data are captured when ``reg_req`` is first seen
 high, and their registers have no reset. The request crosses into
 ``core_clk`` through a synchronizer, the access is made there, and the
-acknowledge and read data return through a synchronizer. An access to a
-top-level register takes about 8 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``, and an access to a partition about 10.
+acknowledge and read data return through a synchronizer.
+
+The time from request to acknowledge of an access that meets no clearing
+pass is given below in ``reg_clk`` cycles at the clock rates of section 2,
+counted from the edge that samples ``reg_req`` high to the edge that sees
+``reg_ack`` high.
+
+========================== ===========
+Access                     Cycles
+========================== ===========
+top-level register         4
+``TU_STATUS``              4 or 5
+partition register         7
+``P_FILL``                 7 to 12
+``P_INTEG``                7 to 13
+========================== ===========
 
 Every address is a 32-bit register. Reads of an unlisted address return 0,
 and writes to it are acknowledged and ignored, as fast as a plain register
@@ -162,7 +176,7 @@ Address         Name             Access   Reset      Fields
 0x000           ``ID``           RO       0x43455531 identification
 0x001           ``CTRL``         RW       0          bit 0 ``MODE``: 0 SDH with 63 E1, 1 SONET with 84 DS1
 0x002           ``STATUS``       RO       .          bit 0 ``LOF``, bits 3:1 ``PATH_LOP[2:0]``, bits 6:4 ``PATH_AIS[2:0]``
-0x003           ``ALARM``        RW1C     0          bit 0 ``LOF`` seen, bit 1 ``PARITY`` error seen, bit 2 ``TU_LOP`` any tributary entered LOP
+0x003           ``ALARM``        RW1C     1          bit 0 ``LOF`` seen, bit 1 ``PARITY`` error seen, bit 2 ``TU_LOP`` any tributary entered LOP
 0x004           ``PARITY_COUNT`` RO       0          bits 15:0 parity errors, saturating; a write of any value clears it
 0x005           ``PATH_PTR``     RO       0          bits 9:0, 19:10, 29:20: active pointer of path 0, 1, 2
 0x100 + t       ``TU_STATUS``    RO       .          bits 7:0 active pointer, bits 9:8 state (0 NORM, 1 LOP, 2 AIS), bit 10 tributary in AIS by any cause; ``t`` from 0 to 83
@@ -171,6 +185,10 @@ Address         Name             Access   Reset      Fields
 In SDH mode path 0 is the AU-4 and paths 1 and 2 read as NORM with pointer
 0. In SONET mode paths 0 to 2 are STS-1 #1 to #3. ``TU_STATUS`` of a
 tributary above 62 reads 0 in SDH mode.
+
+Bit 0 of ``ALARM`` is set in every cycle of LOF, so it reads 1 after a core
+reset. Bit 2 is set when eight invalid words move a tributary into LOP, and
+not by the restart in LOP after a core reset or clearing pass.
 
 A write to ``CTRL`` that changes ``MODE`` starts the clearing pass in the
 top and in every partition (section 7.2), writes the new mode to every
@@ -193,7 +211,7 @@ Local address   Name            Access   Reset        Fields
 0x005           ``P_SLIP``      RW1C     0            bits 20:0 channel slipped since last cleared
 0x006           ``P_RECENTRE``  RW1C     0            bits 20:0 channel received a recentre event since last cleared
 0x007           ``P_HOLD``      RO       0            bits 20:0 channel is held (section 6.4)
-0x020 + c       ``P_FILL``      RO       .            bits 8:0 fill in bits, bits 31:16 leak offset in whole bits (signed, saturating)
+0x020 + c       ``P_FILL``      RO       .            bits 8:0 fill in bits, bits 31:16 leak offset in whole bits, ``Λ >>> N`` (signed, rounded down, saturating)
 0x040 + c       ``P_INTEG``     RO       .            integrator, sign-extended to 32 bits (bits 31:N-1 all equal the sign)
 =============== =============== ======== ============ ============================================================
 
@@ -358,14 +376,16 @@ hold begins.
 6.4 Hold
 --------
 
-A hold stops a channel's loop while its tributary carries no usable data.
-In each service of a held channel the error ``e`` is taken as 0, so the
-integrator keeps its value, and the frequency word is ``P_NOMINAL``. The
-leak step goes on, no slip is found, the read position stays where it is,
-and every bit sent is 1. A held channel therefore sends all ones at the
-nominal rate, and its loop starts again from the integrator that it had
-before the hold. A held channel that is not live stays silent. A hold ends with the channel's next recentre, or with the clearing
-pass. ``P_HOLD`` shows the held channels.
+A hold stops a channel's loop while its tributary carries no usable data. In
+each service of a held channel the error ``e`` is taken as 0, so the
+integrator keeps its value, and the frequency word is ``P_NOMINAL``, limited
+as in section 6.1. The leak step goes on, no slip is found, the read
+position stays where it is, and every bit sent is 1. A held channel
+therefore sends all ones at the nominal rate, and its loop starts again from
+the integrator that it had before the hold. A held channel that is not live
+stays silent. A hold ends with the channel's next recentre, or with the
+clearing pass. ``P_HOLD`` shows every held channel, whether or not it is
+live.
 
 The top holds a channel in the cases below. Each hold is a ``HOLD`` event on
 the deal port (section 9).
@@ -377,9 +397,12 @@ the deal port (section 9).
   tributary's next V2, and from a V2 that decides a recentre to the
   recentre, unless the tributary is in AIS. These bytes are not written to
   the elastic store.
-* Every channel of every partition, once, three byte slots after LOF is
-  declared. This covers a Telecom Bus reset and a stopped ``tbus_clk``, in
-  which no byte reaches the top.
+* Every channel of every partition, once at each entry into LOF, three
+  byte slots after LOF is declared or, during a clearing pass, when the
+  pass ends. This covers a Telecom Bus reset and a stopped ``tbus_clk``, in
+  which no byte reaches the top. The LOF in which alignment starts after a
+  core reset counts as an entry, so every channel is held once the pass
+  that follows has ended.
 
 6.5 AIS
 -------
@@ -483,11 +506,12 @@ cycle after its release.
        ``reg_ack`` is low and no request is taken. A request already in the
        synchronizer completes in the core with its own address, write flag
        and data, which have no reset, and gives no acknowledge.
-     - A request that is high, or is raised in the first cycle after the
-       release, is taken from the third rising edge of ``reg_clk`` after the
-       release and completes normally. A request that was in progress at
-       the reset and is still high is taken again, so a write may be made
-       twice with the same value.
+     - A request that is high at the release, or is raised in the first
+       cycle after it, is taken as a new access from the third rising edge
+       of ``reg_clk`` after the release and completes normally. It carries
+       the address, write flag and data on the port at that time (the
+       master may have changed them once ``reg_ack`` was high, section 5.1),
+       so a write in progress at the reset may be made twice.
 
 7.2 Clearing pass
 -----------------
@@ -506,7 +530,8 @@ is acknowledged. After the pass every channel is silent and every pointer is
 in LOP with active value 0.
 
 The partition's pass also clears ``P_LIVE``, ``P_SLIP``, ``P_RECENTRE`` and
-every channel's positions, leak offset and pending events. A write to
+every channel's positions, leak offset, pending events, C-bit votes and E1
+S2 decision. A partition takes no deal during its pass. A write to
 ``P_MODE`` through the register port runs that partition's pass alone,
 whatever the value written. Its acknowledge comes when the pass ends.
 

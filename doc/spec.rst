@@ -144,8 +144,10 @@ pointer and counts are held, V1 is still saved, and a pending adjustment is
 still applied at V3 or offset ``B``. Path and tributary pointers follow the
 same rules, evaluated on the pointer word ``w`` against the active pointer
 ``p``. "The third time in a row" means the same value in three consecutive
-words. The count of invalid words takes every word with neither flag or with
-its value out of range, 0xFFFF included. The rows are tried in table order
+words, none of which matches an earlier row. The count of invalid words
+takes every word with neither flag or with its value out of range, 0xFFFF
+included, but not a word that matches the increment or decrement row,
+whatever its value. The rows are tried in table order
 after the AIS row, and a word that matches no row (an enabled flag in LOP,
 for example) restarts both counts.
 
@@ -170,6 +172,8 @@ decrement makes V3 carry the byte before offset ``B``: V3 is taken as offset
 tributary container byte is then
 
 ``k = (o - p) mod 4B``.
+
+A V2 drops an adjustment that is still pending from the V2 before it.
 
 2.4 Byte roles
 --------------
