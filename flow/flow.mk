@@ -32,7 +32,7 @@ CELL_GDS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
 .PHONY: tech tech-check tech-commit part top part-views part-check top-check floorplan-routed cell-causes \
         floorplan-check-fails ci-flow ci-flow-checks ci-flow-equiv top-equiv top-equiv-fails \
         part-route part-final top-route top-final layout stream-check-fails \
-        part-fill top-fill spare-list ci-spare-check spare-check-fails
+        part-fill top-fill spare-list ci-spare-check spare-check-fails part-final-parasitics top-final-parasitics
 
 # ================================================================
 # Technology set-up
@@ -52,6 +52,29 @@ tech-check: tech
 tech-commit: tech
 	@mkdir -p $(TECH_COMMITTED)
 	cp $(TECH_FILES) $(TECH_COMMITTED)/
+
+# ================================================================
+# RC corners
+# ================================================================
+
+# The kit's extraction rules hold one nominal model, so the max and min RC
+# corners scale its capacitance by sign-off's factors. The slow corner
+# takes max RC, the fast one min RC and the typical one the nominal model.
+# The final timing, the partition's views, the flat timing and the
+# hand-off views all scale with this one script.
+RC_slow         = max
+RC_typ          = nom
+RC_fast         = min
+RC_SCALE_max    = 1.12
+RC_SCALE_min    = 0.88
+SCALE_SPEF      = flow/stages/scale_spef.py
+
+# $(call scale_spef,NOMINAL,SCALED,RC)
+scale_spef = python3 $(SCALE_SPEF) $(1) $(2) --capacitance $(RC_SCALE_$(3))
+
+# Routed parasitics of a level at one corner
+# $(call corner_spef,DIR,CORNER)
+corner_spef = $(1)/13_final$(if $(filter nom,$(RC_$(2))),,_$(RC_$(2))).spef
 
 # ================================================================
 # Stages of one level
@@ -176,13 +199,16 @@ $(1)-final-db: $(1)-filler-cells
 	  flow/stages/final.tcl constraints/$(4).sdc $(5) -- \
 	  $(call route,$(2),flow/stages/final.tcl)
 
-$(1)-final-timing: $(1)-final-db
-	@for corner in slow fast; do \
-	  FLOW_DIR=$(3) FLOW_CORNER=$$$$corner $(STAGE) $(3)/reports/13_timing_$$$$corner.rpt \
-	    $(3)/13_final.odb $(3)/13_final.spef $(FLOW_COMMON) flow/stages/final_timing.tcl \
-	    constraints/$(4).sdc $(5) -- \
-	    $(call route,$(2),flow/stages/final_timing.tcl) || exit 1; \
-	done
+$(1)-final-parasitics: $(1)-final-db
+	@$(foreach rc,max min,$(STAGE) $(3)/13_final_$(rc).spef $(3)/13_final.spef $(SCALE_SPEF) -- \
+	  $(call scale_spef,$(3)/13_final.spef,$(3)/13_final_$(rc).spef,$(rc)) &&) true
+
+$(1)-final-timing: $(1)-final-parasitics
+	@$(foreach corner,slow fast,FLOW_DIR=$(3) FLOW_CORNER=$(corner) \
+	  FLOW_SPEF=$(call corner_spef,$(3),$(corner)) $(STAGE) $(3)/reports/13_timing_$(corner).rpt \
+	  $(3)/13_final.odb $(call corner_spef,$(3),$(corner)) $(FLOW_COMMON) flow/stages/final_timing.tcl \
+	  constraints/$(4).sdc $(5) -- \
+	  $(call route,$(2),flow/stages/final_timing.tcl) &&) true
 
 $(1)-gds: $(1)-final-db
 	@$(STAGE) $(3)/13_final.gds $(3)/13_final.def flow/stages/stream_gds.py $(6) $(7) -- \
@@ -205,14 +231,13 @@ $(eval $(call level_route,part,part,build/part,ceu_part,,$(PART_STREAM_LEF),$(PA
 $(eval $(call level_outputs,part,part,build/part,ceu_part,,$(PART_STREAM_LEF),$(PART_STREAM_GDS)))
 
 # The views come from the routed partition, one corner to a session, so
-# that each keeps its own clock-to-output.
-part-views: part-final-db
-	@for corner in slow typ fast; do \
-	  FLOW_CORNER=$$corner $(STAGE) build/part/views/ceu_part_$$corner.lib \
-	    build/part/13_final.odb build/part/13_final.spef $(FLOW_COMMON) flow/stages/part_views.tcl \
-	    flow/stages/mesh_lanes.tcl constraints/ceu_part.sdc -- \
-	    $(call route,part,flow/stages/part_views.tcl) || exit 1; \
-	done
+# that each keeps its own clock-to-output, and each on its corner's RC.
+part-views: part-final-parasitics
+	@$(foreach corner,slow typ fast,FLOW_CORNER=$(corner) FLOW_SPEF=$(call corner_spef,build/part,$(corner)) \
+	  $(STAGE) build/part/views/ceu_part_$(corner).lib build/part/13_final.odb \
+	  $(call corner_spef,build/part,$(corner)) $(FLOW_COMMON) flow/stages/part_views.tcl \
+	  flow/stages/mesh_lanes.tcl constraints/ceu_part.sdc -- \
+	  $(call route,part,flow/stages/part_views.tcl) &&) true
 
 part: part-views part-picture part-timing
 	python3 scripts/floorplan_check.py --level part --def build/part/6_detail_place.def \

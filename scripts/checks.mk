@@ -199,16 +199,17 @@ FILL_TIMING_THREADS = 1
 fill_extract = env FILL_EXTRACT_DEF=$(2) FILL_EXTRACT_SPEF=$(FILL_RC_DIR)/$(1)_$(3).spef \
 	$(call route,$(1),scripts/fill_extract.tcl) > $(FILL_RC_DIR)/$(1)_$(3)_extract.log 2>&1
 
+# $(call fill_corner_timing,LEVEL,DIR,CORNER)
+fill_corner_timing = $(call scale_spef,$(2).spef,$(call corner_spef,$(2),$(3)),$(RC_$(3))) > /dev/null && \
+	FLOW_DIR=$(2) FLOW_CORNER=$(3) FLOW_SPEF=$(call corner_spef,$(2),$(3)) \
+	$(call route,$(1),flow/stages/final_timing.tcl) > $(2)/timing_$(3).log 2>&1
+
 # $(call fill_level_timing,LEVEL,VARIANT)
 define fill_level_timing
 	@mkdir -p $(FILL_RC_DIR)/$(1)_$(2)
 	@ln -sfn $(CURDIR)/build/$(1)/13_final.odb $(FILL_RC_DIR)/$(1)_$(2)/13_final.odb
-	@ln -sfn $(CURDIR)/$(FILL_RC_DIR)/$(1)_$(2).spef $(FILL_RC_DIR)/$(1)_$(2)/13_final.spef
-	@for corner in slow fast; do \
-	  FLOW_DIR=$(FILL_RC_DIR)/$(1)_$(2) FLOW_CORNER=$$corner $(call route,$(1),flow/stages/final_timing.tcl) \
-	    > $(FILL_RC_DIR)/$(1)_$(2)/timing_$$corner.log 2>&1 || \
-	    { echo "fill-extraction: FAIL, cannot run: no $(1) timing at $$corner"; exit 1; }; \
-	done
+	@$(foreach corner,slow fast,$(call fill_corner_timing,$(1),$(FILL_RC_DIR)/$(1)_$(2),$(corner)) || \
+	  { echo "fill-extraction: FAIL, cannot run: no $(1) timing at $(corner)"; exit 1; };)
 endef
 
 .PHONY: fill-extraction

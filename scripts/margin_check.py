@@ -20,7 +20,9 @@ STAGE_REPORTS = {
 NOT_SETUP = {"hold"}
 # Setup slack that the fill takes, which the extraction does not see
 FILL = "fill"
-EXTRACTED_REPORTS = ("13_timing_slow.rpt", "13_timing_fast.rpt")
+# Final timing of each corner and the RC corner that its parasitics must
+# be scaled to, as sign-off scales them
+EXTRACTED_REPORTS = {"13_timing_slow.rpt": "max", "13_timing_fast.rpt": "min"}
 ROUNDING = 0.0005
 
 
@@ -60,8 +62,19 @@ def worst_setup(path):
     raise CannotRun(f"{path}: no worst setup slack line")
 
 
+def extracted_setup(path, rc):
+    if not os.path.exists(path):
+        raise CannotRun(f"{path} is missing")
+    names = [line.split()[1] for line in open(path) if re.match(r"^parasitics \S+\s*$", line)]
+    if len(names) != 1:
+        raise CannotRun(f"{path}: no line naming the parasitics that were timed")
+    if not names[0].endswith(f"_{rc}.spef"):
+        raise CannotRun(f"{path}: timed on {names[0]}, not on the extraction scaled to {rc} RC")
+    return worst_setup(path)
+
+
 def check_level(level, reports, margins, fill, stages):
-    extracted = min(worst_setup(os.path.join(reports, name)) for name in EXTRACTED_REPORTS)
+    extracted = min(extracted_setup(os.path.join(reports, name), rc) for name, rc in EXTRACTED_REPORTS.items())
     filled = extracted - fill
     rows = []
     for stage in STAGE_REPORTS:
@@ -102,9 +115,9 @@ def main():
         print(f"margin-check: FAIL, cannot run: {error}")
         return 1
 
-    lines = ["worst setup slack (ns): each stage's estimate less its margin against the extracted final figure",
-             f"(worst of the slow and fast corners) less the fill's {fill:.2f} ns, which the extraction does not",
-             "see; 'needs' is the least margin that would hold",
+    lines = ["worst setup slack (ns): each stage's estimate less its margin against the final extracted figure,",
+             f"the worse of the slow corner at max RC and the fast one at min RC, less the fill's {fill:.2f} ns,",
+             "which the extraction does not see; 'needs' is the least margin that would hold",
              "",
              "level  stage          margin  estimate  less margin  extracted  less fill   needs  verdict"]
     for level, stage, margin, estimate, less, extracted, filled, needs, held in rows:

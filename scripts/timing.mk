@@ -12,15 +12,6 @@ TIMING_TOP_NETLIST  ?= build/top/13_final.v
 TIMING_PART_SPEF    ?= build/part/13_final.spef
 TIMING_TOP_SPEF     ?= build/top/13_final.spef
 
-# The kit's extraction rules hold one nominal model, so the max and min
-# RC corners scale its capacitance, by the same factors as sign-off. The
-# typical corner takes the nominal RC.
-RC_slow             = max
-RC_typ              = nom
-RC_fast             = min
-RC_SCALE_max        = 1.12
-RC_SCALE_min        = 0.88
-
 # The typical corner reads the same constraints as the others, with the
 # 5% derates and the 0.26 and 0.05 ns uncertainty.
 FLAT_CORNERS        = slow typ fast
@@ -29,13 +20,14 @@ FLAT_CORNERS        = slow typ fast
 # Flat design of both levels
 # ================================================================
 
+# The RC corners are those of the flow (flow.mk).
 # $(call timing_parasitics,DIR,PART_SPEF,TOP_SPEF)
 timing_parasitics = rm -rf $(1) && mkdir -p $(1) && \
-	python3 scripts/flat_timing_spef.py $(2) $(1)/part_max.spef --capacitance $(RC_SCALE_max) > /dev/null && \
-	python3 scripts/flat_timing_spef.py $(3) $(1)/top_max.spef --capacitance $(RC_SCALE_max) > /dev/null && \
+	$(call scale_spef,$(2),$(1)/part_max.spef,max) > /dev/null && \
+	$(call scale_spef,$(3),$(1)/top_max.spef,max) > /dev/null && \
 	cp $(2) $(1)/part_nom.spef && cp $(3) $(1)/top_nom.spef && \
-	python3 scripts/flat_timing_spef.py $(2) $(1)/part_min.spef --capacitance $(RC_SCALE_min) > /dev/null && \
-	python3 scripts/flat_timing_spef.py $(3) $(1)/top_min.spef --capacitance $(RC_SCALE_min) > /dev/null
+	$(call scale_spef,$(2),$(1)/part_min.spef,min) > /dev/null && \
+	$(call scale_spef,$(3),$(1)/top_min.spef,min) > /dev/null
 
 # A session that stops early leaves an Error line in its log, which the
 # table scripts read as a run that failed.
@@ -186,6 +178,10 @@ timing-fail-demo:
 	  $(TIMING_MAKE) rc-correlation TIMING_TOP_DEF=$(DEMO_MISSING).def RC_DIR=$(DEMO_DIR)/rc_missing)
 	$(call expect_failure,margin-check-bad,case global_route,\
 	  $(TIMING_MAKE) margin-check-case)
+	@cp -r $(MARGIN_CASE) $(DEMO_DIR)/margin_nominal
+	@sed -i 's/^parasitics 13_final_max.spef$$/parasitics 13_final.spef/' $(DEMO_DIR)/margin_nominal/13_timing_slow.rpt
+	$(call expect_failure,margin-check-nominal,scaled to max RC,\
+	  $(TIMING_MAKE) margin-check-case MARGIN_CASE=$(DEMO_DIR)/margin_nominal)
 	$(call expect_failure,margin-check-missing,FAIL. cannot run,\
 	  $(TIMING_MAKE) margin-check TIMING_TOP_REPORTS=$(DEMO_MISSING) MARGIN_DIR=$(DEMO_DIR)/margin_missing)
 	@echo "timing-fail-demo: PASS, every check fails on its bad input and on a missing file"
@@ -205,7 +201,11 @@ clock-check-case:
 	@$(call timing_session,$(CLOCK_CHECK_RUN),scripts/clock_check.tcl,$(DEMO_DIR)/clock,func,slow,clock_slow,$(CLOCK_CASE))
 	@python3 scripts/clock_check.py --dir $(DEMO_DIR)/clock --corners slow
 
+# The second margin case is the first with its slow corner timed on the
+# unscaled extraction.
+MARGIN_CASE        ?= tests/cases/margin_check/reports
+
 margin-check-case:
 	@mkdir -p $(DEMO_DIR)/margin
 	@python3 scripts/margin_check.py --margins $(MARGIN_TABLE) --report $(DEMO_DIR)/margin/margin_check.rpt \
-	  --level case tests/cases/margin_check/reports
+	  --level case $(MARGIN_CASE)

@@ -17,11 +17,8 @@ TOP_FILL_TARGET   ?= top-fill
 # sign-off runs; the router writes the other views.
 VIEWS_TIMER_RUN   ?= openroad -no_splash -threads $(VIEWS_THREADS) -exit
 
-# Extraction corner of each library corner, with sign-off's capacitance
-# factors (timing.mk)
-VIEWS_CORNERS      = slow:max typ:nom fast:min
-VIEWS_SCALE_max    = $(RC_SCALE_max)
-VIEWS_SCALE_min    = $(RC_SCALE_min)
+# Extraction corner of each library corner, as in the flow (flow.mk)
+VIEWS_CORNERS      = $(foreach corner,slow typ fast,$(corner):$(RC_$(corner)))
 
 .PHONY: views views-part views-top views-part-abstract views-top-abstract
 
@@ -38,12 +35,8 @@ views-$(1)-parasitics: $(1)-final-db $(if $(5),part-views)
 	@$(STAGE) $(VIEWS_DIR)/$(2)/$(2)_nom.spef $(6)/13_final.def $(5) flow/stages/views_parasitics.tcl -- \
 	  env FLOW_LEVEL=$(1) VIEWS_DEF=$(6)/13_final.def VIEWS_PART_LEF=$(5) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/$(2)/$(2)_nom.spef $(VIEWS_TIMER_RUN) flow/stages/views_parasitics.tcl
-	@for pair in max:$(VIEWS_SCALE_max) min:$(VIEWS_SCALE_min); do \
-	  rc=$$$${pair%%:*}; \
-	  $(STAGE) $(VIEWS_DIR)/$(2)/$(2)_$$$$rc.spef $(VIEWS_DIR)/$(2)/$(2)_nom.spef scripts/flat_timing_spef.py -- \
-	    python3 scripts/flat_timing_spef.py $(VIEWS_DIR)/$(2)/$(2)_nom.spef $(VIEWS_DIR)/$(2)/$(2)_$$$$rc.spef \
-	    --capacitance $$$${pair##*:} || exit 1; \
-	done
+	@$(foreach rc,max min,$(STAGE) $(VIEWS_DIR)/$(2)/$(2)_$(rc).spef $(VIEWS_DIR)/$(2)/$(2)_nom.spef $(SCALE_SPEF) -- \
+	  $(call scale_spef,$(VIEWS_DIR)/$(2)/$(2)_nom.spef,$(VIEWS_DIR)/$(2)/$(2)_$(rc).spef,$(rc)) &&) true
 
 views-$(1)-netlist: $(1)-final-db
 	@FLOW_DIR=$(6) $(STAGE) $(VIEWS_DIR)/$(2)/$(2).v $(6)/13_final.odb $(FLOW_COMMON) flow/stages/views_netlist.tcl -- \

@@ -8,12 +8,16 @@ read_db $build_dir/13_final.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build_dir/13_final.spef
+set parasitics $env(FLOW_SPEF)
+read_spef $parasitics
 
 set reports $build_dir/reports
 file mkdir $reports
 set summary $reports/13_timing_$corner.rpt
-report_worst_slack -max -digits 3 >  $summary
+set file [open $summary w]
+puts $file "parasitics [file tail $parasitics]"
+close $file
+report_worst_slack -max -digits 3 >> $summary
 report_tns -max -digits 3         >> $summary
 report_worst_slack -min -digits 3 >> $summary
 report_tns -min -digits 3         >> $summary

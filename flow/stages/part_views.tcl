@@ -6,13 +6,14 @@ source flow/setup.tcl
 read_db $build_dir/13_final.odb
 
 # The view is written without the driving cells of the slow library,
-# which would count into every arc, and with only this corner loaded.
-# The tree is built, so the view carries its clock latency.
+# which would count into every arc, and with only this corner loaded, on
+# its own RC corner. The tree is built, so the view carries its clock
+# latency.
 set ceu_view 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build_dir/13_final.spef
+read_spef $env(FLOW_SPEF)
 
 set views build/part/views
 file mkdir $views

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------
-# flat_timing_spef.py  parasitics scaled to a max or min RC corner
+# scale_spef.py  extraction scaled to a max or min RC corner
 # ----------------------------------------------------------------
 
 import argparse
@@ -43,9 +43,9 @@ def main():
     try:
         nets = scale(args.source, args.target, args.capacitance)
     except (OSError, ValueError) as error:
-        print(f"flat_timing_spef: {error}", file=sys.stderr)
+        print(f"scale_spef: {error}", file=sys.stderr)
         return 1
-    print(f"flat_timing_spef: {nets} nets of {args.source} at {args.capacitance} times their capacitance")
+    print(f"scale_spef: {nets} nets of {args.source} at {args.capacitance} times their capacitance")
     return 0
 
 
