@@ -39,7 +39,8 @@ global_route -end_incremental
 detailed_route -output_drc $reports/11_drc.rpt -verbose 1
 check_antennas -report_file $reports/11_antenna.rpt
 
-# Extraction drops the router's patches, so it runs after the save.
+# The stage's estimate is what its repair worked on, the first routes'
+# extraction with the repaired nets' global routes. The final stage
+# extracts the routes again, which is the figure it is held against.
 save_stage 11_detail_route
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 11_detail_route
