@@ -3,22 +3,22 @@
 # ----------------------------------------------------------------
 
 # Each stage repairs setup to its margin (ns), so that its estimated
-# worst slack less the margin is no better than the extracted one.
-# Placement is timed before the trees, and the tree stage before the
-# reset and scan_en nets are routed. Over the five layouts of run R8 the
-# extracted slack came out up to 0.52 ns below the placement estimate and
-# 0.66 ns below the tree stage's.
+# worst slack less the margin is no better than the extracted one at max
+# RC less the fill's allowance. Placement is timed before the trees, the
+# tree stage before the reset and scan_en nets are routed, and detailed
+# routing on the extraction of its first routes. Each margin is the
+# largest need of either level of layout L19 plus 0.05 ns for the spread
+# between layouts.
 set margin(detail_place)    0.60
 set margin(clock_tree)      0.70
-set margin(global_route)    0.21
-set margin(detail_route)    0.16
+set margin(global_route)    0.49
+set margin(detail_route)    0.50
 
 # The metal fill lies in the GDS alone, so neither the flow's extraction
 # nor sign-off's sees it. Extracted with its fill as a grounded net, the
-# upper bound, each level of layout L12 lost up to 0.101 ns of setup
-# slack (make fill-extraction). Every stage is held against the extracted
-# slack less this allowance, and the routed stages keep it in hand.
-set margin(fill)            0.11
+# upper bound, and scaled to max RC, the top of layout L19 lost 0.331 ns
+# of setup slack and the partition 0.085 ns (make fill-extraction).
+set margin(fill)            0.34
 
 # Hold into the SRAMs missed at the fast corner with less than 0.1 ns
 # in hand, so every hold repair keeps that much.
