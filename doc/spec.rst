@@ -1033,10 +1033,8 @@ partition's TopMetal2, with rules written from the kit's values, since the
 kit's metal fill stays under the 35% minimum of Metal1 to Metal5 in the
 partition's filled rows. The top adds no fill over a partition, and the
 project's fill keep-out check holds both rules. Neither the flow's
-extraction nor sign-off's sees the fill. Extracted with the fill as a
-grounded net, the upper bound, layout L12 lost up to 0.10 ns of setup
-slack at each level, which the stage margins of section 9.3 carry as
-``margin(fill)`` (run R18).
+extraction nor sign-off's sees the fill, so the stage margins of section
+9.3 carry an allowance for it.
 
 The scan flops are swapped in before the power grid is built. The chains
 are stitched after the first global placement, along a serpentine of 40 um
@@ -1071,11 +1069,13 @@ net reached the top's pointer SRAM 0.19 ns over its slew limit (run R16).
 From the clock tree on, repair loads the slow and fast corners together
 and repairs hold at both with a margin of 0.10 ns, which hold into the
 SRAMs needs at the fast corner. The final database is then timed at each corner
-in a session of its own (``flow/stages/final_timing.tcl``). KLayout merges
-the final DEF with the cells' and SRAMs' layouts into GDS
-(``flow/stages/stream_gds.py``), and OpenROAD draws the routed picture. The
-partition's abstract and its three timing views are written from the
-routed partition, one corner to a session (``flow/stages/part_views.tcl``).
+in a session of its own (``flow/stages/final_timing.tcl``), on its
+extraction scaled to the corner's RC as sign-off scales it (technology
+set-up, section 4.1). KLayout merges the final DEF with the cells' and
+SRAMs' layouts into GDS (``flow/stages/stream_gds.py``), and OpenROAD
+draws the routed picture. The partition's abstract and its three timing
+views are written from the routed partition, one corner to a session and
+each on its corner's RC (``flow/stages/part_views.tcl``).
 
 At the top, global routing starts after a diode (``sg13g2_antennanp``) is
 placed beside each partition input and beside each gate that a partition
@@ -1089,28 +1089,10 @@ room for pin access in detailed routing.
 
 Each stage from placement through routing carries a setup margin, so that
 its estimated worst slack less the margin is no better than the extracted
-one. Each stage repairs setup to its margin, which ``flow/margins.tcl``
-holds. The planned values held on the first routed runs (R3). Over the
-five layouts of run R8 the extracted slack came out up to 0.52 ns below
-the placement estimate, which is made before the trees, and up to 0.66 ns
-below the tree stage's estimate, made before the reset and ``scan_en``
-nets are routed. The margins were set from those figures. The table below
-gives the margins and the largest margin that each stage needed in run R8.
-
-=========================== ================== ================== ==================
-Stage                       Setup margin (ns)  Needed, partition  Needed, top
-=========================== ================== ================== ==================
-detailed placement          0.60               0.285              0.524
-clock tree                  0.70               0.662              0.313
-global routing              0.21               0.054              0.000
-detailed routing            0.16               0.000              0.000
-=========================== ================== ================== ==================
-
-The routed stages' margins were 0.10 and 0.05 ns until the fill came in.
-Since no extraction sees the fill, each stage is now held against the
-extracted slack less an allowance of 0.11 ns for it (``margin(fill)``,
-the largest loss of either level of layout L12 with its fill as a grounded
-net, run R18), and the two routed stages keep that allowance in hand too.
+one at max RC, less an allowance for the fill. Each stage repairs setup
+to its margin, which ``flow/margins.tcl`` holds. The margins, the fill
+allowance and their derivation are given in the technology set-up,
+section 5.
 
 The repair of slew and capacitance on the global routes keeps no margin
 on the limits. A margin of 20% was tried on layout L11 against a tie net to

@@ -144,9 +144,7 @@ capacitance per micron is the one that matched extraction on the same nets
 at the clock-repair stage, for signal and clock nets apart.
 
 ``make rc-correlation`` judges each layer of each level that carries at
-least 2% of the wire, and fails beyond 10%. Sign-off and the project's
-timing checks scale the extracted capacitance by 1.12 at the slow corner
-and 0.88 at the fast one.
+least 2% of the wire, and fails beyond 10%.
 
 .. include:: tables/tech_rc.rst
 
@@ -156,6 +154,32 @@ A new layout is added to the fits with ``make rc-calibrate RC_COMMIT=...
 RC_RUN=...`` followed by ``make tech-commit``. The check then runs on the
 next layout, which the new table shapes.
 
+The kit's extraction rules hold one nominal model. Sign-off scales the
+extracted capacitance by 1.12 at the slow corner (max RC) and by 0.88 at
+the fast one (min RC), and times the typical corner on the nominal model.
+The flow scales each level's final extraction in the same way, with one
+script (``flow/stages/scale_spef.py``), and every timing after it reads
+the copy of its own corner: the final timing of each corner, the
+partition's timing views, the flat timing, the hand-off views and the
+margin check of section 5. Each corner is timed, and each view written,
+in a session of its own. The router's nominal extraction holds about 3%
+more wire capacitance than sign-off's on layout L19 (217.8 against
+211.9 pF in the partition, 149.0 against 145.3 pF at the top), so the
+flow's slow setup slack of the partition reads below sign-off's. The top's worst setup path in the flow starts at
+``scan_en``, which the flow's constraints leave free and sign-off's
+functional mode holds at 0. The table below sets the flow's figures of
+layout L19, laid out with the margins of section 5.1, against sign-off's
+timing of the same layout (ns).
+
+=========== ================ ==================== ========== ==============
+Slack       Partition, flow  Partition, sign-off  Top, flow  Top, sign-off
+=========== ================ ==================== ========== ==============
+slow setup  +1.039           +1.110               +0.445     +0.899
+slow hold   +0.284           +0.275               +0.392     +0.380
+fast setup  +2.924           +2.931               +2.543     +3.044
+fast hold   +0.128           +0.129               +0.132     +0.130
+=========== ================ ==================== ========== ==============
+
 4.2 Fill
 --------
 
@@ -164,8 +188,7 @@ extraction that sign-off times. With each level's fill added to a copy of
 its DEF as a grounded net, the upper bound, wire capacitance rose 12.6% at
 both levels of layout L12 and the table read 11 to 24% low per layer
 (worst top Metal4, -24.4%). The table does not take that in; the stage
-margins carry the fill's loss of setup slack instead (section 5, run
-R18).
+margins carry the fill's loss of setup slack instead (section 5.1).
 
 5 Stage margins
 ===============
@@ -175,37 +198,69 @@ R18).
 
 Each stage from placement through routing repairs setup to a margin, so
 that its estimated worst slack less the margin is no better than the
-extracted slack of the finished layout. The margins are held in
-``flow/margins.tcl``. The planned values held on the first routed layouts
-(run R3). Over the layouts of run R8 the extracted slack came out up
-to 0.52 ns below the placement estimate, which is made before the trees,
-and up to 0.66 ns below the tree stage's estimate, made before the reset
-and ``scan_en`` nets are routed. The margins were set above the largest
-need seen, as the table below gives (ns, run R8).
+extracted slack of the finished layout at max RC, less an allowance for
+the fill. The margins are held in ``flow/margins.tcl``. Placement is
+estimated before the clock trees, the tree stage before the reset and
+``scan_en`` nets are routed, global routing on its own routes, and
+detailed routing on the extraction of its first routes with the global
+routes of the nets that its repair touched. The final stage extracts the
+routes again.
 
-======================= ======== ================ ======================================================
-Stage                   Margin   Largest need     Source of the need
-======================= ======== ================ ======================================================
-detailed placement      0.60     0.524, top       placement estimate before the clock trees (layout L5)
-clock tree              0.70     0.662, partition tree-stage estimate before the reset and ``scan_en``
-                                                  nets are routed (layout L2)
-global routing          0.10     0.054, partition estimate on the global routes, before detailed routing
-detailed routing        0.05     0.000            extraction of the routes themselves
-======================= ======== ================ ======================================================
+The fill allowance, ``margin(fill)``, is the largest loss of setup slack
+of either level with its fill added as a grounded net, the upper bound,
+timed at max RC (``make fill-extraction``). On layout L19 the top lost
+up to 0.331 ns and the partition up to 0.090 ns, so the allowance is
+0.34 ns. Since
+every stage is held against the extracted slack less the allowance, the
+routed stages keep it in hand.
+
+A stage's need is its estimate less the extracted slack, plus the fill
+allowance. Each margin is the largest need of either level on layout L19,
+laid out with the earlier margins, plus 0.05 ns for the spread between
+layouts, as the table below gives (ns). Placement and the tree keep 0.60 and 0.70 ns, above their derived
+values, because their repair shapes the layout: with 0.48 and 0.45 ns the
+partition finished at +0.893 ns and the top at +0.197 ns, and the check
+failed at three stages.
+
+======================= ================ ========== ======== ========
+Stage                   Need, partition  Need, top  Derived  Margin
+======================= ================ ========== ======== ========
+detailed placement      0.429            0.089      0.48     0.60
+clock tree              0.391            0.210      0.45     0.70
+global routing          0.435            0.266      0.49     0.49
+detailed routing        0.449            0.387      0.50     0.50
+======================= ================ ========== ======== ========
 
 One margin is not a setup margin. Hold repair keeps 0.10 ns at both
 corners, since hold into the SRAMs missed at the fast corner with less.
-A third figure, ``margin(fill)`` of 0.11 ns, is the fill's loss of setup
-slack that no extraction sees: every stage is held against the extracted
-slack less it, and the routed stages keep it in hand (run R18). The
-repair on the global routes keeps no slew or capacitance margin, since the
-20% once kept there was needed by no figure (run R17).
+The repair on the global routes keeps no slew or capacitance margin, since
+the 20% once kept there was needed by no figure (run R17).
 
 5.2 Margins on the final run
 ----------------------------
 
 ``make margin-check`` (``scripts/margin_check.py``) sets each stage's
 estimate against the extracted slack and fails where the estimate less the
-margin is better.
+margin is better. It also fails on a final timing that was not read from
+the extraction scaled to max RC at the slow corner and to min RC at the
+fast one. On layout L19 laid out again with the margins of section 5.1
+the check passes at both levels, as the table below gives (ns).
+
+===================== ========== ========= ========= ========= ======
+Stage                 Level      Estimate  Extracted Less fill Needs
+===================== ========== ========= ========= ========= ======
+detailed placement    partition  +1.113    +1.039    +0.699    0.414
+detailed placement    top        +0.516    +0.445    +0.105    0.411
+clock tree            partition  +1.075    +1.039    +0.699    0.376
+clock tree            top        +0.398    +0.445    +0.105    0.293
+global routing        partition  +1.119    +1.039    +0.699    0.420
+global routing        top        +0.327    +0.445    +0.105    0.222
+detailed routing      partition  +1.150    +1.039    +0.699    0.451
+detailed routing      top        +0.502    +0.445    +0.105    0.397
+===================== ========== ========= ========= ========= ======
+
+The generated table below is that of release run R35, which was timed on
+the nominal extraction with the earlier margins (0.60, 0.70, 0.21 and
+0.16 ns, fill 0.11 ns).
 
 .. include:: tables/tech_margins.rst
