@@ -288,14 +288,18 @@ specification. The top sends it with the recentre on the deal port
 
 The top decides a recentre for a tributary at its V2 byte when the pointer
 word leaves LOP or AIS, is the third equal new value, or carries an enabled
-NDF (also one with the active value). It also decides one at the
-tributary's first V2 after a path event: the frame is found after LOF, the
-path leaves LOP or AIS, the path pointer jumps (NDF, or the third equal
-new value), or the path's tributaries leave the AIS that follows LOF
-(section 6.5). It also decides one at the tributary's first V2 after a write
-to ``P_MODE`` of its partition through the register port (section 7.2),
-which counts as a path event for the tributaries of that partition alone.
-The channel is held from that V2 (section 6.4), and the recentre is
+NDF (also one with the active value). It also decides one after a path
+event: the frame is found after LOF, the path leaves LOP or AIS, the path
+pointer jumps (NDF, or the third equal new value), or the path's phase is
+confirmed after LOF or after a jump or an exit from LOP or AIS (section
+6.5). A write to ``P_MODE`` of a partition through the register port
+(section 7.2) counts as a path event for the tributaries of that partition
+alone. After a path event the recentre is decided at the tributary's first
+V2 whose word agrees with the active pointer (NORM, normal flag and the
+active value) or decides one itself, and never while the path waits for
+its phase. A V2 that carries an increment, a decrement or another value
+decides nothing, and its adjustment is applied but not passed on. The
+channel is held from the path event (section 6.4), and the recentre is
 pending until it is sent at the tributary's next V5 byte, which is
 container byte ``k = 0`` of the active pointer, so that the fill is
 ``256 + D`` bits when the new container starts. A pending recentre is not
@@ -303,8 +307,8 @@ sent while the tributary is in AIS, nor at a V5 that follows a path event
 that came after the V2.
 
 A V2 normally comes after the V5 of a recentre decided at the V2 before it.
-It can come first when H4 corrects the multiframe phase, as when H4
-repeats phase 1 after a Telecom Bus reset. A V2 that finds a recentre
+It can come first when H4 corrects the multiframe phase, as when an
+errored H4 repeats the phase of the container before. A V2 that finds a recentre
 pending treats it as below, in table order, so that every recentre decided
 is sent at a V5 unless the tributary enters AIS or a later path event or
 pointer jump decides a new one.
@@ -391,11 +395,12 @@ The top holds a channel in the cases below. Each hold is a ``HOLD`` event on
 the deal port (section 9).
 
 * At the V2 byte of its tributary where a recentre is decided or decided
-  again (section 6.3), and at every V2 byte while the tributary is in AIS.
+  again (section 6.3), at every V2 byte after a path event until one
+  decides the recentre, and at every V2 byte while the tributary is in AIS.
 * In place of every byte of the tributary that would be dealt, from a path
   event, or a write to ``P_MODE`` of its partition (section 7.2), to the
-  tributary's next V2, and from a V2 that decides a recentre to the
-  recentre, unless the tributary is in AIS. These bytes are not written to
+  V2 that decides the tributary's recentre (section 6.3), and from that V2
+  to the recentre, unless the tributary is in AIS. These bytes are not written to
   the elastic store.
 * Every channel of every partition, once at each entry into LOF, three
   byte slots after LOF is declared or, during a clearing pass, when the
@@ -425,11 +430,19 @@ found. An H4 that repeats the value of the one before breaks one pair and
 delays the end by a frame, as does a wrong first H4 after the frame is
 found. A wrong H4 later in the count breaks the pair before it and the pair
 after it, and delays the end by two frames. A path whose H4 does not count
-keeps its tributaries in this AIS. The end
-of this AIS is a path event (section 6.3), so the tributary's first V2
-after it decides a recentre, which replaces one decided at an earlier V2,
-and the recentre is sent at the V5 that follows. The bytes from the end of
-the AIS to the recentre are held.
+keeps its tributaries in this AIS. The end of this AIS is a path event
+(section 6.3), and the bytes from it to the recentre are held.
+
+No V2 is interpreted in LOF or in the AIS that follows it, so a pointer
+increment, decrement or NDF that the source sends at a V2 in that span is
+not seen, and the active pointer can then lag the source's. The recentre
+after the AIS is therefore decided only at a V2 whose word agrees with the
+active pointer, or at one whose word gives a new pointer by itself (NDF,
+the third equal new value, or NORM again from LOP or AIS). Until then the
+channel stays held and sends all ones, so no byte is delivered under a
+pointer that the source does not use. After an adjustment in the span the
+third equal word of the new value comes at the tributary's third V2 after
+the AIS, and the channel is live again at the V5 that follows.
 
 Release 1.0 ends the AIS with LOF. After a Telecom Bus reset that spans
 frames it can then read another V byte as V2 and send the recentre at J2,
@@ -437,34 +450,18 @@ N2 or K4 (J2, Z6 or Z7 in DS1), and a stuff bit can be delivered as data
 (design review, section 4, case C2). An H4 with a wrong phase at the end of
 LOF does the same in release 1.0 (design review, section 5, case F3).
 
-A path pointer jump and an exit of the path from LOP or AIS bring no such
-AIS in either release. The path's tributaries are held from the event
-(section 6.4), and the top counts the phase on across it. When the source's
-phase moves by whole containers at the jump, as after an upstream path
-switch onto a route of another length, the counted phase stays wrong until
-the H4 of the first container after the jump sets the phase of the next
-one. The tributary's first V2 after the jump can then be another V byte,
-and its recentre is sent at J2, N2 or K4 (J2, Z6 or Z7 in DS1), so that a
-C-bit byte is lost and a stuff bit is delivered as data in that
-multiframe (design review, section 5, case F2). The top cannot tell such a
-jump from one that leaves the phase alone until two H4 bytes after it
-agree, so a fix must delay the recentre after every path pointer jump by up
-to about a multiframe and keep the channels held through the wait. This
-limit is therefore left open in release 1.1.
-
-No V2 is interpreted in LOF or in the AIS that follows it, so a pointer
-increment, decrement or NDF that the source sends at a V2 in that span is
-not seen, in both releases. Release 1.1 adds up to three frames to the
-span after LOF. The tributary's first V2 after the span decides the recentre at the old
-pointer, which after an increment or decrement is one byte off the
-source's. The channel then takes byte roles one byte off, delivering
-fixed-stuff and C-bit bytes as data and dropping data bytes, until the
-third equal word of the new value brings a new pointer and a recentre,
-about three multiframes later. Deciding the recentre only at a V2 whose
-word agrees with the active pointer would close this, but it needs a flag
-in every tributary's pointer store entry, which has no spare bit
-(specification, section 3.1), so this remains a limit of both releases
-(design review, section 5, case F4).
+A path pointer jump and an exit of the path from LOP or AIS bring no AIS.
+The path's tributaries are held from the event (section 6.4). The source's
+multiframe phase can move at such an event, as after an upstream path
+switch onto a route of another length, so the path then waits for the
+check of the specification, section 2.2: no H4 is taken before the first
+container start of the new pointer, and the phase is confirmed at the
+container start where two consecutive H4 bytes taken since agree. While
+the path waits, its V2 bytes are interpreted but decide no recentre. After
+the confirmation the first V2 that agrees with the active pointer decides
+it, and the recentre is sent at the true V5. The wait adds two to three
+frames to the hold, and the V2 that follows adds up to one multiframe.
+``TU_STATUS`` bit 10 does not show the wait.
 
 7 Resets and the clearing pass
 ==============================
@@ -542,16 +539,17 @@ When the top receives the partition's acknowledge of a write whose bit 0
 equals ``CTRL.MODE``, it treats every tributary of the partition (``t / 16 = p`` in SDH mode, ``t / 21 = p``
 in SONET mode) as after a path event (section 6.3). From its next byte the
 tributary is held, with its bytes dealt as ``HOLD`` unless it is in AIS.
-Its next V2 decides a recentre, which replaces one that is pending, and
-the recentre is sent at the V5 that follows with the ``D`` of that V5. Each
-channel of the partition is therefore silent from the write and live
-again, with ``P_RECENTRE`` set, at the V5 after its tributary's first V2
-after the acknowledge, provided its tributary is not in AIS. That is within
-two multiframes (1 ms) of the acknowledge. When that V2 carries an
-increment at the last pointer (139 or 103), the V5 of pointer 0 comes just
-after the second V2 (section 6.3), and the channel is live again up to
-5 us later than 1 ms, since a V2 is followed by the byte at ``b = 1``
-within 3.3 us (TU-12) or 4.5 us (VT1.5). The pass leaves the channel's
+Its next V2 that agrees with the active pointer decides a recentre, which
+replaces one that is pending, and the recentre is sent at the V5 that
+follows with the ``D`` of that V5 (section 6.3). Each channel of the
+partition is therefore silent from the write and live again, with
+``P_RECENTRE`` set, at the V5 after that V2, provided its tributary is not
+in AIS. When the tributary's first V2 after the acknowledge carries the
+active pointer, that is within two multiframes (1 ms) of the acknowledge.
+A first V2 that carries an increment or a decrement decides nothing, and
+the V2 after it decides the recentre, so the channel is live again within
+three multiframes (1.5 ms). A first V2 with a new value and a normal flag
+leaves the recentre to the third equal word of that value. The pass leaves the channel's
 store at zero and the tributary's bytes are held until the recentre, so
 the first 256 + ``D`` bits that the channel sends after it are zeros
 (about 125 us for E1) before its tributary's data. Release 1.0 leaves the top's pointer

@@ -60,8 +60,10 @@ SONET, STS k  H1 (3,k), H2 (3,3+k), H3 (3,6+k)     columns ``c = 9 + 3m + k``,
                                                    ``L = ((r-3) mod 9) * 87 + m``, 0 to 782
 ============= ==================================== ==========================================
 
-A pointer word is ``{H1, H2}``. ``N = H1[7:4]`` is the new data flag (0110
-normal, 1001 enabled), ``H1[3:2]`` is not read, and the value is
+A pointer word is ``{H1, H2}``. ``N = H1[7:4]`` is the new data flag. It is
+normal when at least three of its four bits match 0110 and enabled when at
+least three match 1001, so the six codes 0000, 0011, 0101, 1010, 1100 and
+1111 carry neither flag. ``H1[3:2]`` is not read, and the value is
 ``{H1[1:0], H2}``, of which bits 9, 7, 5, 3 and 1 are the I bits and bits 8,
 6, 4, 2 and 0 the D bits. The value counts in units of 3 bytes for the AU-4
 and 1 byte for an STS-1, and is valid from 0 to 782. With active pointer
@@ -122,8 +124,15 @@ one. A single H4 with a wrong phase, which is still used (interface,
 section 3.1), then cannot confirm it. An H4 taken before the LOF is
 dropped, and until the confirmation the path's tributaries are in AIS
 (interface, section 6.5). Release 1.0 trusts the counted phase from the end
-of LOF. Both releases count the phase on across a path pointer jump and an
-exit of the path from LOP or AIS (interface, section 6.5).
+of LOF.
+
+A path pointer jump (NDF, or the third equal new value) and an exit of the
+path from LOP or AIS can move the source's phase as well, so each starts
+the same check. No H4 is then taken before the first container start of
+the new pointer, because the bytes ahead of it can still belong to the old
+container, and an H4 taken before the event is dropped. Until the
+confirmation the path waits: its tributaries are held but not in AIS, and
+their V2 bytes are interpreted but decide no recentre (section 3.1).
 Byte ``b = 0`` of a tributary is its V byte: V1, V2, V3 or V4 in phases 0
 to 3. Every other byte has the offset
 
@@ -247,14 +256,25 @@ pointer with its count, the pending justification and the AIS history.
 Path events reach the tributaries through a 3-bit generation count of each
 path, which ``au_ptr`` steps when the frame is found, when the path leaves
 LOP or AIS, when its pointer jumps and when ``payload_map`` confirms its
-phase after LOF (section 2.2). ``payload_map`` marks the path's bytes as in
-AIS until that confirmation. Each partition has a 3-bit count of its own,
+phase after LOF or after such a move (section 2.2). ``au_ptr`` marks a jump
+or an exit from LOP or AIS to ``payload_map``, which marks the path's bytes
+as in AIS until the confirmation after LOF and as waiting until the
+confirmation after a move. Each partition has a 3-bit count of its own,
 which ``tu_ptr`` steps when ``reg_if`` receives the partition's acknowledge
 of a ``P_MODE`` write through the register port. Each byte carries the sum
 of its path's count and its partition's count, modulo 8, and each entry
-keeps the sum that its last V2 saw. A byte whose sum differs from its
-entry's is stale: it is dealt as ``HOLD`` unless the tributary is in AIS,
-and its V2 decides a recentre. The sum wraps at eight, so eight steps
+keeps the sum of the last V2 that decided a recentre. A byte whose sum
+differs from its entry's is stale: it is dealt as ``HOLD`` unless the
+tributary is in AIS. A stale V2 decides a recentre only when its word
+agrees with the entry (state NORM, normal flag and the active value) or
+decides one itself (NDF, the third equal new value, or an exit from LOP or
+AIS), and no V2 of a waiting path decides one. Every other stale V2 is
+interpreted as usual, with an adjustment applied at V3 or offset ``B`` but
+not dealt, and leaves the entry stale with its channel held. The active
+pointer can lag the source's after a path event, because no V2 is
+interpreted in LOF or in the AIS after it and a V2 read while the path
+waits can be another V byte, so this rule sends every recentre on a
+pointer that the source uses. The sum wraps at eight, so eight steps
 between two V2 bytes of a tributary leave it current, a limit that release
 1.0 has for path events alone. Release 1.0 has neither the partition count
 nor the step at the confirmed phase.
