@@ -77,7 +77,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -87,7 +88,8 @@
       "+test=recentre_e1",
       "+test=recentre_ds1",
       "+test=recentre_mode",
-      "+test=recentre_lof"
+      "+test=recentre_lof",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/spec.rst",

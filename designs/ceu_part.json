@@ -56,7 +56,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -66,7 +67,8 @@
       "+test=recentre_e1",
       "+test=recentre_ds1",
       "+test=recentre_mode",
-      "+test=recentre_lof"
+      "+test=recentre_lof",
+      "+test=reset_read"
     ],
     "instance": "dut.u_part0"
   },
