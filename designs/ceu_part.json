@@ -68,7 +68,8 @@
       "+test=recentre_ds1",
       "+test=recentre_mode",
       "+test=recentre_lof",
-      "+test=reset_read"
+      "+test=reset_read",
+      "+test=ndf_flag"
     ],
     "instance": "dut.u_part0"
   },
