@@ -69,7 +69,8 @@
       "+test=recentre_mode",
       "+test=recentre_lof",
       "+test=reset_read",
-      "+test=ndf_flag"
+      "+test=ndf_flag",
+      "+test=lof_adjust"
     ],
     "instance": "dut.u_part0"
   },
