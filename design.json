@@ -91,7 +91,8 @@
       "+test=recentre_lof",
       "+test=reset_read",
       "+test=ndf_flag",
-      "+test=lof_adjust"
+      "+test=lof_adjust",
+      "+test=jump_phase"
     ]
   },
   "spec": "doc/spec.rst",
