@@ -77,7 +77,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -87,7 +88,11 @@
       "+test=recentre_e1",
       "+test=recentre_ds1",
       "+test=recentre_mode",
-      "+test=recentre_lof"
+      "+test=recentre_lof",
+      "+test=reset_read",
+      "+test=ndf_flag",
+      "+test=lof_adjust",
+      "+test=jump_phase"
     ]
   },
   "spec": "doc/spec.rst",

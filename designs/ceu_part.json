@@ -56,7 +56,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -66,7 +67,11 @@
       "+test=recentre_e1",
       "+test=recentre_ds1",
       "+test=recentre_mode",
-      "+test=recentre_lof"
+      "+test=recentre_lof",
+      "+test=reset_read",
+      "+test=ndf_flag",
+      "+test=lof_adjust",
+      "+test=jump_phase"
     ],
     "instance": "dut.u_part0"
   },
