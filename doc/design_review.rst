@@ -263,8 +263,8 @@ releases.
    * - F2
      - minor
      - A path pointer jump that moves the multiframe phase. SDH with AU-4 pointer 0 and TU-12 pointer 10. The AU-4 pointer jumps by NDF, and the source's phase moves by two containers with it, as an upstream path switch onto a route two frames longer does. The top counts the first container after the jump as phase 1 where the source sends phase 3, so the source's V4 is the first V2 after the path event. It decides the recentre, which is sent at N2. The H4 in that container corrects only the next one. As in C2, the ``CBYTE`` at ``k`` = 71 is lost and a stuffed bit is delivered as data. The new text confirms the phase after LOF alone, and the path leaving LOP or AIS with a moved phase fails in the same way.
-     - Not fixed in release 1.1. The change first made for it, which marked the path's phase unconfirmed at a path pointer jump and at an exit of the path from LOP or AIS as at LOF, was withdrawn because it caused G1 and G3. A jump that moves the phase cannot be told from one that does not until two H4 bytes after it agree, so a fix must delay the recentre after every jump by up to about a multiframe and keep the channels held through the wait, which is not a small change to the routed top. A jump and an exit from LOP or AIS behave as in release 1.0, and the interface, section 6.5, states the limit as behaviour of both releases.
-     - open
+     - Not fixed in release 1.1, where the change first made for it was withdrawn because it caused G1 and G3. Fixed in release 1.3. A path pointer jump or an exit of the path from LOP or AIS starts the phase check of LOF, takes no H4 before the first container start of the new pointer, and holds the path's channels at once without AIS, so that G1 does not return. No V2 decides a recentre while the path waits, and the first V2 after the confirmation that agrees with the active pointer decides it (specification, sections 2.2 and 3.1, and interface, section 6.5).
+     - ``jump_phase`` run (SONET, every STS-1 jumps by NDF with the phase moved two containers), release 1.3 record
    * - F3
      - minor
      - An errored H4 at the confirmation. After LOF the phase is confirmed by a single H4, and a byte with a parity error is still used (interface, section 3.1). If bit 1 of the first H4 taken after LOF is wrong, so that it reads 1 where the source sends 3, the top confirms the source's V4 container as phase 1. Its V4 is the first V2 after the end of the AIS, and the recentre is sent at N2 as in C2.
@@ -273,8 +273,8 @@ releases.
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
-     - Not fixed in release 1.1. The proposed fix, to decide the recentre after the AIS that follows LOF only at a V2 whose word agrees with the active pointer, or at the new pointer that the third equal word gives, needs a flag in every tributary's pointer store entry, and the entry's 32 bits are all in use (specification, section 3.1). Widening the store would change its SRAM, which is not a small change to the routed top. The interface, section 6.5, states the limit as behaviour of both releases, and that release 1.1 lengthens the span by up to three frames after LOF.
-     - open
+     - Not fixed in release 1.1. Fixed in release 1.3 as proposed, without a new entry bit. A stale entry decides the recentre only at a V2 whose word agrees with its active pointer or that gives a new pointer, and only a deciding V2 writes the generation into the entry, so the entry stays stale and its channel held until then (specification, section 3.1, and interface, section 6.5).
+     - ``lof_adjust`` run (SDH, every TU-12 adjusts at a V2 in LOF or in the AIS after it), release 1.3 record
    * - F5
      - minor
      - A ``P_MODE`` write of the other mode. In SDH mode 1 (DS1) is written to ``P_MODE`` of partition 0. The new text recentres tributaries 0 to 15 within two multiframes, and ``P_LIVE`` and ``P_RECENTRE`` show them live. The partition now runs from the DS1 nominal word and takes the E1 bytes by the DS1 rules of the deal port (interface, section 9), so it takes bit 1 of each ``CBYTE`` and bits 2 and 1 of ``CLAST`` as data and one bit of each ``SBYTE`` in place of eight. Every multiframe carries false bits and loses data bits, and no register shows it. Release 1.0 leaves these channels silent.
@@ -283,12 +283,12 @@ releases.
    * - F6
      - minor
      - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
-     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last V2 saw, has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
+     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last deciding V2 saw, has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
      - open, no step writes eight times within 0.5 ms
    * - F7
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
-     - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3.
+     - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3. From release 1.3 a first V2 that carries an increment or a decrement decides no recentre after a path event, and the interface, section 7.2, gives three multiframes (1.5 ms) for that case.
      - C3 step of ``recentre_mode`` with the acknowledge just after the V2 bytes and a tributary at pointer 139, run R25
    * - G1
      - serious
