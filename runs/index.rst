@@ -58,6 +58,11 @@ R33    2026-12-21 both     RTL proofs      .         .        .       .         
 R34    2026-12-21 both     release         +1.092    0        +0.113  0          0     .         views read-back failed
 R35    2026-12-21 part     release         +1.092    0        +0.113  0          0     16,196    347,940 (cells), L19
 R35    2026-12-21 top      release         +1.201    0        +0.120  0          0     10,232    191,343 (cells), L19
+R36    2026-12-21 both     bench           .         .        .       .          .     .         four fault runs, 1.2 and 1.3
+R37    2026-12-21 part     GDS, margins    +1.039    0        +0.128  .          0     16,210    scaled extraction, 1.2 RTL
+R37    2026-12-21 top      GDS, margins    +0.445    0        +0.132  .          0     10,250    scaled extraction, 1.2 RTL
+R38    2026-12-21 part     sign-off        +1.110    0        +0.129  0          0     16,206    348,006 (cells), L20
+R38    2026-12-21 top      sign-off        +0.994    0        +0.135  0          0     10,510    192,718 (cells), L20
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -128,3 +133,11 @@ Records:
   the dealer proved and the partition without an answer, with the bench
 * ``r34_release_1_2.rst``: the release runs of release 1.2, R34, whose
   views' read-back failed on the spare gates' open outputs, and R35
+* ``r36_fault_tests.rst``: the four bench runs of the faults of release
+  1.2, failing on 1.2 and passing on 1.3 in two and four states, and the
+  two existing steps that rested on the old behaviour
+* ``r37_scaled_extraction.rst``: the flow's final timing, margin check
+  and partition views on the extraction scaled by corner, and the stage
+  margins derived again
+* ``r38_record_l20.rst``: layout L20 of release 1.3 and its record
+  sign-off of both levels
