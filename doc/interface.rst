@@ -460,8 +460,9 @@ container start where two consecutive H4 bytes taken since agree. While
 the path waits, its V2 bytes are interpreted but decide no recentre. After
 the confirmation the first V2 that agrees with the active pointer decides
 it, and the recentre is sent at the true V5. The wait adds two to three
-frames to the hold, and the V2 that follows adds up to one multiframe.
-``TU_STATUS`` bit 10 does not show the wait.
+frames to the hold, and the V2 that follows adds up to one multiframe. A
+path whose H4 does not count keeps its channels held. ``TU_STATUS`` bit 10
+does not show the wait.
 
 7 Resets and the clearing pass
 ==============================

@@ -168,16 +168,15 @@ more wire capacitance than sign-off's on layout L19 (217.8 against
 flow's slow setup slack of the partition reads below sign-off's. The top's worst setup path in the flow starts at
 ``scan_en``, which the flow's constraints leave free and sign-off's
 functional mode holds at 0. The table below sets the flow's figures of
-layout L19, laid out with the margins of section 5.1, against sign-off's
-timing of the same layout (ns).
+layout L20 against sign-off's timing of the same layout (ns, run R38).
 
 =========== ================ ==================== ========== ==============
 Slack       Partition, flow  Partition, sign-off  Top, flow  Top, sign-off
 =========== ================ ==================== ========== ==============
-slow setup  +1.039           +1.110               +0.445     +0.899
-slow hold   +0.284           +0.275               +0.392     +0.380
-fast setup  +2.924           +2.931               +2.543     +3.044
-fast hold   +0.128           +0.129               +0.132     +0.130
+slow setup  +1.039           +1.110               +0.497     +0.994
+slow hold   +0.284           +0.275               +0.274     +0.383
+fast setup  +2.924           +2.931               +2.567     +3.027
+fast hold   +0.128           +0.129               +0.136     +0.135
 =========== ================ ==================== ========== ==============
 
 4.2 Fill
@@ -243,24 +242,22 @@ the 20% once kept there was needed by no figure (run R17).
 estimate against the extracted slack and fails where the estimate less the
 margin is better. It also fails on a final timing that was not read from
 the extraction scaled to max RC at the slow corner and to min RC at the
-fast one. On layout L19 laid out again with the margins of section 5.1
-the check passes at both levels, as the table below gives (ns).
+fast one. On layout L20 the check passes at both levels, as the table
+below gives (ns, run R38).
 
 ===================== ========== ========= ========= ========= ======
 Stage                 Level      Estimate  Extracted Less fill Needs
 ===================== ========== ========= ========= ========= ======
 detailed placement    partition  +1.113    +1.039    +0.699    0.414
-detailed placement    top        +0.516    +0.445    +0.105    0.411
+detailed placement    top        +0.523    +0.497    +0.157    0.366
 clock tree            partition  +1.075    +1.039    +0.699    0.376
-clock tree            top        +0.398    +0.445    +0.105    0.293
+clock tree            top        +0.422    +0.497    +0.157    0.265
 global routing        partition  +1.119    +1.039    +0.699    0.420
-global routing        top        +0.327    +0.445    +0.105    0.222
+global routing        top        +0.389    +0.497    +0.157    0.232
 detailed routing      partition  +1.150    +1.039    +0.699    0.451
-detailed routing      top        +0.502    +0.445    +0.105    0.397
+detailed routing      top        +0.548    +0.497    +0.157    0.391
 ===================== ========== ========= ========= ========= ======
 
-The generated table below is that of release run R35, which was timed on
-the nominal extraction with the earlier margins (0.60, 0.70, 0.21 and
-0.16 ns, fill 0.11 ns).
+The generated table below gives release run R39 (layout L20).
 
 .. include:: tables/tech_margins.rst
