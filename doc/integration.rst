@@ -14,11 +14,12 @@ hard block with three asynchronous clocks, three resets, a register port,
 given in the Bankside-CEU interface and register map, and its formats and
 physical plan in the Bankside-CEU specification.
 
-Release 1.2 is laid out in an outline of 4127.04 by 1330.56 um (3.10:1).
-The four partitions, each 999.36 by 1099.98 um, stand in a row along the
-north edge, and the top's logic and its pointer SRAM lie in a strip along
-the south edge (specification, sections 6.1 and 6.3). The table below
-gives the places on layout L19 (run R32, the record run of that layout).
+Release 1.3 is laid out as layout L20 in an outline of 4127.04 by
+1330.56 um (3.10:1), that of release 1.2. The four partitions, each 999.36
+by 1099.98 um, stand in a row along the north edge, and the top's logic and
+its pointer SRAM lie in a strip along the south edge (specification,
+sections 6.1 and 6.3). The table below gives the places on layout L20 (run
+R38, the record run of that layout).
 
 ====================================== ===============================================
 Item                                   Place
@@ -28,15 +29,14 @@ outline                                4127.04 x 1330.56 um, 5.4913 mm2
                                        y = 200.34 um, N
 plain channels between the partitions  29.76 um
 ``u_tu_ptr.u_ptr_ram.u_macro``         (600.00, 3.78) um, FS
-cells placed at the top                10,232
-cells placed in each partition         16,196
+cells placed at the top                10,510
+cells placed in each partition         16,206
 ====================================== ===============================================
 
 The tables that ``make doc-tables`` generates from a run's reports, here
-and in every later section, give release 1.2's release run R35 (layout
-L19), and each says so in its own text. The rest of this note gives
-release 1.2 from the record run R32 of the same layout, whose figures R35
-repeated.
+and in every later section, give release 1.3's release run R39 (layout
+L20), and each says so in its own text. The rest of this note gives
+release 1.3 from the record run R38 of the same layout.
 
 .. include:: tables/int_outline.rst
 
@@ -63,18 +63,26 @@ SPEF, one for each extraction corner        read-back slack
 SDC, one for each mode (func and shift)     read-back slack
 =========================================== ===================================================
 
-Every view changes in release 1.2, since both levels are laid out again
-(release notes, section 1.5). The signal pins of both levels keep their
-order, edges and layers. Release 1.1's views
-are built by ``make release-compare`` from commit 03f5bf7 in
+Each level's slow and fast Liberty views are timed on its routed
+extraction scaled by 1.12 and 0.88, as sign-off scales it, and the typical
+view on the nominal extraction. Each corner is timed in a session of its
+own (technology set-up, section 4.1).
+
+Every view changes in release 1.3, since both levels are laid out again
+(release notes, section 1.5). The partition's signal pins are those of
+release 1.2. The top's signal pins keep their edges, layers and groups,
+but the Telecom Bus and register port pins and three scan pins stand at
+other places within their groups (section 3.1). Release 1.1's views are
+built by ``make release-compare`` from commit 03f5bf7 in
 ``build/releases/1.1/build/views_eco/``, equal by content to those of its
-release run R27 (run R28).
+release run R27 (runs R28 and R38).
 
 The read-back script times the block from its views alone, in each mode
 and at each corner, and compares the worst setup and hold slack with those
 of sign-off. It fails where the two differ by more than 1% of the clock's
 period, which is 0.087 ns for ``core_clk`` at 115 MHz and 0.40 ns for
-every clock in shift.
+every clock in shift. In run R38 every view was read back, and no slack
+differed from sign-off's by more than 0.0022 ns.
 
 3 Outline, pins and routing
 ===========================
@@ -87,20 +95,27 @@ The pins were placed by the floorplan (``flow/top/plan.tcl`` and
 Telecom Bus enters on the west edge beside the south strip. ``core_clk``
 and ``core_rst_n`` stand at the southwest corner, the register port and
 the test ports on the south edge, and each tributary output on the north
-edge straight above the partition pin that drives it.
+edge straight above the partition pin that drives it. The generated table
+below gives every signal pin of release 1.3's release run R39 (layout
+L20).
 
 .. include:: tables/int_pins.rst
 
-The generated table above gives layout L16. On layout L19 the pins keep
-their order, edges and layers and move with the outline, as the table
-below gives (run R32).
+The pins of layout L20 are given below by group (run R38). The pins of
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode`` and the
+tributary outputs stand where they stood on layout L19, and so do the
+scan pins but ``scan_in[8]``, ``scan_out[8]`` and ``scan_out[9]``, which
+take each other's places between x = 2616.00 and 2617.92 um. The Telecom
+Bus and register port pins lie at other places within their groups than
+on L19 (``tbus_fp`` at y = 36.12 in place of 36.96 um, for example), so
+the chip's routes to them must follow the LEF of release 1.3.
 
 ========================================== ============== =============================
 Ports                                      Edge, layer    Place (um)
 ========================================== ============== =============================
 ``core_clk``, ``core_rst_n``               south, Metal4  x = 20.16 and 29.76
-``tbus_*``                                 west, Metal3   y = 36.96 to 83.16
-``reg_*``                                  south, Metal4  x = 2133.12 to 2262.72
+``tbus_*``                                 west, Metal3   y = 36.12 to 85.68
+``reg_*``                                  south, Metal4  x = 2117.76 to 2247.36
 ``scan_*``, ``test_mode``                  south, Metal4  x = 2600.64 to 2999.04
 ``trib_data``, ``trib_strobe``             north, Metal4  x = 43.68 to 4085.28
 ========================================== ============== =============================
@@ -132,7 +147,8 @@ pitch of 64 um per rail, each running from 0.96 um inside the west edge to
 0.96 um inside the east edge. The straps that cross the partitions, the
 lanes, join each partition's TopMetal1 supply straps with a TopVia2 array
 at every crossing. The others cross the south strip and the north margin.
-On layout L19, VDD runs on 21 straps and VSS on 22 (run R32).
+On layout L20, VDD runs on 21 straps and VSS on 22 (run R38), as on
+layout L19.
 
 The supply pins are the ends of the straps. Each strap has a pin shape at
 its west end and one at its east end, 8 um long and as wide as the strap,
@@ -146,7 +162,8 @@ DEF and on drawn TopMetal2 in the GDS, equal a pin shape of both and stand
 at the end of a strap, and every strap must reach both edges with a pin at
 each end. The top's sign-off feeds each rail at the centre of every pin
 shape, from ``signoff/ceu_top_power.toml``, which ``scripts/supply_pins.py``
-generates from the LEF (run R30).
+generates from the LEF (run R30). In run R38 the supply pin check passed
+on layout L20, and that file equalled the feed points of its LEF.
 
 Releases 1.0 and 1.1 had other pins. Their LEF gave the straps of the
 south strip and the north margin whole and the lanes as stubs of 21.76 um
@@ -159,10 +176,11 @@ but its LEF kept release 1.0's pins.
 
 Power at the workload was found by sign-off from the bench's ``workload``
 run at the typical corner, and each rail carries it as current. In run
-R32 each partition draws 19.64 mW and the block 84.15 mW with the four
+R38 each partition draws 19.64 mW and the block 84.30 mW with the four
 copies, about 70 mA per rail at 1.20 V, against 25.47 and 112.66 mW in
-release 1.1 (run R27). The release notes (section 1.2) split it by kind
-of cell.
+release 1.1 (run R27). Of the block's power, the top's own cells and its
+pointer SRAM draw 5.75 mW (``make power-breakdown``, which splits each
+level's power by kind of cell).
 
 The specification's static IR-drop limit is 3% per rail, counted from the
 block's supply pins to its cells. Sign-off holds the partition and the top
@@ -170,23 +188,21 @@ to 1.5% each (specification, section 7), and the block's drop is the sum
 of the two. The partition is measured from its TopMetal1 straps, which the
 top meets at every lane. Fed at those crossings alone it drops 0.004 mV
 more (run R30). The drop of the chip's own grid up to the block's edges
-comes on top and is the chip team's to budget. The drops of release 1.2
-are given below (run R32). The top's are those of its drop check alone,
-run after its feed points were generated again from L19's LEF, since the
-whole run had stopped on feed points of an earlier outline.
+comes on top and is the chip team's to budget. The drops of release 1.3
+are given below (run R38).
 
 ======== ================== ============ ===================
 Rail     Partition          Top          Block
 ======== ================== ============ ===================
-VDD      0.027%             0.179%       0.206%
-VSS      0.025%             0.166%       0.191%
+VDD      0.028%             0.179%       0.206%
+VSS      0.025%             0.172%       0.197%
 ======== ================== ============ ===================
 
-The generated table below gives release 1.2's drops (run R35), with the
-top fed at its pin shapes, which are now the ends of the straps where the
-chip meets them. Release 1.0's sign-off fed stubs that the chip cannot
-reach (0.47% and 0.50%, run R22), and release 1.1's fed both ends of
-every strap (0.31% on each rail, runs R26 and R27).
+The generated table below gives the drops of release 1.3's release run
+R39 (layout L20), with the top fed at its pin shapes, the ends of the
+straps where the chip meets them. Release 1.0's sign-off fed stubs that
+the chip cannot reach (0.47% and 0.50%, run R22), and release 1.1's fed
+both ends of every strap (0.31% on each rail, runs R26 and R27).
 
 .. include:: tables/int_supply.rst
 
@@ -205,11 +221,11 @@ centre that is matched to the partitions' mean register arrival
 
 .. include:: tables/int_clock.rst
 
-On layout L19 the latest register sees ``core_clk`` 3.693 ns after the
-pin at the slow corner and 1.661 ns at the fast one, the mean of all
-registers 3.430 and 1.498 ns, and the skew over all registers, those
-behind the clock gates included, is 0.264 and 0.192 ns (run R32, ``make
-clock-check``). The latest partition register sits 1.481 ns behind its
+On layout L20 the latest register sees ``core_clk`` 3.704 ns after the
+pin at the slow corner and 1.667 ns at the fast one, the mean of all
+registers 3.437 and 1.502 ns, and the skew over all registers, those
+behind the clock gates included, is 0.252 and 0.161 ns (run R38, ``make
+clock-check``). The latest partition register sits 1.480 ns behind its
 clock pin at the slow corner.
 
 The block's port budgets on ``core_clk`` count from the mean arrival of the
@@ -253,8 +269,8 @@ synchronizer in its own domain, so its effect ends on the second rising
 edge of its clock after the pin rises. The clock of a domain must run
 while its reset is released. The three resets may be released in any
 order, since the block holds the Telecom Bus FIFO's write side until the
-core's clearing pass has ended and the register port holds back every
-acknowledge until then. The table below summarizes each reset. What each
+core's clearing pass has ended and the register port acknowledges no new
+access until then. The table below summarizes each reset. What each
 one does alone, and the first cycle after its release, are given in the
 Bankside-CEU interface and register map, section 7.1, and the clearing
 pass in section 7.2.
@@ -262,12 +278,15 @@ pass in section 7.2.
 =============== ============ ==============================================================
 Reset           Domain       Asserted alone
 =============== ============ ==============================================================
-``core_rst_n``  ``core_clk`` resets the top's core and all partitions. After the release a
+``core_rst_n``  ``core_clk`` resets the top's core and all partitions. An acknowledge already
+                             in the ``reg_clk`` synchronizer at the reset still rises,
+                             with the data read before the reset. After the release a
                              clearing pass of about 1,050 cycles runs, during which no
-                             byte is dealt, no strobe rises and no register access is
-                             acknowledged.
+                             byte is dealt, no strobe rises and no new register access
+                             is acknowledged.
 ``tbus_rst_n``  ``tbus_clk`` stops the FIFO's write side. The core restarts frame alignment
-                             from LOF, so every tributary goes to AIS and is held.
+                             from LOF, so every tributary goes to AIS and is held until
+                             its recentre (interface, sections 6.3 and 6.5).
 ``reg_rst_n``   ``reg_clk``  resets the request flop and the acknowledge synchronizer, so
                              ``reg_ack`` is low and no request is taken.
 =============== ============ ==============================================================
@@ -295,22 +314,22 @@ ports' budgets of section 5.2 count from the mean arrival of each chain's
 own clock, so the tester drives all three clocks. A load of the longest
 chain takes as many shift cycles as it has flops.
 
-The chains of layout L19 are given below. The scan shift check shifted a
+The chains of layout L20 are given below. The scan shift check shifted a
 pattern through every chain of the routed netlists in 1,924 cycles of
-40 ns, and every chain passed (run R32).
+40 ns, and every chain passed (run R38).
 
 ========== ============== ========================== ========
 Chains     Clock          Flops in                   Flops
 ========== ============== ========================== ========
 0 to 7     ``core_clk``   two chains in each copy    1,668
-8, 9       ``core_clk``   top                        720, 720
+8, 9       ``core_clk``   top                        726, 726
 10         ``tbus_clk``   top                        185
 11         ``reg_clk``    top                        83
 ========== ============== ========================== ========
 
-The generated table below gives release 1.2's chains (run R35). Release
-1.1's ECO had spliced its 18 new flops into chains 8 and 9, which held
-716 and 717 flops (run R27).
+The generated table below gives the chains of release 1.3's release run
+R39 (layout L20). Chains 8 and 9 held 720 flops each in release 1.2 (run
+R35), and 716 and 717 after release 1.1's ECO (run R27).
 
 .. include:: tables/int_scan.rst
 
@@ -322,7 +341,7 @@ Most registers of the block load through an integrated clock gate
 section 8.4). Synthesis infers a gate wherever four to eight registers load
 on one enable, and five gates written in the RTL stay. Every gate is on
 ``core_clk``, and no register of ``tbus_clk`` or ``reg_clk`` is gated. The
-registers behind a gate on the routed netlists of run R32 are given below
+registers behind a gate on the routed netlists of run R38 are given below
 by unit (``make hold-census``).
 
 ====================== ======= ======== ============= ========
@@ -337,15 +356,15 @@ ports and spare flops  part    114      42            6
 ``u_clear``            part    10       9             2
 other units            part    133      0             0
 ``u_dealer``           top     612      592           80
-``u_payload_map``      top     268      211           34
+``u_payload_map``      top     275      211           34
 ``u_reg_if``           top     241      135           18
-``u_au_ptr``           top     126      102           18
+``u_au_ptr``           top     129      102           18
 ``u_frame_align``      top     43       23            4
 ``u_tbus_fifo``        top     213      20            4
-``u_tu_ptr``           top     186      9             2
+``u_tu_ptr``           top     188      9             2
 other units, spares    top     19       0             0
 partition, each copy   part    3,336    2,330         352
-top                    top     1,708    1,092         160
+top                    top     1,720    1,092         160
 ====================== ======= ======== ============= ========
 
 In the partition, synthesis put 315 of its gates behind four of the gates
@@ -375,7 +394,7 @@ checked.
 Each level carries islands of spare cells for metal-only fixes
 (specification, section 9.2). An island holds twelve spares and the tie
 cells that hold their inputs. The table below gives the kinds and the
-counts on layout L19 (run R32), where each copy of the partition has its
+counts on layout L20 (run R38), where each copy of the partition has its
 own.
 
 =========== ====================== ============ ============= =============
@@ -482,11 +501,14 @@ an E1, and the narrower loop gave the same means. The short parts show the
 rate moving with the pattern of data and overhead bytes in each
 multiframe, which the loop filters only in part, and less so the wider it
 is. After a recentre the rate of each of the first four multiframes stays
-within 3,000 ppm of the rate before the hold (interface, section 6.3). The
-bench measured the worst at -1,771 ppm for E1 after a path event and
-1,775 ppm for DS1 after a loss of frame (run R19), and a probe over
-directed runs up to 2,440 ppm in the first multiframe, with the later
-multiframes within 964 ppm.
+within 3,000 ppm of the rate before the hold (interface, section 6.3).
+The V2 at which the recentre after a path event or a loss of frame is
+decided is given in the interface, sections 6.3 and 6.5. The bench
+measured the worst at -1,646 ppm for E1 after a path event (47 recentres
+in the ``sdh`` run) and 1,821 ppm for DS1 after a loss of frame (53 in
+the ``workload`` run), with the later multiframes within 901 ppm (run
+R38). A probe over directed runs measured up to 2,440 ppm in the first
+multiframe and 964 ppm in the later ones on release 1.0's RTL (run R19).
 
 10.4 Narrower loop
 ------------------
@@ -511,12 +533,14 @@ the narrower loop measured on the same runs.
 Each level's GDS carries metal and active fill in its own top cell, on
 the kit's filler datatypes, and the top adds none over a partition
 (specification, section 9.2). Sign-off runs the kit's density rules at
-both levels, and they passed in run R32. The partition's
+both levels, and they passed in run R38. The partition's
 abstract obstructs TopMetal2 between the lanes of the top's mesh, where
 its own TopMetal2 fill lies, so a chip that routes TopMetal2 over the block
-must keep to those lanes. No extraction of the project sees the fill; with
-the fill as a grounded net it took up to 0.10 ns of setup slack at each
-level of layout L12 (run R18), which the stage margins carry.
+must keep to those lanes. No extraction of the project sees the fill.
+Extracted as a grounded net at maximum RC, it took up to 0.331 ns of
+setup slack at the top and 0.085 ns in the partition of layout L19 (run
+R37), and the stage margins carry a fill allowance of 0.34 ns
+(technology set-up, section 5.1).
 
 11.2 Antennas at the ports
 --------------------------
@@ -533,9 +557,9 @@ gate area taken from the block's LEF abstract.
 .. include:: tables/int_port_cells.rst
 
 Inside the block, sign-off found no net that breaks an antenna rule at
-either level (run R32). The strict check, which counts a diode only from
-the metal level that joins it, found no marker at either level of release
-1.0's layout (run R21), and run R32's record gives none for layout L19.
+either level (run R38). The strict check, which counts a diode only from
+the metal level that joins it, found no marker at either level of layout
+L20 (run R38).
 At the top a diode stands beside each partition input and beside each
 gate that a partition output drives, since the partition's abstract
 carries no antenna values for the router.
@@ -544,7 +568,7 @@ carries no antenna values for the router.
 -------------------
 
 The checks below were not run, or a tool could not make them, on layout
-L19 (run R32).
+L20 (run R38).
 
 * Capture of scan patterns. The scan check proves only the shift, the
   equivalence checks compare the netlists with ``scan_en`` at 0, and no
@@ -555,20 +579,17 @@ L19 (run R32).
 * The duty of the top's 160 gates on the workload. The gate activity run
   measures the partitions' gates, with the top as RTL.
 * Tests for the mutants that survive sign-off's mutant check, five in the
-  partition and two at the top as in release 1.1, and for the guard that
-  keeps a refill off a parked fill offset, which no bench run reaches
-  (runs R19 and R20).
+  partition and two at the top as in releases 1.1 and 1.2, and for the
+  guard that keeps a refill off a parked fill offset, which no bench run
+  reaches (runs R19 and R20).
 * The fill's effect on extraction with the fill floating. It was measured
-  only as a grounded net, the upper bound (run R18).
+  only as a grounded net, the upper bound (run R37).
 * Glitch power, since sign-off's activity comes from a run without cell
   delays.
 * A check of the partition's LEF abstract and of the netlists with supply
   pins beyond their read-back in the placer and the timer.
-* The read-back of the views, the supply pin check of the top's LEF
-  (section 4) and the strict antenna check, which run R32's record does
-  not give. They are steps of the release run.
 
-In run R32 sign-off noted the following as left out or estimated.
+In run R38 sign-off noted the following as left out or estimated.
 Equivalence and the RTL check compare the netlists with ``scan_en`` at 0
 and leave out the scan outputs. Power leaves out glitches, since the
 activity comes from a run without cell delays, and the top counts each
@@ -577,13 +598,13 @@ the SRAMs as black boxes, and the top takes the partition as one, checked
 in its own run. The top's sign-off timing reads the partition's Liberty
 views, and the project's flat timing covers the flat netlist. The
 extraction rules are nominal only, and the slow and fast corners scale
-their capacitance by 1.12 and 0.88. The router's checker skips some
-LEF58_ENCLOSURE rules, and nets on a non-default rule were held to the
-LEF's spacing. The crossing check is structural and does not search the
-shift mode. The seven bench runs took 60 s at the partition and 64 s at
+their capacitance by 1.12 and 0.88, as the flow's final timing and the
+block's views do. The router's checker skips some LEF58_ENCLOSURE rules,
+and nets on a non-default rule were held to the LEF's spacing. The crossing check is structural and does not search the
+shift mode. The eleven bench runs took 66 s at the partition and 86 s at
 the top, over the 40 s that the command advises.
 
 The generated list below gives what sign-off noted as left out or
-estimated in run R35.
+estimated in release 1.3's release run R39 (layout L20).
 
 .. include:: tables/int_not_run.rst

@@ -208,7 +208,7 @@ routes again.
 The fill allowance, ``margin(fill)``, is the largest loss of setup slack
 of either level with its fill added as a grounded net, the upper bound,
 timed at max RC (``make fill-extraction``). On layout L19 the top lost
-up to 0.331 ns and the partition up to 0.090 ns, so the allowance is
+up to 0.331 ns and the partition up to 0.085 ns, so the allowance is
 0.34 ns. Since
 every stage is held against the extracted slack less the allowance, the
 routed stages keep it in hand.
