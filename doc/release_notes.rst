@@ -2,7 +2,211 @@
 Bankside-CEU release notes
 ===========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 fixes four faults at the ports of release 1.2 and judges the
+flow's stage margins and the partition's corner views against the
+extraction scaled as sign-off scales it. Both levels are laid out again
+as layout L20 from the same floorplan, and no feature is added.
+
+The figures of this section come from run R38, the record run of layout
+L20 (``make signoff SIGNOFF_ARGS=--record`` at commit 99e1f92, 55 min 12
+s), which gave SIGNOFF PASS for ``ceu_part`` (30 checks) and ``ceu_top``
+(31 checks), with every project script passing and releases 1.0 and 1.1
+rebuilt equal.
+
+Release 1.3 is **signed off** by the release run R39, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of commit a389f70 with an empty
+build folder (54 min 58 s). It gave SIGNOFF PASS for ``ceu_part`` (31
+checks) and ``ceu_top`` (32 checks) under the release bars, every project
+script passed, and releases 1.0 and 1.1 rebuilt equal to their records.
+Its layout is L20 byte for byte (the routed DEFs have the digests of run
+R38's build). CI (``bash .ci/run`` on a clean clone of commit 09a0060 with
+an empty ``HOME``) passed in 20 min 40 s, run beside the release run, and
+the later commits change documents, run records, the generated tables and
+their default run only.
+
+1.1 Faults fixed
+----------------
+
+The faults are listed below with the bench run that fails on release 1.2
+and passes on release 1.3, in two and four states (run R36), and the
+commits that fixed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Fault of release 1.2
+     - Fix
+     - Run, commits
+   * - A register read racing a core reset was acknowledged during the
+       reset with ``reg_rdata`` 0, for ``ID``, ``TU_STATUS`` and the
+       partitions' registers
+     - the core's read data has no core reset, so an acknowledge already
+       in the ``reg_clk`` synchronizer carries the data read before the
+       reset (interface, section 7.1)
+     - ``reset_read``, f66d974
+   * - A pointer word whose new data flag had one bit wrong counted as
+       invalid, at the TU-12 or VT1.5 and at the path
+     - the flag is normal or enabled when three of its four bits match
+       (specification, section 2.1), in the top and in the reference model
+     - ``ndf_flag``, 3724cc1
+   * - A TU pointer adjustment at a V2 in LOF or in the AIS after it left
+       the channel one byte off for three multiframes (design review,
+       section 5, F4)
+     - after a path event a recentre is decided only at a V2 that agrees
+       with the active pointer or gives a new one, and the channel stays
+       held until then (specification, section 3.1, and interface,
+       section 6.5)
+     - ``lof_adjust``, 5da6706
+   * - A path pointer jump that moved the multiframe phase recentred some
+       tributaries at J2, Z6 or Z7 (F2)
+     - a jump or an exit of the path from LOP or AIS starts the phase
+       check of LOF, and no V2 decides a recentre until it ends; the
+       channels are held from the event as before (specification, section
+       2.2, and interface, section 6.5)
+     - ``jump_phase``, 5da6706
+
+The fixes change what the ports do in three more cases, which the
+interface states. A first V2 after a ``P_MODE`` write that carries an
+increment or a decrement no longer decides the recentre, so the channel
+is live again within three multiframes (1.5 ms) in place of two
+(section 7.2). The recentre after a path pointer jump or an exit from LOP
+or AIS comes two to three frames and up to one multiframe later than in
+release 1.2. After a LOF in which a tributary's source adjusted, its
+channel stays held until the third equal word of the new pointer.
+
+Two steps of the bench's existing runs rested on the behaviour that the
+fixes remove. The rate wait of the ``sdh`` run allows eight frames more
+for the phase check, and the kept-again step of ``recentre_e1`` repeats
+its H4 after the phase is confirmed (commit b470839, run R36). Their
+checks are unchanged.
+
+1.2 Flow
+--------
+
+The flow's final timing, the margin check and the partition's views read
+the routed extraction scaled by 1.12 at the slow corner and 0.88 at the
+fast one, as sign-off and the flat timing scale it, each corner in a
+session of its own (technology set-up, section 4.1). The margins of
+global and detailed routing and the fill allowance were derived again
+from that reference (run R37). The table below gives them in ns.
+
+============== ============ ============
+Margin         Release 1.2  Release 1.3
+============== ============ ============
+detail_place   0.60         0.60
+clock_tree     0.70         0.70
+global_route   0.21         0.49
+detail_route   0.16         0.50
+fill           0.11         0.34
+hold           0.10         0.10
+============== ============ ============
+
+On layout L20 every stage's estimate less its margin is no better than
+the extracted slack less the fill allowance, at both levels (run R38).
+The partition's least need is 0.376 ns against 0.70 at the tree, and the
+most 0.451 against 0.50 at detailed routing. The top's most is 0.391
+against 0.50 at detailed routing.
+
+The crossing entry of ``u_rst_ctrl.tbus_ready`` in the top's sign-off
+configuration gives its own reason, the Telecom Bus reset indication
+synchronized into ``core_clk`` (commit 39c58c9).
+
+1.3 Figures
+-----------
+
+The main figures of release 1.3 (run R38) are set against release 1.2's
+release run R35 below, at the slow corner unless stated.
+
+======================================= ================ ================
+Figure                                  Release 1.2      Release 1.3
+======================================= ================ ================
+top setup slack, worst mode and corner  +1.201 ns        +0.994 ns
+top hold slack, fast corner             +0.120 ns        +0.135 ns
+partition setup slack                   +1.092 ns        +1.110 ns
+partition hold slack, fast corner       +0.113 ns        +0.129 ns
+flat setup, slow corner                 +1.024 ns        +0.889 ns
+flat hold, fast corner                  +0.026 ns        +0.110 ns
+flat setup and hold, typical corner     +2.333, +0.103   +2.256, +0.223
+clock insertion, latest                 3.693 ns         3.704 ns
+clock skew over all registers           0.264 ns         0.252 ns
+top cells at synthesis                  6,602            6,664
+partition cells placed                  16,196           16,206
+top cells placed                        10,232           10,510
+partition cell area (um2)               347,940          348,006
+top cell area (um2)                     191,343          192,718
+static drop, partition, worst rail      0.027%           0.028%
+static drop, top, worst rail            0.179%           0.179%
+power at the workload, partition        19.64 mW         19.64 mW
+power at the workload, top              84.15 mW         84.30 mW
+sustained DS1 throughput                129,602 kbit/s   129,607 kbit/s
+======================================= ================ ================
+
+The outlines, the partition's synthesis (11,437 cells) and the mutant
+and coverage figures are those of release 1.2. The top's worst setup path
+now runs from ``u_reg_if.sonet`` to ``u_tu_ptr.deal_data[6]``, through
+the pointer logic of the fixes, and the top has 12 registers more. The
+top placed 278 cells more, 62 of them from synthesis. Laid out on release
+1.2's RTL with the same margins it placed 10,250 (run R37), so most of the
+rest came with the repair of the new pointer logic.
+
+1.4 Runs
+--------
+
+The runs of release 1.3 are listed below, with their records in
+``runs/``.
+
+====== =============================================================================
+Run    Content
+====== =============================================================================
+R36    the four fault runs on release 1.2 and on release 1.3, in two and four
+       states, and the two existing steps adapted
+R37    the stage margins derived again on the scaled extraction
+R38    the record run of layout L20
+R39    the release run: SIGNOFF PASS at both levels, every step passed
+====== =============================================================================
+
+1.5 Views
+---------
+
+The partition's slow and fast views are timed on the scaled extraction,
+and every view of both levels changes with layout L20. The outlines and
+the partition's pins are those of release 1.2. The top's pins keep their
+edges, layers and groups, but the Telecom Bus and register port pins
+stand at other places within their groups (``tbus_fp`` at y = 36.12 um in
+place of 36.96, ``reg_*`` from x = 2117.76 to 2247.36 um in place of
+2133.12 to 2262.72), and ``scan_in[8]``, ``scan_out[8]`` and
+``scan_out[9]`` take each other's places between x = 2616.00 and
+2617.92 um, so the chip must take release 1.3's LEF (integration notes,
+section 3).
+
+1.6 Open items
+--------------
+
+* The bench's eleven runs take 62 s together in sign-off, and up to 96 s
+  beside another sign-off run, over the command's advice of 40 s (run
+  R36). Sign-off's gate-level runs of the partition took 1,230 s in run
+  R38.
+* No run covers the bar on H4 before the first container start of the
+  new pointer after a path event: a case built for it passed on release
+  1.2 too, since the agreement rule also covers it.
+* The recentre after a ``P_MODE`` write comes a multiframe later when the
+  tributary's first V2 carries an adjustment (interface, section 7.2),
+  and no bench step measures that bound.
+* Fault G2 of the design review, section 5, stays open as stated in the
+  interface.
+* The open items of release 1.2 (section 2.7) stand where release 1.3
+  does not change them: the power aim of 30%, the ungated registers of
+  ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
+  release 1.1 without an answer, the same five and two surviving mutants,
+  the branch of ``ceu_just`` line 141 not covered, the duty of the top's
+  gates, scan capture patterns, glitch power and the fill extracted only
+  as a grounded net.
+
+2 Release 1.2
 =============
 
 Release 1.2 lays out release 1.1's function again, as a new base, with
@@ -37,7 +241,7 @@ which failed on the spare gates' open outputs (fixed in 75901d9). CI
 17 min 20 s at commit e0e8d41, and the later commits change documents,
 run records and the generated tables' default run only.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below with their reason and the commits and runs
@@ -102,9 +306,9 @@ The findings K1 to K9 are those of the design review, section 6. The
 RTL changes are commit 61e05fd and a comment (e0771d1). Each register that
 a new load enable holds keeps a value that release 1.1 overwrote with one
 that nothing read, so the ports behave as in release 1.1. Run R33 sets
-out to prove that against release 1.1's RTL (section 1.6).
+out to prove that against release 1.1's RTL (section 2.6).
 
-1.2 Power
+2.2 Power
 ---------
 
 Sign-off finds power at the workload from the bench's ``workload`` run at
@@ -131,7 +335,7 @@ top total                               112.662      84.148       -25.3%
 Leakage is within every group, and comes to 0.005 mW in the partition in
 both releases. The goals are 20.37 mW for the partition and 90.12 mW for
 the top, 20% below release 1.1, and both hold, with 0.73 and 5.97 mW to
-spare. The aim of 30% (17.83 and 78.86 mW) is not reached (section 1.7).
+spare. The aim of 30% (17.83 and 78.86 mW) is not reached (section 2.7).
 
 ``make power-breakdown`` splits each level's power by kind of cell from
 sign-off's per-instance table. The partition's classes are given below,
@@ -174,7 +378,7 @@ Every register of the top was free in release 1.1, and 1,092 of its
 1,708 are now behind a gate. The 592 of ``u_dealer`` are the stages that
 commit 61e05fd loads only when they are read.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 1.2 are set against releases 1.1 and 1.0
@@ -222,11 +426,11 @@ SRAM's read stage to the next stage in ``u_tu_ptr`` (``s5_entry`` to
 the register port's ``cfg_address`` to ``scan_out[8]``, is the least hold
 margin of the three releases (+0.046 and +0.047 ns before). The top's
 drop is that of the drop check alone, fed at its supply pins at both ends
-of every strap (section 1.1), as release 1.1's was fed at the strap ends.
+of every strap (section 2.1), as release 1.1's was fed at the strap ends.
 Release 1.0's drop was fed at pin shapes that the chip cannot reach (run
 R23).
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of release 1.2 are listed below, with their records in
@@ -250,7 +454,7 @@ R34    the first release run, which failed only in the views' read-back
 R35    the release run: SIGNOFF PASS at both levels, every step passed
 ====== =============================================================================
 
-1.5 Views
+2.5 Views
 ---------
 
 Every view of both levels changes, since both are laid out again. ``make
@@ -277,7 +481,7 @@ SDC, func and shift                         written again, from the constraints 
 The views of releases 1.0 and 1.1 are rebuilt from their own commits by
 ``make release-compare`` (run R28).
 
-1.6 Proofs against release 1.1
+2.6 Proofs against release 1.1
 ------------------------------
 
 ``make release-rtl-equiv`` proves release 1.2's RTL against release 1.1's,
@@ -296,7 +500,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
 ``scan_en`` at 0, and a copy with one gate held open is told apart
 (``make top-equiv-fails``, commit 7518782).
 
-1.7 Open items
+2.7 Open items
 --------------
 
 * In the record run R32 the top failed its static drop check only, since
@@ -324,7 +528,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
   unchecked: scan capture, the timing at capture of ``scan_en`` to the
   gates' test enables, and glitch power.
 * The partition's proof against release 1.1 ends without an answer (run
-  R33, section 1.6), and R33's record is not yet in ``runs/``.
+  R33, section 2.6), and R33's record is not yet in ``runs/``.
 * The partition's mutants that survive are the same five as in release
   1.1 (``ceu_dpll`` line 105, ``ceu_just`` line 48 and ``ceu_leak`` line
   132 of all mutants, ``ceu_part_regs`` line 243 and ``ceu_wheel`` line 43
@@ -355,7 +559,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
   fill's effect extracted only as a grounded net, and no scan capture
   patterns.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 fixes three faults of the recentre rule that release 1.0 left
@@ -375,7 +579,7 @@ configuration and bench) passed on a clean clone with an empty ``HOME`` in
 sources, and ``make release-compare`` rebuilds release 1.1 from 03f5bf7
 equal to run R27 by content (run R28).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The table lists each change of behaviour, its reason and the bench step
@@ -414,7 +618,7 @@ east edges, where the chip meets them, and the top dropped 5.5% fed there
 (run R23). Release 1.1 carries them out to the edges and drops 0.31% fed at
 both ends of every strap (runs R26 and R27).
 
-2.2 The ECO
+3.2 The ECO
 -----------
 
 The ECO added 245 cells in the netlist update (18 of them registers), 5
@@ -446,7 +650,7 @@ R27, which agree with run R26. The partition's figures are unchanged. The
 rate probe of the steady state gave the same reports on release 1.1's RTL
 as on release 1.0's.
 
-2.3 Views
+3.3 Views
 ---------
 
 At commit 03f5bf7, ``make views`` built release 1.0's views into
@@ -459,7 +663,7 @@ Liberty at the three corners and its SPEF at the three extraction corners
 changed, and its SDC files in the reference pin of the ``reg_clk`` scan
 ports' delays. All were read back against run R27's sign-off.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 * F2, F4 and G2 stay open with their limits stated in the interface. A
@@ -488,17 +692,17 @@ ports' delays. All were read back against run R27's sign-off.
   The chip must meet every lane at the edges (integration notes, section
   4), and pins along the lanes need a new layout.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the block at commit 460a35c (layout L16), handed to chip
 integration with the views that ``make views`` builds (integration notes,
-section 2). It is signed off by run R22: ``make signoff`` with the sign-off
+section 3). It is signed off by run R22: ``make signoff`` with the sign-off
 command's release bars, on the clean clone of 460a35c in which run R21 had
 written the record, at commit 65b4c30, which adds that record, gave
 SIGNOFF PASS at both levels, and every project script passed.
 
-4 Figures of release 1.0
+5 Figures of release 1.0
 ========================
 
 The table gives the main figures of both levels from runs R21 and R22,
@@ -526,12 +730,12 @@ sustained DS1 throughput               .                     129,606 kbit/s
 
 The partition's figures are those of each of the four copies.
 
-5 Changes since the RTL freeze
+6 Changes since the RTL freeze
 ==============================
 
 The RTL was frozen at commit 918c604. Each later change came from a
 failing test, a review or a report, and its run record names it. Release
-1.1's changes are listed in section 2.1.
+1.1's changes are listed in section 3.1.
 
 ================== ============================================================== =====
 Commit             Change and reason                                              Run
@@ -557,7 +761,7 @@ e0771d1            a comment in ``ceu_part_regs`` only (design review, section  
                    6, K8)
 ================== ============================================================== =====
 
-6 Physical changes since the first sign-off
+7 Physical changes since the first sign-off
 ===========================================
 
 * The partition is sized for 53% from the measured growth, 1029.60 by
@@ -568,7 +772,7 @@ e0771d1            a comment in ``ceu_part_regs`` only (design review, section  
   on the global routes removed, and a fill allowance in the stage margins
   (runs R17 and R18).
 
-7 Open items of release 1.0
+8 Open items of release 1.0
 ===========================
 
 * The bench's three runs took 27.5 s together in the partition's sign-off

@@ -63,6 +63,8 @@ R37    2026-12-21 part     GDS, margins    +1.039    0        +0.128  .         
 R37    2026-12-21 top      GDS, margins    +0.445    0        +0.132  .          0     10,250    scaled extraction, 1.2 RTL
 R38    2026-12-21 part     sign-off        +1.110    0        +0.129  0          0     16,206    348,006 (cells), L20
 R38    2026-12-21 top      sign-off        +0.994    0        +0.135  0          0     10,510    192,718 (cells), L20
+R39    2026-12-21 part     release         +1.110    0        +0.129  0          0     16,206    348,006 (cells), L20
+R39    2026-12-21 top      release         +0.994    0        +0.135  0          0     10,510    192,718 (cells), L20
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -141,3 +143,5 @@ Records:
   margins derived again
 * ``r38_record_l20.rst``: layout L20 of release 1.3 and its record
   sign-off of both levels
+* ``r39_release_1_3.rst``: the release run of release 1.3 on a clean
+  clone
