@@ -148,7 +148,7 @@ TU-12 and VT1.5 pointers use the format of the path pointer, with V1 in
 place of H1 and V2 in place of H2, and values from 0 to 139 (E1) or 103
 (DS1). A tributary pointer is interpreted once per multiframe, when V2
 arrives, and only while the frame is aligned, its path pointer is in NORM
-and its path's phase is confirmed (section 2.2). Otherwise its state,
+and its path's phase is confirmed after LOF (section 2.2). Otherwise its state,
 pointer and counts are held, V1 is still saved, and a pending adjustment is
 still applied at V3 or offset ``B``. Path and tributary pointers follow the
 same rules, evaluated on the pointer word ``w`` against the active pointer
