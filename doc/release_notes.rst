@@ -22,10 +22,11 @@ build folder (54 min 58 s). It gave SIGNOFF PASS for ``ceu_part`` (31
 checks) and ``ceu_top`` (32 checks) under the release bars, every project
 script passed, and releases 1.0 and 1.1 rebuilt equal to their records.
 Its layout is L20 byte for byte (the routed DEFs have the digests of run
-R38's build). CI (``bash .ci/run`` on a clean clone of commit 09a0060 with
-an empty ``HOME``) passed in 20 min 40 s, run beside the release run, and
-the later commits change documents, run records, the generated tables and
-their default run only.
+R38's build). CI (``bash .ci/run`` on a clean clone with an empty
+``HOME``) passed in 20 min 40 s at commit 09a0060, run beside the release
+run, and in 12 min 6 s at commit 8a729c8. The commits after a389f70
+change documents, run records, the generated tables and their default run
+only.
 
 1.1 Faults fixed
 ----------------
