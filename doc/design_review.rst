@@ -226,10 +226,9 @@ leaving LOP or AIS, an H4 repeated or errored before the confirmation, a
 decrement at pointer ``B`` at a deciding V2, a ``P_MODE`` write of the
 other mode and the LOF cases above with the added frame, and it found the
 three faults G1 to G3, whose figures come from the reading's model and not
-from a bench run. G1 and G3 arise only from the change made for F2, which
-is withdrawn, so a path pointer jump and an exit of the path from LOP or AIS
-behave as in release 1.0 again and F2 stays open as a limit of both
-releases.
+from a bench run. G1 and G3 arise from the change first made for F2.
+Release 1.3 fixes F2 with a phase check that holds the channels without
+AIS and takes no H4 of the old container, which fixes G1 and G3 as well.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +292,8 @@ releases.
    * - G1
      - serious
      - A path pointer jump in ordinary traffic. SDH, E1 tributary 0 at TU-12 pointer 60 and locked, and the AU-4 pointer moves from 0 to 300 by NDF about 300 us before the tributary's next V2. From the jump the tributary is in AIS (interface, section 6.5), but its channel is held only at that V2 (section 6.4), so its loop runs on the AIS bytes in between. The jump moves the counted place back by about 15 bytes within the container, and the roles of the jump frame carry 232 bits in place of 256. The loop pulls the rate about 32,000 ppm below nominal over the 298 us to the V2, and the hold there freezes an integrator of about -14,000 ppm. The interface, sections 4 and 6.5, promises ones at the nominal rate in AIS. After the recentre, 1,013 us after the jump, the second multiframe runs 6,600 ppm above the rate of the four multiframes before the hold, against the bound of 3,000 ppm (section 6.3). AU-4 0 to 522 with tributary 40 at pointer 10 gives 4,900 ppm. Release 1.0 holds the channel at the jump, sends ones at the nominal rate, recentres 513 us after it and stays within 977 ppm, one bit in a multiframe.
-     - Gone with the withdrawal of the change made for F2. A path pointer jump holds the channel at once as in release 1.0, its tributaries are not put in AIS, and no confirmation of the phase follows it (interface, sections 6.4 and 6.5).
-     - open, no step; the change that caused it was withdrawn
+     - Fixed in release 1.3. A path pointer jump and an exit of the path from LOP or AIS bring no AIS. The path's channels are held from the event, while the phase check runs and until the recentre, so the loop never runs on AIS bytes after a jump. A held channel sends all ones at the nominal rate and starts again from the integrator that it had before the hold, as in release 1.0 (interface, sections 6.4 and 6.5, and specification, section 2.2).
+     - Rate step of ``sdh`` (AU-4 NDFs to 0 and to 782, 47 recentres after path events, worst -1,646 ppm against 3,000 ppm), run R36. No step repeats the row's case of a jump about 300 us before the tributary's V2.
    * - G2
      - minor
      - One errored H4 in the middle of the count. LOF from one missing frame pulse at AU-4 pointer 0, so that the H4 bytes taken after the frame is found are those of containers C0, C1 and C2, and the one of C1 has a bit error. The pair C0 and C1 disagrees, and so does the pair C1 and C2, since the H4 of C2 follows the true phase. The phase is confirmed at the start of C4, four frames and three rows after the frame is found, two frames later than without the error. The interface, section 6.5, states that each H4 that is wrong delays the end of the AIS by a frame. That holds for a repeated H4 and for an error in the first H4 taken, which each break one pair.
@@ -303,8 +302,8 @@ releases.
    * - G3
      - minor
      - A byte of the old container taken as H4 after a path pointer jump. SDH, the AU-4 pointer moves from 0 to 500 by NDF and the source's phase moves as in F2, with the source carrying the old container up to the new J1. The new pointer gives the bytes at ``L`` = 0 to 1499 of that frame the places ``v`` = 849 to 2348, so the byte at ``L`` = 456, a byte of tributary 20, is taken as the H4 that sets the phase of the first container after the jump. When its bits 1:0 are 0 and one bit error in the next H4 makes it read 1 where the source sends 3, the two agree, and the source's V4 container is confirmed as phase 1. Its V4 is read as the first V2 after the end of the AIS and the recentre is sent at N2, as in F3. The specification, section 2.2, states that a single H4 with a wrong phase cannot confirm it. The case holds for every jump to an AU-4 or STS-1 pointer from 348 up, with one chance in four set by the data byte.
-     - Gone with the withdrawal of the change made for F2. The phase is checked only after LOF, and the counted phase runs on across a path pointer jump as in release 1.0 (F2). A jump within the few frames after LOF in which the check runs can still bring it a byte of the old container, so that one errored H4 confirms a wrong phase. That needs LOF, a jump and an error together, and release 1.0 fails there on one errored H4 alone (F3).
-     - open, no step
+     - Fixed in release 1.3. After a path pointer jump or an exit of the path from LOP or AIS, no H4 is taken before the first container start of the new pointer, and an H4 taken before the event is dropped. No byte of the old container can then set the phase, and the phase is confirmed only where two consecutive H4 bytes of the new pointer's containers agree (specification, section 2.2, and interface, section 6.5).
+     - open, no step takes a byte of the old container as H4 after a jump
 
 6 Clock gating plan of release 1.2
 ==================================
