@@ -89,7 +89,8 @@ $(1)-synth: tech $(8)
 
 $(1)-floorplan: $(1)-synth
 	@FLOW_DIR=$(3) $(STAGE) $(3)/1_floorplan.odb $(3)/synth/synth.v $(FLOW_COMMON) \
-	  flow/$(2)/plan.tcl flow/$(2)/floorplan.tcl constraints/$(4).sdc $(8) -- \
+	  flow/$(2)/plan.tcl flow/$(2)/floorplan.tcl $(if $(filter top,$(2)),flow/top/pin_places.tcl) \
+	  constraints/$(4).sdc $(8) -- \
 	  $(call route,$(2),flow/$(2)/floorplan.tcl)
 
 $(1)-scan-swap: $(1)-floorplan

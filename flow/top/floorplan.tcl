@@ -148,11 +148,8 @@ foreach name $plan_partitions {
 }
 
 # Telecom Bus on the west edge beside the strip, register port and test
-# on the south edge.
-set_io_pin_constraint -region left:[expr {2 * $row_height}]-[expr {$plan_strip_height - 20}] \
-    -pin_names [get_ports tbus_*]
-set_io_pin_constraint -region bottom:[join $plan_register_pins -] -pin_names [get_ports reg_*]
-set_io_pin_constraint -region bottom:[join $plan_test_pins -] -pin_names [get_ports {scan_* test_mode}]
-place_pins -hor_layers $layer_ew -ver_layers $layer_ns -min_distance 2 -min_distance_in_tracks
+# on the south edge, each pin where the released layout has it, so that
+# a new layout of the top keeps the chip's pin places.
+source flow/top/pin_places.tcl
 
 save_stage 1_floorplan

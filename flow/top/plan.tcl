@@ -42,8 +42,6 @@ set plan_pin_sides {
     test_mode     south
 }
 set plan_clock_pin_x        20.16   ;# southwest corner
-set plan_register_pins      {1200 2400}
-set plan_test_pins          {2600 3000}
 
 # ----------------------------------------------------------------
 # Scan
