@@ -273,7 +273,7 @@ releases.
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
-     - Not fixed in release 1.1. Fixed in release 1.3 as proposed, without a new entry bit. A stale entry decides the recentre only at a V2 whose word agrees with its active pointer or that gives a new pointer, and only a deciding V2 writes the generation into the entry, so the entry stays stale and its channel held until then (specification, section 3.1, and interface, section 6.5).
+     - Not fixed in release 1.1. Fixed in release 1.3 as proposed, without a new entry bit. A stale entry decides the recentre only at a V2 whose word agrees with its active pointer (the active value, or exactly its increment or decrement word) or that gives a new pointer. A stale V2 that decides nothing writes the sum less one into the entry, so the entry stays stale and its channel held until then (specification, section 3.1, and interface, sections 6.3 and 6.5).
      - ``lof_adjust`` run (SDH, every TU-12 adjusts at a V2 in LOF or in the AIS after it), release 1.3 record
    * - F5
      - minor
@@ -283,12 +283,12 @@ releases.
    * - F6
      - minor
      - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
-     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last deciding V2 saw, has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
+     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last V2 saw (less one after a path event where that V2 decided nothing), has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
      - open, no step writes eight times within 0.5 ms
    * - F7
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
-     - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3. From release 1.3 a first V2 that carries an increment or a decrement decides no recentre after a path event, and the interface, section 7.2, gives three multiframes (1.5 ms) for that case.
+     - Fixed in the text of release 1.1. The interface, section 7.2, gives the bound as the V5 after the tributary's first V2 after the acknowledge, within 1 ms, and names the increment at the last pointer, whose V5 comes after the second V2, up to 5 us later than 1 ms. The top is not changed, since the delay follows from the recentre rule of the interface, section 6.3. A first V2 that carries an increment or a decrement with a bit error decides no recentre, and the interface, section 7.2, gives three multiframes (1.5 ms) for that case.
      - C3 step of ``recentre_mode`` with the acknowledge just after the V2 bytes and a tributary at pointer 139, run R25
    * - G1
      - serious

@@ -295,10 +295,14 @@ confirmed after LOF or after a jump or an exit from LOP or AIS (section
 6.5). A write to ``P_MODE`` of a partition through the register port
 (section 7.2) counts as a path event for the tributaries of that partition
 alone. After a path event the recentre is decided at the tributary's first
-V2 whose word agrees with the active pointer (NORM, normal flag and the
-active value) or decides one itself, and never while the path waits for
-its phase. A V2 that carries an increment, a decrement or another value
-decides nothing, and its adjustment is applied but not passed on. The
+V2 whose word agrees with the active pointer or decides one itself, and
+never while the path waits for its phase. A word agrees when the pointer is
+in NORM, the flag is normal and the value is the active pointer, or the
+active pointer with exactly its five I bits or its five D bits inverted.
+An increment or a decrement of that exact form is then taken with the
+recentre, as below. A V2 with any other word, such as an increment or a
+decrement with a bit error, another value or an invalid word, decides
+nothing, and its adjustment is applied but not passed on. The
 channel is held from the path event (section 6.4), and the recentre is
 pending until it is sent at the tributary's next V5 byte, which is
 container byte ``k = 0`` of the active pointer, so that the fill is
@@ -310,16 +314,18 @@ A V2 normally comes after the V5 of a recentre decided at the V2 before it.
 It can come first when H4 corrects the multiframe phase, as when an
 errored H4 repeats the phase of the container before. A V2 that finds a recentre
 pending treats it as below, in table order, so that every recentre decided
-is sent at a V5 unless the tributary enters AIS or a later path event or
-pointer jump decides a new one.
+is sent at a V5 unless the tributary enters AIS, a later path event comes
+or a pointer jump decides a new one.
 
 =============================================== ==================================================
 Tributary at the V2                             Pending recentre
 =============================================== ==================================================
 In AIS after the V2 (its pointer in LOP or      Cancelled. The end of the AIS decides a recentre
 AIS, its path in LOP or AIS, or LOF)            of its own, as above.
-First V2 after a path event, or the pointer     Replaced by the recentre decided at this V2.
-word decides a recentre
+V2 after a path event that decides a            Replaced by the recentre decided at this V2.
+recentre, or the pointer word decides one
+V2 after a path event that decides nothing      Dropped. The channel stays held until a V2 decides
+(the path waits, or the word does not agree)    a recentre.
 Any other case                                  Kept, and decided again at this V2.
 =============================================== ==================================================
 
@@ -328,7 +334,8 @@ holds the channel again (section 6.4), and the recentre is sent at the next
 V5 of the active pointer, with the ``D`` of that V5.
 
 A V2 that decides a recentre, or decides one again, can also carry a
-pointer increment or decrement. The adjustment is then applied where it
+pointer increment or decrement, as the first V2 after a path event or a
+``P_MODE`` write can. The adjustment is then applied where it
 falls, as at any other V2: an increment makes the byte at offset ``B`` a
 stuff byte, and a decrement makes V3 carry offset ``B - 1`` (specification,
 section 2.3). Nothing is dealt for it at the V2. What follows depends on
@@ -437,7 +444,7 @@ No V2 is interpreted in LOF or in the AIS that follows it, so a pointer
 increment, decrement or NDF that the source sends at a V2 in that span is
 not seen, and the active pointer can then lag the source's. The recentre
 after the AIS is therefore decided only at a V2 whose word agrees with the
-active pointer, or at one whose word gives a new pointer by itself (NDF,
+active pointer (section 6.3), or at one whose word gives a new pointer by itself (NDF,
 the third equal new value, or NORM again from LOP or AIS). Until then the
 channel stays held and sends all ones, so no byte is delivered under a
 pointer that the source does not use. After an adjustment in the span the
@@ -546,10 +553,15 @@ follows with the ``D`` of that V5 (section 6.3). Each channel of the
 partition is therefore silent from the write and live again, with
 ``P_RECENTRE`` set, at the V5 after that V2, provided its tributary is not
 in AIS. When the tributary's first V2 after the acknowledge carries the
-active pointer, that is within two multiframes (1 ms) of the acknowledge.
-A first V2 that carries an increment or a decrement decides nothing, and
-the V2 after it decides the recentre, so the channel is live again within
-three multiframes (1.5 ms). A first V2 with a new value and a normal flag
+active pointer, or exactly its increment or decrement, that is within two
+multiframes (1 ms) of the acknowledge. An increment at the last pointer
+(139 or 103) moves the V5 after the next V2, which decides the recentre
+again, up to 5 us after 1 ms. An increment or a decrement with a bit error
+decides nothing, because the entry has no bit to tell a ``P_MODE`` write
+from a path event, after which such a word can come from a source whose
+pointer moved. The adjustment is applied and the V2 after it decides the
+recentre, so the channel is live again within three multiframes (1.5 ms).
+A first V2 with a new value and a normal flag
 leaves the recentre to the third equal word of that value. The pass leaves the channel's
 store at zero and the tributary's bytes are held until the recentre, so
 the first 256 + ``D`` bits that the channel sends after it are zeros
@@ -560,9 +572,13 @@ or path event (design review, section 4, case C3).
 
 Writes to ``P_MODE`` of one partition must be at least 0.5 ms apart. The
 top counts them modulo 8 together with the path events (specification,
-section 3.1), and a tributary compares that count only at its V2. Eight
-steps between two V2 bytes of a tributary leave the count as it was, so no
-V2 decides the recentre and the channel stays silent as in release 1.0.
+section 3.1), and a tributary compares that count only at its V2. A V2
+that decides a recentre or finds the entry current leaves the entry at the
+count, and a V2 after a path event that decides nothing leaves it one step
+behind. Eight steps after the first kind, or seven after the second, with
+no V2 of the tributary between them, bring the count back to the entry's,
+so no V2 decides the recentre and the channel stays silent as in release
+1.0.
 
 A write of the other mode also runs the pass, but the top recentres none
 of the partition's tributaries, so its channels stay silent with

@@ -262,22 +262,29 @@ as in AIS until the confirmation after LOF and as waiting until the
 confirmation after a move. Each partition has a 3-bit count of its own,
 which ``tu_ptr`` steps when ``reg_if`` receives the partition's acknowledge
 of a ``P_MODE`` write through the register port. Each byte carries the sum
-of its path's count and its partition's count, modulo 8, and each entry
-keeps the sum of the last V2 that decided a recentre. A byte whose sum
+of its path's count and its partition's count, modulo 8. A byte whose sum
 differs from its entry's is stale: it is dealt as ``HOLD`` unless the
 tributary is in AIS. A stale V2 decides a recentre only when its word
-agrees with the entry (state NORM, normal flag and the active value) or
-decides one itself (NDF, the third equal new value, or an exit from LOP or
-AIS), and no V2 of a waiting path decides one. Every other stale V2 is
-interpreted as usual, with an adjustment applied at V3 or offset ``B`` but
-not dealt, and leaves the entry stale with its channel held. The active
-pointer can lag the source's after a path event, because no V2 is
-interpreted in LOF or in the AIS after it and a V2 read while the path
-waits can be another V byte, so this rule sends every recentre on a
-pointer that the source uses. The sum wraps at eight, so eight steps
-between two V2 bytes of a tributary leave it current, a limit that release
-1.0 has for path events alone. Release 1.0 has neither the partition count
-nor the step at the confirmed phase.
+agrees with the entry or decides one itself (NDF, the third equal new
+value, or an exit from LOP or AIS), and no V2 of a waiting path decides
+one. A word agrees in state NORM with a normal flag and a value that is
+the active pointer, or the active pointer with exactly its five I bits or
+its five D bits inverted. Every other stale V2 is interpreted as usual,
+with an adjustment applied at V3 or offset ``B`` but not dealt, and its
+channel stays held. The active pointer can lag the source's after a path
+event, because no V2 is interpreted in LOF or in the AIS after it and a
+V2 read while the path waits can be another V byte. A source whose pointer
+moved sends neither exact form of the old pointer, since either word with
+a value below 256 differs from every word of another such value, so this
+rule sends every recentre on a pointer that the source uses.
+
+A V2 that decides a recentre or finds the entry current writes the byte's
+sum into the entry. A stale V2 that decides nothing writes the sum less
+one, so that the entry stays stale and counts from that V2. The sum wraps
+at eight, so eight steps after a V2 of the first kind, or seven after one
+of the second, with no V2 of the tributary between them, leave the entry
+current again. Release 1.0 has the limit of eight for path events alone,
+and neither the partition count nor the step at the confirmed phase.
 
 The justification field of the entry has a fourth value, recentre pending, which a V2 that decides a recentre
 sets and which the recentre at container byte 0 clears. A V2 that finds it
