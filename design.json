@@ -92,7 +92,8 @@
       "+test=reset_read",
       "+test=ndf_flag",
       "+test=lof_adjust",
-      "+test=jump_phase"
+      "+test=jump_phase",
+      "+test=first_v2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -71,7 +71,8 @@
       "+test=reset_read",
       "+test=ndf_flag",
       "+test=lof_adjust",
-      "+test=jump_phase"
+      "+test=jump_phase",
+      "+test=first_v2"
     ],
     "instance": "dut.u_part0"
   },

@@ -48,7 +48,7 @@ BENCH_DEPS    = $(BENCH_FILES) tb/ceu_tb_sequences.svh tb/ceu_tb_recentre_steps.
 BENCH_FLAGS   = --binary --timing --assert -DFUNCTIONAL -DCEU_TB_GUARD -Wno-fatal -Wno-lint -Wno-style \
                 -Itb --top ceu_tb -j $(BENCH_THREADS)
 BENCH_RUNS    = workload sdh ports recentre_e1 recentre_ds1 recentre_mode recentre_lof \
-                reset_read ndf_flag lof_adjust jump_phase
+                reset_read ndf_flag lof_adjust jump_phase first_v2
 BENCH_JOBS   ?= 1
 PERIOD_NS     = 8.695
 BENCH_BIN     = $(BENCH_BUILD)/verilator/Vceu_tb
