@@ -14,12 +14,13 @@ hard block with three asynchronous clocks, three resets, a register port,
 given in the Bankside-CEU interface and register map, and its formats and
 physical plan in the Bankside-CEU specification.
 
-Release 1.3 is laid out as layout L20 in an outline of 4127.04 by
-1330.56 um (3.10:1), that of release 1.2. The four partitions, each 999.36
+Release 1.4 is laid out as layout L21 in an outline of 4127.04 by
+1330.56 um (3.10:1), that of releases 1.2 and 1.3. The four partitions, each 999.36
 by 1099.98 um, stand in a row along the north edge, and the top's logic and
 its pointer SRAM lie in a strip along the south edge (specification,
-sections 6.1 and 6.3). The table below gives the places on layout L20 (run
-R38, the record run of that layout).
+sections 6.1 and 6.3). Layout L21 holds the partition of layout L20 and
+the top laid out again. The table below gives the places on layout L21
+(run R40, the record run of that layout).
 
 ====================================== ===============================================
 Item                                   Place
@@ -29,14 +30,14 @@ outline                                4127.04 x 1330.56 um, 5.4913 mm2
                                        y = 200.34 um, N
 plain channels between the partitions  29.76 um
 ``u_tu_ptr.u_ptr_ram.u_macro``         (600.00, 3.78) um, FS
-cells placed at the top                10,510
+cells placed at the top                10,336
 cells placed in each partition         16,206
 ====================================== ===============================================
 
 The tables that ``make doc-tables`` generates from a run's reports, here
-and in every later section, give release 1.3's release run R39 (layout
-L20), and each says so in its own text. The rest of this note gives
-release 1.3 from the record run R38 of the same layout.
+and in every later section, give run R40 (layout L21), and each says so
+in its own text. The rest of this note gives release 1.4 from the same
+run.
 
 .. include:: tables/int_outline.rst
 
@@ -68,21 +69,21 @@ extraction scaled by 1.12 and 0.88, as sign-off scales it, and the typical
 view on the nominal extraction. Each corner is timed in a session of its
 own (technology set-up, section 4.1).
 
-Every view changes in release 1.3, since both levels are laid out again
-(release notes, section 1.5). The partition's signal pins are those of
-release 1.2. The top's signal pins keep their edges, layers and groups,
-but the Telecom Bus and register port pins and three scan pins stand at
-other places within their groups (section 3.1). Release 1.1's views are
+In release 1.4 the partition's views are byte for byte those of release
+1.3, and the top's views change with layout L21 (release notes, section
+1.5). The top's LEF keeps release 1.3's outline, obstructions and the
+place and shape of every pin, and only the pins' antenna figures differ
+(section 3.1). Release 1.1's views are
 built by ``make release-compare`` from commit 03f5bf7 in
 ``build/releases/1.1/build/views_eco/``, equal by content to those of its
-release run R27 (runs R28 and R38).
+release run R27 (runs R28 and R40).
 
 The read-back script times the block from its views alone, in each mode
 and at each corner, and compares the worst setup and hold slack with those
 of sign-off. It fails where the two differ by more than 1% of the clock's
 period, which is 0.087 ns for ``core_clk`` at 115 MHz and 0.40 ns for
-every clock in shift. In run R38 every view was read back, and no slack
-differed from sign-off's by more than 0.0022 ns.
+every clock in shift. In run R40 every view was read back, and no slack
+differed from sign-off's by more than 0.0018 ns.
 
 3 Outline, pins and routing
 ===========================
@@ -90,25 +91,25 @@ differed from sign-off's by more than 0.0022 ns.
 3.1 Pins
 --------
 
-The pins were placed by the floorplan (``flow/top/plan.tcl`` and
-``flow/top/floorplan.tcl``), which takes the pin sides from the plan. The
+The pins are placed by the floorplan (``flow/top/plan.tcl`` and
+``flow/top/floorplan.tcl``), which takes the pin sides from the plan and
+the places of the Telecom Bus, register and test pins from layout L20
+(``flow/top/pin_places.tcl``). The
 Telecom Bus enters on the west edge beside the south strip. ``core_clk``
 and ``core_rst_n`` stand at the southwest corner, the register port and
 the test ports on the south edge, and each tributary output on the north
 edge straight above the partition pin that drives it. The generated table
-below gives every signal pin of release 1.3's release run R39 (layout
-L20).
+below gives every signal pin of run R40 (layout L21).
 
 .. include:: tables/int_pins.rst
 
-The pins of layout L20 are given below by group (run R38). The pins of
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode`` and the
-tributary outputs stand where they stood on layout L19, and so do the
-scan pins but ``scan_in[8]``, ``scan_out[8]`` and ``scan_out[9]``, which
-take each other's places between x = 2616.00 and 2617.92 um. The Telecom
-Bus and register port pins lie at other places within their groups than
-on L19 (``tbus_fp`` at y = 36.12 in place of 36.96 um, for example), so
-the chip's routes to them must follow the LEF of release 1.3.
+The pins of layout L21 are given below by group (run R40). Every pin
+stands where it stood on layout L20, so a chip routed to release 1.3's
+LEF meets release 1.4's. Layout L20 moved the Telecom Bus and register
+port pins and ``scan_in[8]``, ``scan_out[8]`` and ``scan_out[9]`` within
+their groups against layout L19 (``tbus_fp`` at y = 36.12 in place of
+36.96 um, for example), so a chip routed to release 1.2's LEF must follow
+the LEF of release 1.3 or 1.4.
 
 ========================================== ============== =============================
 Ports                                      Edge, layer    Place (um)
@@ -147,8 +148,8 @@ pitch of 64 um per rail, each running from 0.96 um inside the west edge to
 0.96 um inside the east edge. The straps that cross the partitions, the
 lanes, join each partition's TopMetal1 supply straps with a TopVia2 array
 at every crossing. The others cross the south strip and the north margin.
-On layout L20, VDD runs on 21 straps and VSS on 22 (run R38), as on
-layout L19.
+On layout L21, VDD runs on 21 straps and VSS on 22 (run R40), as on
+layouts L19 and L20.
 
 The supply pins are the ends of the straps. Each strap has a pin shape at
 its west end and one at its east end, 8 um long and as wide as the strap,
@@ -162,8 +163,8 @@ DEF and on drawn TopMetal2 in the GDS, equal a pin shape of both and stand
 at the end of a strap, and every strap must reach both edges with a pin at
 each end. The top's sign-off feeds each rail at the centre of every pin
 shape, from ``signoff/ceu_top_power.toml``, which ``scripts/supply_pins.py``
-generates from the LEF (run R30). In run R38 the supply pin check passed
-on layout L20, and that file equalled the feed points of its LEF.
+generates from the LEF (run R30). In run R40 the supply pin check passed
+on layout L21, and that file equalled the feed points of its LEF.
 
 Releases 1.0 and 1.1 had other pins. Their LEF gave the straps of the
 south strip and the north margin whole and the lanes as stubs of 21.76 um
@@ -176,10 +177,10 @@ but its LEF kept release 1.0's pins.
 
 Power at the workload was found by sign-off from the bench's ``workload``
 run at the typical corner, and each rail carries it as current. In run
-R38 each partition draws 19.64 mW and the block 84.30 mW with the four
+R40 each partition draws 19.64 mW and the block 84.30 mW with the four
 copies, about 70 mA per rail at 1.20 V, against 25.47 and 112.66 mW in
 release 1.1 (run R27). Of the block's power, the top's own cells and its
-pointer SRAM draw 5.75 mW (``make power-breakdown``, which splits each
+pointer SRAM draw 5.74 mW (``make power-breakdown``, which splits each
 level's power by kind of cell).
 
 The specification's static IR-drop limit is 3% per rail, counted from the
@@ -188,18 +189,18 @@ to 1.5% each (specification, section 7), and the block's drop is the sum
 of the two. The partition is measured from its TopMetal1 straps, which the
 top meets at every lane. Fed at those crossings alone it drops 0.004 mV
 more (run R30). The drop of the chip's own grid up to the block's edges
-comes on top and is the chip team's to budget. The drops of release 1.3
-are given below (run R38).
+comes on top and is the chip team's to budget. The drops of release 1.4
+are given below (run R40).
 
 ======== ================== ============ ===================
 Rail     Partition          Top          Block
 ======== ================== ============ ===================
-VDD      0.028%             0.179%       0.206%
-VSS      0.025%             0.172%       0.197%
+VDD      0.027%             0.179%       0.206%
+VSS      0.025%             0.170%       0.195%
 ======== ================== ============ ===================
 
-The generated table below gives the drops of release 1.3's release run
-R39 (layout L20), with the top fed at its pin shapes, the ends of the
+The generated table below gives the drops of run R40 (layout L21), with
+the top fed at its pin shapes, the ends of the
 straps where the chip meets them. Release 1.0's sign-off fed stubs that
 the chip cannot reach (0.47% and 0.50%, run R22), and release 1.1's fed
 both ends of every strap (0.31% on each rail, runs R26 and R27).
@@ -221,10 +222,10 @@ centre that is matched to the partitions' mean register arrival
 
 .. include:: tables/int_clock.rst
 
-On layout L20 the latest register sees ``core_clk`` 3.704 ns after the
-pin at the slow corner and 1.667 ns at the fast one, the mean of all
-registers 3.437 and 1.502 ns, and the skew over all registers, those
-behind the clock gates included, is 0.252 and 0.161 ns (run R38, ``make
+On layout L21 the latest register sees ``core_clk`` 3.703 ns after the
+pin at the slow corner and 1.666 ns at the fast one, the mean of all
+registers 3.442 and 1.505 ns, and the skew over all registers, those
+behind the clock gates included, is 0.255 and 0.182 ns (run R40, ``make
 clock-check``). The latest partition register sits 1.480 ns behind its
 clock pin at the slow corner.
 
@@ -314,9 +315,9 @@ ports' budgets of section 5.2 count from the mean arrival of each chain's
 own clock, so the tester drives all three clocks. A load of the longest
 chain takes as many shift cycles as it has flops.
 
-The chains of layout L20 are given below. The scan shift check shifted a
+The chains of layout L21 are given below. The scan shift check shifted a
 pattern through every chain of the routed netlists in 1,924 cycles of
-40 ns, and every chain passed (run R38).
+40 ns, and every chain passed (run R40).
 
 ========== ============== ========================== ========
 Chains     Clock          Flops in                   Flops
@@ -327,9 +328,9 @@ Chains     Clock          Flops in                   Flops
 11         ``reg_clk``    top                        83
 ========== ============== ========================== ========
 
-The generated table below gives the chains of release 1.3's release run
-R39 (layout L20). Chains 8 and 9 held 720 flops each in release 1.2 (run
-R35), and 716 and 717 after release 1.1's ECO (run R27).
+The generated table below gives the chains of run R40 (layout L21).
+Chains 8 and 9 held 720 flops each in release 1.2 (run R35), and 716 and
+717 after release 1.1's ECO (run R27).
 
 .. include:: tables/int_scan.rst
 
@@ -341,7 +342,7 @@ Most registers of the block load through an integrated clock gate
 section 8.4). Synthesis infers a gate wherever four to eight registers load
 on one enable, and five gates written in the RTL stay. Every gate is on
 ``core_clk``, and no register of ``tbus_clk`` or ``reg_clk`` is gated. The
-registers behind a gate on the routed netlists of run R38 are given below
+registers behind a gate on the routed netlists of run R40 are given below
 by unit (``make hold-census``).
 
 ====================== ======= ======== ============= ========
@@ -394,7 +395,7 @@ checked.
 Each level carries islands of spare cells for metal-only fixes
 (specification, section 9.2). An island holds twelve spares and the tie
 cells that hold their inputs. The table below gives the kinds and the
-counts on layout L20 (run R38), where each copy of the partition has its
+counts on layout L21 (run R40), where each copy of the partition has its
 own.
 
 =========== ====================== ============ ============= =============
@@ -507,7 +508,7 @@ decided is given in the interface, sections 6.3 and 6.5. The bench
 measured the worst at -1,646 ppm for E1 after a path event (47 recentres
 in the ``sdh`` run) and 1,821 ppm for DS1 after a loss of frame (53 in
 the ``workload`` run), with the later multiframes within 901 ppm (run
-R38). A probe over directed runs measured up to 2,440 ppm in the first
+R40). A probe over directed runs measured up to 2,440 ppm in the first
 multiframe and 964 ppm in the later ones on release 1.0's RTL (run R19).
 
 10.4 Narrower loop
@@ -533,7 +534,7 @@ the narrower loop measured on the same runs.
 Each level's GDS carries metal and active fill in its own top cell, on
 the kit's filler datatypes, and the top adds none over a partition
 (specification, section 9.2). Sign-off runs the kit's density rules at
-both levels, and they passed in run R38. The partition's
+both levels, and they passed in run R40. The partition's
 abstract obstructs TopMetal2 between the lanes of the top's mesh, where
 its own TopMetal2 fill lies, so a chip that routes TopMetal2 over the block
 must keep to those lanes. No extraction of the project sees the fill.
@@ -557,9 +558,9 @@ gate area taken from the block's LEF abstract.
 .. include:: tables/int_port_cells.rst
 
 Inside the block, sign-off found no net that breaks an antenna rule at
-either level (run R38). The strict check, which counts a diode only from
+either level (run R40). The strict check, which counts a diode only from
 the metal level that joins it, found no marker at either level of layout
-L20 (run R38).
+L21 (run R40).
 At the top a diode stands beside each partition input and beside each
 gate that a partition output drives, since the partition's abstract
 carries no antenna values for the router.
@@ -568,7 +569,7 @@ carries no antenna values for the router.
 -------------------
 
 The checks below were not run, or a tool could not make them, on layout
-L20 (run R38).
+L21 (run R40).
 
 * Capture of scan patterns. The scan check proves only the shift, the
   equivalence checks compare the netlists with ``scan_en`` at 0, and no
@@ -579,7 +580,7 @@ L20 (run R38).
 * The duty of the top's 160 gates on the workload. The gate activity run
   measures the partitions' gates, with the top as RTL.
 * Tests for the mutants that survive sign-off's mutant check, five in the
-  partition and two at the top as in releases 1.1 and 1.2, and for the
+  partition and two at the top as in releases 1.1 to 1.3, and for the
   guard that keeps a refill off a parked fill offset, which no bench run
   reaches (runs R19 and R20).
 * The fill's effect on extraction with the fill floating. It was measured
@@ -589,7 +590,7 @@ L20 (run R38).
 * A check of the partition's LEF abstract and of the netlists with supply
   pins beyond their read-back in the placer and the timer.
 
-In run R38 sign-off noted the following as left out or estimated.
+In run R40 sign-off noted the following as left out or estimated.
 Equivalence and the RTL check compare the netlists with ``scan_en`` at 0
 and leave out the scan outputs. Power leaves out glitches, since the
 activity comes from a run without cell delays, and the top counts each
@@ -601,10 +602,10 @@ extraction rules are nominal only, and the slow and fast corners scale
 their capacitance by 1.12 and 0.88, as the flow's final timing and the
 block's views do. The router's checker skips some LEF58_ENCLOSURE rules,
 and nets on a non-default rule were held to the LEF's spacing. The crossing check is structural and does not search the
-shift mode. The eleven bench runs took 66 s at the partition and 86 s at
-the top, over the 40 s that the command advises.
+shift mode. The twelve bench runs took 61 s at each level, over the 40 s
+that the command advises.
 
 The generated list below gives what sign-off noted as left out or
-estimated in release 1.3's release run R39 (layout L20).
+estimated in run R40 (layout L21).
 
 .. include:: tables/int_not_run.rst

@@ -168,15 +168,17 @@ more wire capacitance than sign-off's on layout L19 (217.8 against
 flow's slow setup slack of the partition reads below sign-off's. The top's worst setup path in the flow starts at
 ``scan_en``, which the flow's constraints leave free and sign-off's
 functional mode holds at 0. The table below sets the flow's figures of
-layout L20 against sign-off's timing of the same layout (ns, run R38).
+layout L21 against sign-off's timing of the same layout (ns, run R40).
+Sign-off's setup figures are the worse of the paths between registers
+and those to the outputs.
 
 =========== ================ ==================== ========== ==============
 Slack       Partition, flow  Partition, sign-off  Top, flow  Top, sign-off
 =========== ================ ==================== ========== ==============
-slow setup  +1.039           +1.110               +0.497     +0.994
-slow hold   +0.284           +0.275               +0.274     +0.383
-fast setup  +2.924           +2.931               +2.567     +3.027
-fast hold   +0.128           +0.129               +0.136     +0.135
+slow setup  +1.039           +1.110               +0.506     +1.015
+slow hold   +0.284           +0.275               +0.366     +0.390
+fast setup  +2.924           +2.931               +2.588     +2.951
+fast hold   +0.128           +0.129               +0.129     +0.127
 =========== ================ ==================== ========== ==============
 
 4.2 Fill
@@ -242,22 +244,23 @@ the 20% once kept there was needed by no figure (run R17).
 estimate against the extracted slack and fails where the estimate less the
 margin is better. It also fails on a final timing that was not read from
 the extraction scaled to max RC at the slow corner and to min RC at the
-fast one. On layout L20 the check passes at both levels, as the table
-below gives (ns, run R38).
+fast one. On layout L21 the check passes at both levels, as the table
+below gives (ns, run R40). The partition's rows are those of layout L20,
+whose partition L21 keeps.
 
 ===================== ========== ========= ========= ========= ======
 Stage                 Level      Estimate  Extracted Less fill Needs
 ===================== ========== ========= ========= ========= ======
 detailed placement    partition  +1.113    +1.039    +0.699    0.414
-detailed placement    top        +0.523    +0.497    +0.157    0.366
+detailed placement    top        +0.568    +0.506    +0.166    0.402
 clock tree            partition  +1.075    +1.039    +0.699    0.376
-clock tree            top        +0.422    +0.497    +0.157    0.265
+clock tree            top        +0.378    +0.506    +0.166    0.212
 global routing        partition  +1.119    +1.039    +0.699    0.420
-global routing        top        +0.389    +0.497    +0.157    0.232
+global routing        top        +0.311    +0.506    +0.166    0.145
 detailed routing      partition  +1.150    +1.039    +0.699    0.451
-detailed routing      top        +0.548    +0.497    +0.157    0.391
+detailed routing      top        +0.561    +0.506    +0.166    0.395
 ===================== ========== ========= ========= ========= ======
 
-The generated table below gives release run R39 (layout L20).
+The generated table below gives run R40 (layout L21).
 
 .. include:: tables/tech_margins.rst
