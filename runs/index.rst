@@ -67,6 +67,8 @@ R39    2026-12-21 part     release         +1.110    0        +0.129  0         
 R39    2026-12-21 top      release         +0.994    0        +0.135  0          0     10,510    192,718 (cells), L20
 R40    2026-12-21 part     sign-off        +1.110    0        +0.129  0          0     16,206    348,006 (cells), L21
 R40    2026-12-21 top      sign-off        +1.015    0        +0.127  0          0     10,336    193,225 (cells), L21
+R41    2026-12-21 part     release         +1.110    0        +0.129  0          0     16,206    348,006 (cells), L21
+R41    2026-12-21 top      release         +1.015    0        +0.127  0          0     10,336    193,225 (cells), L21
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -149,3 +151,5 @@ Records:
   clone
 * ``r40_record_l21.rst``: release 1.4's bench run on releases 1.3 and
   1.4, layout L21 and its record sign-off of both levels
+* ``r41_release_1_4.rst``: the release run of release 1.4 on a clean
+  clone
