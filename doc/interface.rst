@@ -574,15 +574,14 @@ entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
 
-Writes to ``P_MODE`` of one partition must be at least 0.5 ms apart. The
-top counts them modulo 8 together with the path events (specification,
-section 3.1), and a tributary compares that count only at its V2. A V2
-that decides a recentre or finds the entry current leaves the entry at the
-count, and a V2 after a path event that decides nothing leaves it one step
-behind. Eight steps after the first kind, or seven after the second, with
-no V2 of the tributary between them, bring the count back to the entry's,
-so no V2 decides the recentre and the channel stays silent as in release
-1.0.
+Writes to ``P_MODE`` of one partition must be at least 0.5 ms apart. At
+each acknowledge the top marks the tributaries of the partition stale, as
+a path event does (specification, section 3.1), and a tributary stays
+stale until one of its V2 bytes decides the recentre. No number of writes
+and path events before that V2 leaves the channel silent, whether
+``tbus_clk`` runs or is stopped between them. Releases 1.0 to 1.4 count the writes
+modulo 8 together with the path events, so that eight steps with no V2 of
+the tributary between them leave the channel silent as in release 1.0.
 
 A write of the other mode also runs the pass, but the top recentres none
 of the partition's tributaries, so its channels stay silent with

@@ -253,18 +253,21 @@ and holds the active pointer, the state, the flag class and value bits of
 the saved V1, the candidate
 pointer with its count, the pending justification and the AIS history.
 
-Path events reach the tributaries through a 3-bit generation count of each
-path, which ``au_ptr`` steps when the frame is found, when the path leaves
-LOP or AIS, when its pointer jumps and when ``payload_map`` confirms its
-phase after LOF or after such a move (section 2.2). ``au_ptr`` marks a jump
-or an exit from LOP or AIS to ``payload_map``, which marks the path's bytes
-as in AIS until the confirmation after LOF and as waiting until the
-confirmation after a move. Each partition has a 3-bit count of its own,
-which ``tu_ptr`` steps when ``reg_if`` receives the partition's acknowledge
-of a ``P_MODE`` write through the register port. Each byte carries the sum
-of its path's count and its partition's count, modulo 8. A byte whose sum
-differs from its entry's is stale: it is dealt as ``HOLD`` unless the
-tributary is in AIS. A stale V2 decides a recentre only when its word
+Path events reach the tributaries through a flag of each tributary in
+``tu_ptr``, which marks its entry current. ``au_ptr`` steps a path when the
+frame is found, when the path leaves LOP or AIS, when its pointer jumps
+and when ``payload_map`` confirms its phase after LOF or after such a move
+(section 2.2), and each step clears the flags of the path's tributaries.
+``au_ptr`` marks a jump or an exit from LOP or AIS to ``payload_map``,
+which marks the path's bytes as in AIS until the confirmation after LOF
+and as waiting until the confirmation after a move. When ``reg_if``
+receives the partition's acknowledge of a ``P_MODE`` write through the
+register port, ``tu_ptr`` clears the flags of the partition's tributaries
+in the same way. Both steps reach the flags two cycles late, so that the
+first byte to find its entry stale is the one that leaves ``payload_map``
+after the path's step or enters stage 4 of ``tu_ptr`` after the
+acknowledge. A byte whose entry is not current is stale: it is dealt as
+``HOLD`` unless the tributary is in AIS. A stale V2 decides a recentre only when its word
 agrees with the entry or decides one itself (NDF, the third equal new
 value, or an exit from LOP or AIS), and no V2 of a waiting path decides
 one. A word agrees in state NORM with a normal flag and a value that is
@@ -278,13 +281,16 @@ moved sends neither exact form of the old pointer, since either word with
 a value below 256 differs from every word of another such value, so this
 rule sends every recentre on a pointer that the source uses.
 
-A V2 that decides a recentre or finds the entry current writes the byte's
-sum into the entry. A stale V2 that decides nothing writes the sum less
-one, so that the entry stays stale and counts from that V2. The sum wraps
-at eight, so eight steps after a V2 of the first kind, or seven after one
-of the second, with no V2 of the tributary between them, leave the entry
-current again. Release 1.0 has the limit of eight for path events alone,
-and neither the partition count nor the step at the confirmed phase.
+A V2 that decides a recentre sets the tributary's flag, and every other
+V2 leaves it as it is. A stale entry therefore stays stale, with its
+channel held, until a V2 of the tributary decides a recentre, whatever
+number of steps of its path and partition come before that V2. The pass
+clears every flag. Bits 29 to 31 of the entry are not used and
+stay at zero. Releases 1.0 to 1.4 keep a 3-bit count of each path
+(release 1.0 without the step at the confirmed phase) and, from release
+1.1, of each partition, and compare their sum with a copy in the entry at
+each V2. That sum comes back to the entry's after eight steps with no V2
+of the tributary between them, and the entry then counts as current.
 
 The justification field of the entry has a fourth value, recentre pending, which a V2 that decides a recentre
 sets and which the recentre at container byte 0 clears. A V2 that finds it
