@@ -565,11 +565,13 @@ A first V2 with a new value and a normal flag
 leaves the recentre to the third equal word of that value. The pass leaves the channel's
 store at zero and the tributary's bytes are held until the recentre, so
 the first 256 + ``D`` bits that the channel sends after it are zeros
-(about 125 us for E1) before its tributary's data, except that up to 8
-of them can be a byte of the tributary that the top dealt between the
-end of the partition's pass and its receipt of the acknowledge. These
-bits are the channel's start-up fill and carry no tributary data, and
-no bit from the V5 of the recentre on is lost or doubled. Release 1.0 leaves the top's pointer
+(about 125 us for E1) before its tributary's data. Up to 8 of them can
+be a byte of the tributary that the top dealt between the end of the
+partition's pass and its receipt of the acknowledge, and where the
+tributary is in AIS after the write, its bytes are dealt as ones and
+take the place of the zeros. These bits are the channel's start-up fill
+and carry no tributary data, and no bit from the V5 of the recentre on is
+lost or doubled. Release 1.0 leaves the top's pointer
 entries as they are, so no V2 decides a recentre, and each channel stays
 silent until its tributary's next NDF, new pointer, exit from LOP or AIS,
 or path event (design review, section 4, case C3).
