@@ -110,7 +110,7 @@ fixed after a failing test. No requirement was eased.
    * - S3
      - serious
      - A path pointer jump without LOP or AIS (AU-4 pointer 0 to 782 by NDF) recentred no channel, since the tributary pointers, being relative to the VC-4, carry no NDF.
-     - A path pointer jump steps the path's generation count, so every tributary of the path is held from the jump and recentred at its first V5 after its next V2 (specification, section 3.1).
+     - A path pointer jump is a path event that makes every tributary of the path stale, so each one is held from the jump and recentred at its first V5 after its next V2 (specification, section 3.1).
      - bench runs ``sdh`` (AU-4 by NDF from 0 to 782) and ``workload`` (STS-1 #2 from 300 to 10), each checked for a recentre of every channel of the path and no slip, run R15
    * - S4
      - minor
@@ -160,7 +160,7 @@ The three cases that failed are listed below. None has a test yet.
    * - C2
      - minor
      - SDH with AU-4 pointer 0 and TU-12 pointer 10, after a Telecom Bus reset that spans six frames. The top counts no container start during the reset, so its multiframe phase stays two behind the source's. The first H4 after the frame is found lies in the first container, which starts in row 3 of the frame that ends LOF, and sets only the phase of the container after it. When the source sends that container as phase 3, its V4 is read as the first V2 after the path event and decides a recentre, and the top's V5 at ``b`` = 11 is the source's N2 (``k`` = 70). The recentre is sent there, although every recentre decided is to be sent at a V5. The CBYTE at ``k`` = 71 is taken as fixed stuff, so CLAST decides S1 from its own vote alone and a stuffed bit is delivered as data. The H4 before the first container falls in LOF for every path pointer from 0 to 86 and from 522 to 782, and the recentre falls on J2, N2 or K4 (J2, Z6 or Z7 in DS1) for every tributary pointer below ``B``.
-     - The path's generation count is stepped again at the first H4 after the frame is found. A recentre decided at a V2 before that H4 is then replaced at the next V2 and sent at the true V5, and the bytes between are held (specification, section 3.1, and interface, section 6.3).
+     - A second path event is made at the first H4 after the frame is found. A recentre decided at a V2 before that H4 is then replaced at the next V2 and sent at the true V5, and the bytes between are held (specification, section 3.1, and interface, section 6.3).
      - taken up in section 5; C2 steps of ``recentre_lof`` and ``recentre_ds1`` (run R25)
    * - C3
      - minor
@@ -246,12 +246,12 @@ AIS and takes no H4 of the old container, which fixes G1 and G3 as well.
      - C1 steps of ``recentre_e1`` (E1) and ``recentre_ds1`` (DS1), run R25
    * - C2
      - minor
-     - The case of section 4 with the new text. After the reset of six frames the tributaries stay in AIS until the container whose phase the first H4 after LOF set. The end of that AIS steps the path's generation, the first V2 after it is a true V2, and the recentre is sent at the true V5. Closed for LOF of every cause, apart from F3. A path pointer jump can still bring the same stale phase (F2).
+     - The case of section 4 with the new text. After the reset of six frames the tributaries stay in AIS until the container whose phase the first H4 after LOF set. The end of that AIS is a path event, the first V2 after it is a true V2, and the recentre is sent at the true V5. Closed for LOF of every cause, apart from F3. A path pointer jump can still bring the same stale phase (F2).
      - Release 1.1 text (interface, sections 6.3 and 6.5, and specification, sections 2.2, 2.3 and 3.1). The step at the first H4 proposed in section 4 would still have sent this recentre on N2, since the false V5 lies in row 2 of the first container and its H4 in row 5.
      - C2 steps of ``recentre_lof`` (E1) and ``recentre_ds1`` (DS1), run R25
    * - C3
      - minor
-     - The case of section 4 with the new text. The partition's acknowledge of the ``P_MODE`` write steps its count, so each tributary of partition 1 is held from its next byte, its next V2 decides a recentre and the V5 after it sends it. Each channel is live again with ``P_RECENTRE`` set. Closed, apart from F5 to F7.
+     - The case of section 4 with the new text. The partition's acknowledge of the ``P_MODE`` write makes its tributaries stale, so each tributary of partition 1 is held from its next byte, its next V2 decides a recentre and the V5 after it sends it. Each channel is live again with ``P_RECENTRE`` set. Closed, apart from F5 to F7.
      - Release 1.1 text (interface, sections 5.4, 6.3, 6.4 and 7.2, and specification, section 3.1).
      - C3 steps of ``recentre_mode`` (SDH) and ``recentre_ds1`` (SONET), run R25
    * - F1
@@ -272,18 +272,18 @@ AIS and takes no H4 of the old container, which fixes G1 and G3 as well.
    * - F4
      - minor
      - An adjustment or NDF at a V2 in LOF or in the AIS after it is not interpreted, so the active pointer falls behind the source's. LOF from one missing frame pulse, with the phase intact, and an E1 tributary at pointer 10 whose V2 in the first container after LOF carries an increment. The source moves to 11 at offset 35 and the top stays at 10. The first V2 after the confirmation decides the recentre at pointer 10 and counts 11 as a first new value. The recentre is sent one byte before the source's V5, and for three multiframes, until the third word of 11, the bytes take roles one byte off as in C1. Fixed-stuff and C-bit bytes are delivered as data and four data bytes in each multiframe are dropped. Release 1.0 loses the V2 bytes of LOF alone, and release 1.1 adds up to two frames to that span.
-     - Not fixed in release 1.1. Fixed in release 1.3 as proposed, without a new entry bit. A stale entry decides the recentre only at a V2 whose word agrees with its active pointer (the active value, or exactly its increment or decrement word) or that gives a new pointer. A stale V2 that decides nothing writes the sum less one into the entry, so the entry stays stale and its channel held until then (specification, section 3.1, and interface, sections 6.3 and 6.5).
+     - Not fixed in release 1.1. Fixed in release 1.3 as proposed, without a new entry bit. A stale entry decides the recentre only at a V2 whose word agrees with its active pointer (the active value, or exactly its increment or decrement word) or that gives a new pointer. A stale V2 that decides nothing leaves the entry stale and its channel held until then (specification, section 3.1, and interface, sections 6.3 and 6.5).
      - ``lof_adjust`` run (SDH, every TU-12 adjusts at a V2 in LOF or in the AIS after it), release 1.3 record
    * - F5
      - minor
      - A ``P_MODE`` write of the other mode. In SDH mode 1 (DS1) is written to ``P_MODE`` of partition 0. The new text recentres tributaries 0 to 15 within two multiframes, and ``P_LIVE`` and ``P_RECENTRE`` show them live. The partition now runs from the DS1 nominal word and takes the E1 bytes by the DS1 rules of the deal port (interface, section 9), so it takes bit 1 of each ``CBYTE`` and bits 2 and 1 of ``CLAST`` as data and one bit of each ``SBYTE`` in place of eight. Every multiframe carries false bits and loses data bits, and no register shows it. Release 1.0 leaves these channels silent.
-     - Fixed in release 1.1, in the text and in the top. The interface, sections 5.4 and 7.2, states that ``P_MODE`` must be written with the mode of ``CTRL.MODE`` and what a partition of the other mode sends. A write of the other mode no longer steps the partition's count, so its channels stay silent with ``P_LIVE`` at 0 as in release 1.0, in place of coming live with false bits that no register shows. No register is added.
+     - Fixed in release 1.1, in the text and in the top. The interface, sections 5.4 and 7.2, states that ``P_MODE`` must be written with the mode of ``CTRL.MODE`` and what a partition of the other mode sends. A write of the other mode no longer makes the partition's tributaries stale, so its channels stay silent with ``P_LIVE`` at 0 as in release 1.0, in place of coming live with false bits that no register shows. No register is added.
      - F5 step of ``recentre_mode``, run R25
    * - F6
      - minor
-     - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write.
-     - Fixed in the text of release 1.1 as proposed. The interface, section 7.2, states that writes to ``P_MODE`` of one partition must be at least 0.5 ms apart, and what an eighth step between two V2 bytes does. The top is not changed, because every count of limited width repeats, and the pointer store entry, which holds the sum that the tributary's last V2 saw (less one after a path event where that V2 decided nothing), has no spare bit to mark a tributary stale in another way (specification, section 3.1). Holding the write back in the register port would instead change the port's timing.
-     - open, no step writes eight times within 0.5 ms
+     - Eight ``P_MODE`` writes to one partition within a multiframe. SONET with every pointer in NORM, and eight writes to ``P_MODE`` of partition 1, each raised after the acknowledge of the one before. Each takes one partition pass and one register access, so all eight end well within 0.5 ms. The partition's count steps eight times between two V2 bytes of most of tributaries 21 to 41, their sum is unchanged, no V2 decides a recentre, and those channels stay silent as in C3. The specification, section 3.1, states the wrap at eight, but the interface, section 7.2, promises the recentre after every write. Writes 0.5 ms apart give the same while ``tbus_clk`` is stopped, since no V2 comes then: six writes, the frame found and the phase confirmed after the clock resumes make eight steps, and the partition stays silent.
+     - Fixed in release 1.5 in the top. A flag for each tributary in ``tu_ptr`` marks its entry current. Every step of its path and every acknowledge of a ``P_MODE`` write of its partition clears it, and only a V2 that decides a recentre sets it, so no number of steps between two V2 bytes leaves a stale entry current (specification, section 3.1, and interface, section 7.2). The flags take 84 flops, and the pointer store is unchanged. Release 1.1 fixed only the text, with the spacing of 0.5 ms between writes to ``P_MODE`` of one partition, which the interface keeps.
+     - stopped-clock step of ``first_v2`` (SDH, six writes 520 us apart while ``tbus_clk`` is stopped, then the frame found and the phase confirmed), run R42. No step makes F6's own case of eight writes within 0.5 ms, which the interface still excludes.
    * - F7
      - minor
      - The interface, section 7.2, gives each channel live again within two multiframes (1 ms) of the acknowledge. If the acknowledge comes within about 3 us after a tributary's V2, and its next V2 decides the recentre with an increment at the last pointer (139 or 103), the V5 of pointer 0 comes after the V2 that follows, and the recentre is sent a few microseconds after 1 ms.
