@@ -13,19 +13,19 @@ ceu_part,synth_cells,11437
 ceu_part,timed_endpoints,14821
 ceu_part,wire_length_um,1.42402e+06
 ceu_top,bench_trib_kbps,129602
-ceu_top,cell_area_um2,193225
+ceu_top,cell_area_um2,201524
 ceu_top,core_area_um2,5.45753e+06
 ceu_top,die_area_um2,5.49127e+06
 ceu_top,excepted_endpoints,432
 ceu_top,exceptions,16
-ceu_top,hold_slack_ns,0.127263
+ceu_top,hold_slack_ns,0.133481
 ceu_top,max_delays_ns,44
 ceu_top,period_ns,8.695
-ceu_top,power_mw,84.3002
-ceu_top,setup_slack_ns,1.01493
-ceu_top,synth_cells,6681
-ceu_top,timed_endpoints,8803
-ceu_top,wire_length_um,933470
+ceu_top,power_mw,84.7912
+ceu_top,setup_slack_ns,0.963568
+ceu_top,synth_cells,7046
+ceu_top,timed_endpoints,9169
+ceu_top,wire_length_um,937702
 ceu_top_eco,bench_trib_kbps,129602
 ceu_top_eco,cell_area_um2,201123
 ceu_top_eco,core_area_um2,5.56941e+06
