@@ -69,6 +69,8 @@ R40    2026-12-21 part     sign-off        +1.110    0        +0.129  0         
 R40    2026-12-21 top      sign-off        +1.015    0        +0.127  0          0     10,336    193,225 (cells), L21
 R41    2026-12-21 part     release         +1.110    0        +0.129  0          0     16,206    348,006 (cells), L21
 R41    2026-12-21 top      release         +1.015    0        +0.127  0          0     10,336    193,225 (cells), L21
+R42    2026-12-22 part     sign-off        +1.110    0        +0.129  0          0     16,206    348,006 (cells), L22
+R42    2026-12-22 top      sign-off        +0.964    0        +0.133  0          0     10,465    201,524 (cells), L22
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -153,3 +155,5 @@ Records:
   1.4, layout L21 and its record sign-off of both levels
 * ``r41_release_1_4.rst``: the release run of release 1.4 on a clean
   clone
+* ``r42_record_l22.rst``: release 1.5's bench step on releases 1.4 and
+  1.5, layout L22 and its record sign-off of both levels
