@@ -2,7 +2,155 @@
 Bankside-CEU release notes
 ===========================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 fixes one fault of release 1.4's recentre rule, in the top's
+TU pointer interpreter, and adds no feature. The partition is unchanged,
+and the top is laid out again by a new run from release 1.4's floorplan,
+pin places and settings. The layout is L22: the partition of L20 and a
+new top.
+
+The figures of this section come from run R42, the record run of layout
+L22 (``make signoff SIGNOFF_ARGS=--record`` at commit 04cce80, 48 min),
+which gave SIGNOFF PASS for ``ceu_part`` (30 checks) and ``ceu_top``
+(31 checks), with every project script passing and releases 1.0 and 1.1
+rebuilt equal.
+
+1.1 Fault fixed
+---------------
+
+The fault is given below with the fix (commit 02c38e3). The bench run
+``first_v2`` holds a step for it, which fails on release 1.4 and passes
+on release 1.5 in two and four states (run R42).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Fault of release 1.4
+     - Fix
+     - Step of ``first_v2``
+   * - Eight steps of a tributary's count with no V2 of the tributary
+       between them brought the count back to the entry's copy, so the
+       entry counted as current and no V2 decided a recentre. While
+       ``tbus_clk`` is stopped no V2 comes, and six ``P_MODE`` writes 0.5
+       ms apart, the frame found and the phase confirmed after the clock
+       resumes made eight steps, so the written partition never came back
+     - a flag for each tributary marks its pointer entry current. Every
+       path event of its path and every acknowledge of a ``P_MODE`` write
+       of its partition clears it, and only a V2 that decides a recentre
+       sets it (specification, section 3.1, and interface, section 7.2)
+     - stopped clock
+
+The ports now behave as below where release 1.4 differed.
+
+* No number of path events and ``P_MODE`` writes before a tributary's
+  next V2 leaves its channel silent, whether ``tbus_clk`` runs or is
+  stopped between them. Each channel of a written partition is live again
+  at the V5 after its tributary's first agreeing V2 after the acknowledge,
+  or after the confirmed phase where the writes meet LOF. In the step the
+  last channel was live 997.0 us after the clock resumed.
+* Bits 29 to 31 of each pointer entry are no longer written and stay at
+  zero, which ``TU_STATUS`` does not show.
+
+The cases of F2 and F4 and both faults of release 1.4 still pass (runs
+``jump_phase`` and ``lof_adjust``, and the first two steps of
+``first_v2``), and no existing step was changed.
+
+1.2 Layout
+----------
+
+The top is laid out again with every stage, setting, margin and pin
+place of layout L21. On L22 every stage's estimate less its margin is no
+better than the extracted slack less the fill allowance at both levels.
+The top's largest need is 0.401 ns against 0.50 at detailed routing (run
+R42).
+
+1.3 Figures
+-----------
+
+The main figures of release 1.5 (run R42) are set against release 1.4's
+record run R40 below, at the slow corner unless stated.
+
+======================================= ================ ================
+Figure                                  Release 1.4      Release 1.5
+======================================= ================ ================
+top setup slack, worst mode and corner  +1.015 ns        +0.964 ns
+top hold slack, fast corner             +0.127 ns        +0.133 ns
+partition setup slack                   +1.110 ns        +1.110 ns
+partition hold slack, fast corner       +0.129 ns        +0.129 ns
+flat setup, slow corner                 +0.828 ns        +0.829 ns
+flat hold, fast corner                  +0.129 ns        +0.052 ns
+flat setup and hold, typical corner     +2.157, +0.223   +2.095, +0.140
+clock insertion, latest                 3.703 ns         3.737 ns
+clock skew over all registers           0.255 ns         0.310 ns
+top cells at synthesis                  6,681            7,046
+top cells placed                        10,336           10,465
+top cell area (um2)                     193,225          201,524
+static drop, top, worst rail            0.179%           0.179%
+power at the workload, partition        19.64 mW         19.64 mW
+power at the workload, top              84.30 mW         84.79 mW
+sustained DS1 throughput                129,602 kbit/s   129,602 kbit/s
+======================================= ================ ================
+
+The partition's layout, views and other figures are those of release 1.4.
+The top's worst setup is still the output path from ``u_part0/scan_out[1]``
+to ``scan_out[1]``, and its worst path between registers runs from
+``u_dealer.cfg_acknowledge[0]`` to the register port's read data (+1.285
+ns). The flat hold slack at the fast corner falls to +0.052 ns on the
+output path from ``u_dealer.out_cfg_wdata[71]`` to ``scan_out[8]``, the
+last flop of one of the top's own chains, which the new flops lengthen
+from 726 to 761 flops. The same five mutants survive in the partition and
+two at the top.
+
+1.4 Runs
+--------
+
+The runs of release 1.5 are listed below, with their records in
+``runs/``.
+
+====== =============================================================================
+Run    Content
+====== =============================================================================
+R42    the stopped-clock step of ``first_v2`` on releases 1.4 and 1.5, and the
+       record run of layout L22
+====== =============================================================================
+
+1.5 Views
+---------
+
+The partition's views are byte for byte those of release 1.4. The top's
+views change with layout L22 (integration notes, section 3).
+
+1.6 Open items
+--------------
+
+* The sign-off bench takes at most 12 runs, so the faults of releases 1.4
+  and 1.5 share ``first_v2``. The SONET form of the stopped clock, where a
+  partition spans two paths, and a V2 row cut short by the stop are not
+  in the sign-off bench. The cut row was run once on release 1.4, where
+  six writes left silent the channels whose V2 came before the stop, and
+  on release 1.5, where every channel came back (run R42). Release 1.4's
+  SONET case of its fault 1 and its path pointer jump case of fault 2
+  stay out of the sign-off bench as well.
+* No step makes F6's own case of eight ``P_MODE`` writes within 0.5 ms,
+  which the interface still excludes (design review, section 5).
+* The twelve bench runs take 74 s in the partition's sign-off and 91 s
+  in the top's, over the command's advice of 40 s (run R42).
+* No run covers the bar on H4 before the first container start of the
+  new pointer after a path event (design review, section 5, G3).
+* Fault G2 of the design review, section 5, stays open as stated in the
+  interface.
+* The open items of release 1.2 (section 4.7) stand where releases 1.3
+  to 1.5 do not change them: the power aim of 30%, the ungated registers
+  of ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
+  release 1.1 without an answer, the same five and two surviving mutants,
+  the branch of ``ceu_just`` line 141 not covered, the duty of the top's
+  gates, scan capture patterns, glitch power and the fill extracted only
+  as a grounded net.
+
+2 Release 1.4
 =============
 
 Release 1.4 fixes two faults of release 1.3's recentre rule after a path
@@ -30,7 +178,7 @@ commit 411f0c4. The commits after
 default run, and one comment of ``ceu_tu_ptr``, after which synthesis
 writes the same netlist byte for byte.
 
-1.1 Faults fixed
+2.1 Faults fixed
 ----------------
 
 The faults are listed below with the fix (commit 3a5b861). The bench run
@@ -82,7 +230,7 @@ The ports now behave as below where release 1.3 differed.
 The cases of F2 and F4 still pass (runs ``jump_phase`` and
 ``lof_adjust``), and no existing step was changed.
 
-1.2 Layout
+2.2 Layout
 ----------
 
 The top's Telecom Bus, register and test pins are placed from the places
@@ -94,7 +242,7 @@ stage's estimate less its margin is no better than the extracted slack
 less the fill allowance at both levels. The top's largest need is 0.402
 ns against 0.60 at detailed placement (run R40).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 1.4 (run R40) are set against release 1.3's
@@ -127,7 +275,7 @@ to ``scan_out[1]``, and its worst path between registers runs from the
 core reset synchronizer to ``u_part0/core_rst_n`` (+1.086 ns). The same
 five mutants survive in the partition and two at the top.
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of release 1.4 are listed below, with their records in
@@ -141,7 +289,7 @@ R40    the bench run ``first_v2`` on releases 1.3 and 1.4, and the record run of
 R41    the release run
 ====== =============================================================================
 
-1.5 Views
+2.5 Views
 ---------
 
 The partition's views are byte for byte those of release 1.3. The top's
@@ -151,7 +299,7 @@ antenna figures differ, so the chip can take release 1.4's top LEF in
 place of release 1.3's with no change to its routes (integration notes,
 section 3).
 
-1.6 Open items
+2.6 Open items
 --------------
 
 * The sign-off bench takes at most 12 runs, so both faults share
@@ -166,7 +314,7 @@ section 3).
   new pointer after a path event (design review, section 5, G3).
 * Fault G2 of the design review, section 5, stays open as stated in the
   interface.
-* The open items of release 1.2 (section 3.7) stand where releases 1.3
+* The open items of release 1.2 (section 4.7) stand where releases 1.3
   and 1.4 do not change them: the power aim of 30%, the ungated registers
   of ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
   release 1.1 without an answer, the same five and two surviving mutants,
@@ -174,7 +322,7 @@ section 3).
   gates, scan capture patterns, glitch power and the fill extracted only
   as a grounded net.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 fixes four faults at the ports of release 1.2 and judges the
@@ -200,7 +348,7 @@ run, and in 12 min 6 s at commit 8a729c8. The commits after a389f70
 change documents, run records, the generated tables and their default run
 only.
 
-2.1 Faults fixed
+3.1 Faults fixed
 ----------------
 
 The faults are listed below with the bench run that fails on release 1.2
@@ -257,7 +405,7 @@ for the phase check, and the kept-again step of ``recentre_e1`` repeats
 its H4 after the phase is confirmed (commit b470839, run R36). Their
 checks are unchanged.
 
-2.2 Flow
+3.2 Flow
 --------
 
 The flow's final timing, the margin check and the partition's views read
@@ -288,7 +436,7 @@ The crossing entry of ``u_rst_ctrl.tbus_ready`` in the top's sign-off
 configuration gives its own reason, the Telecom Bus reset indication
 synchronized into ``core_clk`` (commit 39c58c9).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of release 1.3 (run R38) are set against release 1.2's
@@ -326,7 +474,7 @@ top placed 278 cells more, 62 of them from synthesis. Laid out on release
 1.2's RTL with the same margins it placed 10,250 (run R37), so most of the
 rest came with the repair of the new pointer logic.
 
-2.4 Runs
+3.4 Runs
 --------
 
 The runs of release 1.3 are listed below, with their records in
@@ -342,7 +490,7 @@ R38    the record run of layout L20
 R39    the release run: SIGNOFF PASS at both levels, every step passed
 ====== =============================================================================
 
-2.5 Views
+3.5 Views
 ---------
 
 The partition's slow and fast views are timed on the scaled extraction,
@@ -356,7 +504,7 @@ place of 36.96, ``reg_*`` from x = 2117.76 to 2247.36 um in place of
 2617.92 um, so the chip must take release 1.3's LEF (integration notes,
 section 3).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 * The bench's eleven runs take 62 s together in sign-off, and up to 96 s
@@ -371,7 +519,7 @@ section 3).
   and no bench step measures that bound.
 * Fault G2 of the design review, section 5, stays open as stated in the
   interface.
-* The open items of release 1.2 (section 3.7) stand where release 1.3
+* The open items of release 1.2 (section 4.7) stand where release 1.3
   does not change them: the power aim of 30%, the ungated registers of
   ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
   release 1.1 without an answer, the same five and two surviving mutants,
@@ -379,7 +527,7 @@ section 3).
   gates, scan capture patterns, glitch power and the fill extracted only
   as a grounded net.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 lays out release 1.1's function again, as a new base, with
@@ -414,7 +562,7 @@ which failed on the spare gates' open outputs (fixed in 75901d9). CI
 17 min 20 s at commit e0e8d41, and the later commits change documents,
 run records and the generated tables' default run only.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below with their reason and the commits and runs
@@ -481,7 +629,7 @@ a new load enable holds keeps a value that release 1.1 overwrote with one
 that nothing read, so the ports behave as in release 1.1. Run R33 sets
 out to prove that against release 1.1's RTL (section 3.6).
 
-3.2 Power
+4.2 Power
 ---------
 
 Sign-off finds power at the workload from the bench's ``workload`` run at
@@ -508,7 +656,7 @@ top total                               112.662      84.148       -25.3%
 Leakage is within every group, and comes to 0.005 mW in the partition in
 both releases. The goals are 20.37 mW for the partition and 90.12 mW for
 the top, 20% below release 1.1, and both hold, with 0.73 and 5.97 mW to
-spare. The aim of 30% (17.83 and 78.86 mW) is not reached (section 3.7).
+spare. The aim of 30% (17.83 and 78.86 mW) is not reached (section 4.7).
 
 ``make power-breakdown`` splits each level's power by kind of cell from
 sign-off's per-instance table. The partition's classes are given below,
@@ -551,7 +699,7 @@ Every register of the top was free in release 1.1, and 1,092 of its
 1,708 are now behind a gate. The 592 of ``u_dealer`` are the stages that
 commit 61e05fd loads only when they are read.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of release 1.2 are set against releases 1.1 and 1.0
@@ -603,7 +751,7 @@ of every strap (section 3.1), as release 1.1's was fed at the strap ends.
 Release 1.0's drop was fed at pin shapes that the chip cannot reach (run
 R23).
 
-3.4 Runs
+4.4 Runs
 --------
 
 The runs of release 1.2 are listed below, with their records in
@@ -627,7 +775,7 @@ R34    the first release run, which failed only in the views' read-back
 R35    the release run: SIGNOFF PASS at both levels, every step passed
 ====== =============================================================================
 
-3.5 Views
+4.5 Views
 ---------
 
 Every view of both levels changes, since both are laid out again. ``make
@@ -654,7 +802,7 @@ SDC, func and shift                         written again, from the constraints 
 The views of releases 1.0 and 1.1 are rebuilt from their own commits by
 ``make release-compare`` (run R28).
 
-3.6 Proofs against release 1.1
+4.6 Proofs against release 1.1
 ------------------------------
 
 ``make release-rtl-equiv`` proves release 1.2's RTL against release 1.1's,
@@ -673,7 +821,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
 ``scan_en`` at 0, and a copy with one gate held open is told apart
 (``make top-equiv-fails``, commit 7518782).
 
-3.7 Open items
+4.7 Open items
 --------------
 
 * In the record run R32 the top failed its static drop check only, since
@@ -732,7 +880,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
   fill's effect extracted only as a grounded net, and no scan capture
   patterns.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 fixes three faults of the recentre rule that release 1.0 left
@@ -752,7 +900,7 @@ configuration and bench) passed on a clean clone with an empty ``HOME`` in
 sources, and ``make release-compare`` rebuilds release 1.1 from 03f5bf7
 equal to run R27 by content (run R28).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The table lists each change of behaviour, its reason and the bench step
@@ -791,7 +939,7 @@ east edges, where the chip meets them, and the top dropped 5.5% fed there
 (run R23). Release 1.1 carries them out to the edges and drops 0.31% fed at
 both ends of every strap (runs R26 and R27).
 
-4.2 The ECO
+5.2 The ECO
 -----------
 
 The ECO added 245 cells in the netlist update (18 of them registers), 5
@@ -823,7 +971,7 @@ R27, which agree with run R26. The partition's figures are unchanged. The
 rate probe of the steady state gave the same reports on release 1.1's RTL
 as on release 1.0's.
 
-4.3 Views
+5.3 Views
 ---------
 
 At commit 03f5bf7, ``make views`` built release 1.0's views into
@@ -836,7 +984,7 @@ Liberty at the three corners and its SPEF at the three extraction corners
 changed, and its SDC files in the reference pin of the ``reg_clk`` scan
 ports' delays. All were read back against run R27's sign-off.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 * F2, F4 and G2 stay open with their limits stated in the interface. A
@@ -865,7 +1013,7 @@ ports' delays. All were read back against run R27's sign-off.
   The chip must meet every lane at the edges (integration notes, section
   4), and pins along the lanes need a new layout.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the block at commit 460a35c (layout L16), handed to chip
@@ -875,7 +1023,7 @@ command's release bars, on the clean clone of 460a35c in which run R21 had
 written the record, at commit 65b4c30, which adds that record, gave
 SIGNOFF PASS at both levels, and every project script passed.
 
-6 Figures of release 1.0
+7 Figures of release 1.0
 ========================
 
 The table gives the main figures of both levels from runs R21 and R22,
@@ -903,12 +1051,12 @@ sustained DS1 throughput               .                     129,606 kbit/s
 
 The partition's figures are those of each of the four copies.
 
-7 Changes since the RTL freeze
+8 Changes since the RTL freeze
 ==============================
 
 The RTL was frozen at commit 918c604. Each later change came from a
 failing test, a review or a report, and its run record names it. Release
-1.1's changes are listed in section 4.1.
+1.1's changes are listed in section 5.1.
 
 ================== ============================================================== =====
 Commit             Change and reason                                              Run
@@ -934,7 +1082,7 @@ e0771d1            a comment in ``ceu_part_regs`` only (design review, section  
                    6, K8)
 ================== ============================================================== =====
 
-8 Physical changes since the first sign-off
+9 Physical changes since the first sign-off
 ===========================================
 
 * The partition is sized for 53% from the measured growth, 1029.60 by
@@ -945,8 +1093,8 @@ e0771d1            a comment in ``ceu_part_regs`` only (design review, section  
   on the global routes removed, and a fill allowance in the stage margins
   (runs R17 and R18).
 
-9 Open items of release 1.0
-===========================
+10 Open items of release 1.0
+============================
 
 * The bench's three runs took 27.5 s together in the partition's sign-off
   of run R21, within the aim of 32 s, but 31 to 35 s when other jobs ran
