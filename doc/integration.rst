@@ -14,13 +14,14 @@ hard block with three asynchronous clocks, three resets, a register port,
 given in the Bankside-CEU interface and register map, and its formats and
 physical plan in the Bankside-CEU specification.
 
-Release 1.4 is laid out as layout L21 in an outline of 4127.04 by
-1330.56 um (3.10:1), that of releases 1.2 and 1.3. The four partitions, each 999.36
-by 1099.98 um, stand in a row along the north edge, and the top's logic and
-its pointer SRAM lie in a strip along the south edge (specification,
-sections 6.1 and 6.3). Layout L21 holds the partition of layout L20 and
-the top laid out again. The table below gives the places on layout L21
-(run R40, the record run of that layout).
+Release 1.5 is laid out as layout L22 in an outline of 4127.04 by
+1330.56 um (3.10:1), that of releases 1.2 to 1.4. The four partitions, each
+999.36 by 1099.98 um, stand in a row along the north edge, and the top's
+logic and its pointer SRAM lie in a strip along the south edge
+(specification, sections 6.1 and 6.3). Layout L22 holds the partition of
+layout L20 and a top laid out again from the floorplan, pin places and
+settings of layout L21. The table below gives the places on layout L22
+(run R42, the record run of that layout).
 
 ====================================== ===============================================
 Item                                   Place
@@ -30,14 +31,14 @@ outline                                4127.04 x 1330.56 um, 5.4913 mm2
                                        y = 200.34 um, N
 plain channels between the partitions  29.76 um
 ``u_tu_ptr.u_ptr_ram.u_macro``         (600.00, 3.78) um, FS
-cells placed at the top                10,336
+cells placed at the top                10,465
 cells placed in each partition         16,206
 ====================================== ===============================================
 
 The tables that ``make doc-tables`` generates from a run's reports, here
-and in every later section, give run R40 (layout L21), and each says so
-in its own text. The rest of this note gives release 1.4 from the same
-run.
+and in every later section, give run R42 (layout L22), and each says so
+in its own text. The rest of this note gives release 1.5 from the same
+run, and names any other source.
 
 .. include:: tables/int_outline.rst
 
@@ -69,20 +70,28 @@ extraction scaled by 1.12 and 0.88, as sign-off scales it, and the typical
 view on the nominal extraction. Each corner is timed in a session of its
 own (technology set-up, section 4.1).
 
-In release 1.4 the partition's views are byte for byte those of release
-1.3, and the top's views change with layout L21 (release notes, section
-1.5). The top's LEF keeps release 1.3's outline, obstructions and the
-place and shape of every pin, and only the pins' antenna figures differ
-(section 3.1). Release 1.1's views are
-built by ``make release-compare`` from commit 03f5bf7 in
-``build/releases/1.1/build/views_eco/``, equal by content to those of its
-release run R27 (runs R28 and R40).
+In release 1.5 the partition's views are those of release 1.4, and the
+top's views change with layout L22. Both were compared with release 1.4's
+views rebuilt from its commit 8dd22d9, outside run R42. The partition's
+LEF, Liberty, netlists and SDC are byte for byte the same, and its GDS and
+SPEF files differ only in the dates that they carry. The top's LEF is the
+same line for line except for its antenna lines. The outline (4127.04 by
+1330.56 um), the seven obstructions (Metal1 to TopMetal2, each over the
+whole outline) and the name, direction, use, place and shape of all 291
+pins (289 signal pins, VDD and VSS) are unchanged. The antenna figures
+differ on 141 of the signal pins and are the same on the other 148, and
+the supply pins carry none. The chip's antenna check at the block's pins
+must therefore read release 1.5's LEF.
+
+Release 1.1's views are built by ``make release-compare`` from commit
+03f5bf7 in ``build/releases/1.1/build/views_eco/``, equal by content to
+those of its release run R27 (runs R28 and R42).
 
 The read-back script times the block from its views alone, in each mode
 and at each corner, and compares the worst setup and hold slack with those
 of sign-off. It fails where the two differ by more than 1% of the clock's
 period, which is 0.087 ns for ``core_clk`` at 115 MHz and 0.40 ns for
-every clock in shift. In run R40 every view was read back, and no slack
+every clock in shift. In run R42 every view was read back, and no slack
 differed from sign-off's by more than 0.0018 ns.
 
 3 Outline, pins and routing
@@ -99,17 +108,17 @@ Telecom Bus enters on the west edge beside the south strip. ``core_clk``
 and ``core_rst_n`` stand at the southwest corner, the register port and
 the test ports on the south edge, and each tributary output on the north
 edge straight above the partition pin that drives it. The generated table
-below gives every signal pin of run R40 (layout L21).
+below gives every signal pin of run R42 (layout L22).
 
 .. include:: tables/int_pins.rst
 
-The pins of layout L21 are given below by group (run R40). Every pin
-stands where it stood on layout L20, so a chip routed to release 1.3's
-LEF meets release 1.4's. Layout L20 moved the Telecom Bus and register
-port pins and ``scan_in[8]``, ``scan_out[8]`` and ``scan_out[9]`` within
-their groups against layout L19 (``tbus_fp`` at y = 36.12 in place of
-36.96 um, for example), so a chip routed to release 1.2's LEF must follow
-the LEF of release 1.3 or 1.4.
+The pins of layout L22 are given below by group (run R42). Every pin
+stands where it stood on layouts L20 and L21, so a chip routed to the LEF
+of release 1.3 or 1.4 meets release 1.5's. Layout L20 moved the Telecom
+Bus and register port pins and ``scan_in[8]``, ``scan_out[8]`` and
+``scan_out[9]`` within their groups against layout L19 (``tbus_fp`` at
+y = 36.12 in place of 36.96 um, for example), so a chip routed to release
+1.2's LEF must follow the LEF of release 1.3 or a later one.
 
 ========================================== ============== =============================
 Ports                                      Edge, layer    Place (um)
@@ -148,8 +157,8 @@ pitch of 64 um per rail, each running from 0.96 um inside the west edge to
 0.96 um inside the east edge. The straps that cross the partitions, the
 lanes, join each partition's TopMetal1 supply straps with a TopVia2 array
 at every crossing. The others cross the south strip and the north margin.
-On layout L21, VDD runs on 21 straps and VSS on 22 (run R40), as on
-layouts L19 and L20.
+On layout L22, VDD runs on 21 straps and VSS on 22 (run R42), as on
+layouts L19 to L21.
 
 The supply pins are the ends of the straps. Each strap has a pin shape at
 its west end and one at its east end, 8 um long and as wide as the strap,
@@ -163,8 +172,8 @@ DEF and on drawn TopMetal2 in the GDS, equal a pin shape of both and stand
 at the end of a strap, and every strap must reach both edges with a pin at
 each end. The top's sign-off feeds each rail at the centre of every pin
 shape, from ``signoff/ceu_top_power.toml``, which ``scripts/supply_pins.py``
-generates from the LEF (run R30). In run R40 the supply pin check passed
-on layout L21, and that file equalled the feed points of its LEF.
+generates from the LEF (run R30). In run R42 the supply pin check passed
+on layout L22, and that file equalled the feed points of its LEF.
 
 Releases 1.0 and 1.1 had other pins. Their LEF gave the straps of the
 south strip and the north margin whole and the lanes as stubs of 21.76 um
@@ -177,10 +186,10 @@ but its LEF kept release 1.0's pins.
 
 Power at the workload was found by sign-off from the bench's ``workload``
 run at the typical corner, and each rail carries it as current. In run
-R40 each partition draws 19.64 mW and the block 84.30 mW with the four
-copies, about 70 mA per rail at 1.20 V, against 25.47 and 112.66 mW in
+R42 each partition draws 19.64 mW and the block 84.79 mW with the four
+copies, about 71 mA per rail at 1.20 V, against 25.47 and 112.66 mW in
 release 1.1 (run R27). Of the block's power, the top's own cells and its
-pointer SRAM draw 5.74 mW (``make power-breakdown``, which splits each
+pointer SRAM draw 6.23 mW (``make power-breakdown``, which splits each
 level's power by kind of cell).
 
 The specification's static IR-drop limit is 3% per rail, counted from the
@@ -189,17 +198,17 @@ to 1.5% each (specification, section 7), and the block's drop is the sum
 of the two. The partition is measured from its TopMetal1 straps, which the
 top meets at every lane. Fed at those crossings alone it drops 0.004 mV
 more (run R30). The drop of the chip's own grid up to the block's edges
-comes on top and is the chip team's to budget. The drops of release 1.4
-are given below (run R40).
+comes on top and is the chip team's to budget. The drops of release 1.5
+are given below (run R42).
 
 ======== ================== ============ ===================
 Rail     Partition          Top          Block
 ======== ================== ============ ===================
-VDD      0.027%             0.179%       0.206%
-VSS      0.025%             0.170%       0.195%
+VDD      0.027%             0.179%       0.207%
+VSS      0.025%             0.178%       0.203%
 ======== ================== ============ ===================
 
-The generated table below gives the drops of run R40 (layout L21), with
+The generated table below gives the drops of run R42 (layout L22), with
 the top fed at its pin shapes, the ends of the
 straps where the chip meets them. Release 1.0's sign-off fed stubs that
 the chip cannot reach (0.47% and 0.50%, run R22), and release 1.1's fed
@@ -222,10 +231,10 @@ centre that is matched to the partitions' mean register arrival
 
 .. include:: tables/int_clock.rst
 
-On layout L21 the latest register sees ``core_clk`` 3.703 ns after the
-pin at the slow corner and 1.666 ns at the fast one, the mean of all
-registers 3.442 and 1.505 ns, and the skew over all registers, those
-behind the clock gates included, is 0.255 and 0.182 ns (run R40, ``make
+On layout L22 the latest register sees ``core_clk`` 3.737 ns after the
+pin at the slow corner and 1.644 ns at the fast one, the mean of all
+registers 3.416 and 1.489 ns, and the skew over all registers, those
+behind the clock gates included, is 0.310 and 0.144 ns (run R42, ``make
 clock-check``). The latest partition register sits 1.480 ns behind its
 clock pin at the slow corner.
 
@@ -315,22 +324,23 @@ ports' budgets of section 5.2 count from the mean arrival of each chain's
 own clock, so the tester drives all three clocks. A load of the longest
 chain takes as many shift cycles as it has flops.
 
-The chains of layout L21 are given below. The scan shift check shifted a
+The chains of layout L22 are given below. The scan shift check shifted a
 pattern through every chain of the routed netlists in 1,924 cycles of
-40 ns, and every chain passed (run R40).
+40 ns, and every chain passed (run R42).
 
 ========== ============== ========================== ========
 Chains     Clock          Flops in                   Flops
 ========== ============== ========================== ========
 0 to 7     ``core_clk``   two chains in each copy    1,668
-8, 9       ``core_clk``   top                        726, 726
-10         ``tbus_clk``   top                        185
+8, 9       ``core_clk``   top                        761, 762
+10         ``tbus_clk``   top                        186
 11         ``reg_clk``    top                        83
 ========== ============== ========================== ========
 
-The generated table below gives the chains of run R40 (layout L21).
-Chains 8 and 9 held 720 flops each in release 1.2 (run R35), and 716 and
-717 after release 1.1's ECO (run R27).
+The generated table below gives the chains of run R42 (layout L22).
+Chains 8, 9 and 10 held 726, 726 and 185 flops in releases 1.3 and 1.4
+(runs R38 and R40), and chains 8 and 9 held 720 flops each in release 1.2
+(run R35) and 716 and 717 after release 1.1's ECO (run R27).
 
 .. include:: tables/int_scan.rst
 
@@ -342,7 +352,7 @@ Most registers of the block load through an integrated clock gate
 section 8.4). Synthesis infers a gate wherever four to eight registers load
 on one enable, and five gates written in the RTL stay. Every gate is on
 ``core_clk``, and no register of ``tbus_clk`` or ``reg_clk`` is gated. The
-registers behind a gate on the routed netlists of run R40 are given below
+registers behind a gate on the routed netlists of run R42 are given below
 by unit (``make hold-census``).
 
 ====================== ======= ======== ============= ========
@@ -357,15 +367,15 @@ ports and spare flops  part    114      42            6
 ``u_clear``            part    10       9             2
 other units            part    133      0             0
 ``u_dealer``           top     612      592           80
-``u_payload_map``      top     275      211           34
+``u_payload_map``      top     272      211           34
 ``u_reg_if``           top     241      135           18
-``u_au_ptr``           top     129      102           18
+``u_au_ptr``           top     123      102           18
 ``u_frame_align``      top     43       23            4
 ``u_tbus_fifo``        top     213      20            4
-``u_tu_ptr``           top     188      9             2
-other units, spares    top     19       0             0
+``u_tu_ptr``           top     268      9             2
+other units, spares    top     20       0             0
 partition, each copy   part    3,336    2,330         352
-top                    top     1,720    1,092         160
+top                    top     1,792    1,092         160
 ====================== ======= ======== ============= ========
 
 In the partition, synthesis put 315 of its gates behind four of the gates
@@ -395,24 +405,24 @@ checked.
 Each level carries islands of spare cells for metal-only fixes
 (specification, section 9.2). An island holds twelve spares and the tie
 cells that hold their inputs. The table below gives the kinds and the
-counts on layout L21 (run R40), where each copy of the partition has its
+counts on layout L22 (run R42), where each copy of the partition has its
 own.
 
 =========== ====================== ============ ============= =============
 Kind        Master                 An island    Partition     Top
 =========== ====================== ============ ============= =============
-inverter    ``sg13g2_inv_1``       2            24            14
-NAND2       ``sg13g2_nand2_1``     2            24            14
-NOR2        ``sg13g2_nor2_1``      2            24            14
-AOI21       ``sg13g2_a21oi_1``     1            12            7
-OAI21       ``sg13g2_o21ai_1``     1            12            7
-mux2        ``sg13g2_mux2_1``      1            12            7
-buffer      ``sg13g2_buf_2``       1            12            7
-buffer      ``sg13g2_buf_4``       1            12            7
-scan flop   ``sg13g2_sdfrbpq_1``   1            12            7
-tie low     ``sg13g2_tielo``       4            48            28
-tie high    ``sg13g2_tiehi``       1            12            7
-islands                                         12            7
+inverter    ``sg13g2_inv_1``       2            24            16
+NAND2       ``sg13g2_nand2_1``     2            24            16
+NOR2        ``sg13g2_nor2_1``      2            24            16
+AOI21       ``sg13g2_a21oi_1``     1            12            8
+OAI21       ``sg13g2_o21ai_1``     1            12            8
+mux2        ``sg13g2_mux2_1``      1            12            8
+buffer      ``sg13g2_buf_2``       1            12            8
+buffer      ``sg13g2_buf_4``       1            12            8
+scan flop   ``sg13g2_sdfrbpq_1``   1            12            8
+tie low     ``sg13g2_tielo``       4            48            32
+tie high    ``sg13g2_tiehi``       1            12            8
+islands                                         12            8
 =========== ====================== ============ ============= =============
 
 The spares come to about 1% of each level's placed cells. The partition's
@@ -421,8 +431,9 @@ strip, where its logic is. ``make spare-list`` writes every spare of both
 routed levels, with its name, master, place and island, to
 ``build/spares/part.txt`` and ``build/spares/top.txt``, and fails unless
 every spare that the stage placed is still in the routed DEF with its
-master. Each spare is named ``spare_ISLAND_KIND_INDEX``
-(``spare_03_nand2_1``, for example).
+master. In run R42 it listed 204 cells in the partition and 136 at the
+top, tie cells included, and found every one kept. Each spare is named
+``spare_ISLAND_KIND_INDEX`` (``spare_03_nand2_1``, for example).
 
 A fix takes the spares it needs from the island nearest the logic that it
 changes. Gate inputs are tied low, eight pins to a tie cell, and gate
@@ -508,7 +519,7 @@ decided is given in the interface, sections 6.3 and 6.5. The bench
 measured the worst at -1,646 ppm for E1 after a path event (47 recentres
 in the ``sdh`` run) and 1,821 ppm for DS1 after a loss of frame (53 in
 the ``workload`` run), with the later multiframes within 901 ppm (run
-R40). A probe over directed runs measured up to 2,440 ppm in the first
+R42). A probe over directed runs measured up to 2,440 ppm in the first
 multiframe and 964 ppm in the later ones on release 1.0's RTL (run R19).
 
 10.4 Narrower loop
@@ -534,7 +545,7 @@ the narrower loop measured on the same runs.
 Each level's GDS carries metal and active fill in its own top cell, on
 the kit's filler datatypes, and the top adds none over a partition
 (specification, section 9.2). Sign-off runs the kit's density rules at
-both levels, and they passed in run R40. The partition's
+both levels, and they passed in run R42. The partition's
 abstract obstructs TopMetal2 between the lanes of the top's mesh, where
 its own TopMetal2 fill lies, so a chip that routes TopMetal2 over the block
 must keep to those lanes. No extraction of the project sees the fill.
@@ -549,18 +560,19 @@ R37), and the stage margins carry a fill allowance of 0.34 ns
 Every signal port of the top but ``test_mode`` joins exactly one cell
 beside its pin: the port buffer, or the delay cell that hold repair put in
 its place. ``test_mode``, which is constant in the functional mode, has
-no port buffer and reaches two partitions directly, with the diodes that
-stand beside those partitions' inputs. No other port carries a diode. The
-chip's wire to an input pin therefore ends on the gate of the cell given
+no port buffer. It reaches two partitions directly, with the diodes that
+stand beside those partitions' inputs, and also a NOR2 of the top's logic
+and a buffer that repair put in for slew. No other port carries a diode.
+The chip's wire to an input pin therefore ends on the gate of the cell given
 below, and the chip must protect it under its own antenna rules, with the
 gate area taken from the block's LEF abstract.
 
 .. include:: tables/int_port_cells.rst
 
 Inside the block, sign-off found no net that breaks an antenna rule at
-either level (run R40). The strict check, which counts a diode only from
+either level (run R42). The strict check, which counts a diode only from
 the metal level that joins it, found no marker at either level of layout
-L21 (run R40).
+L22 (run R42).
 At the top a diode stands beside each partition input and beside each
 gate that a partition output drives, since the partition's abstract
 carries no antenna values for the router.
@@ -569,7 +581,7 @@ carries no antenna values for the router.
 -------------------
 
 The checks below were not run, or a tool could not make them, on layout
-L21 (run R40).
+L22 (run R42).
 
 * Capture of scan patterns. The scan check proves only the shift, the
   equivalence checks compare the netlists with ``scan_en`` at 0, and no
@@ -580,7 +592,7 @@ L21 (run R40).
 * The duty of the top's 160 gates on the workload. The gate activity run
   measures the partitions' gates, with the top as RTL.
 * Tests for the mutants that survive sign-off's mutant check, five in the
-  partition and two at the top as in releases 1.1 to 1.3, and for the
+  partition and two at the top as in releases 1.1 to 1.4, and for the
   guard that keeps a refill off a parked fill offset, which no bench run
   reaches (runs R19 and R20).
 * The fill's effect on extraction with the fill floating. It was measured
@@ -590,7 +602,7 @@ L21 (run R40).
 * A check of the partition's LEF abstract and of the netlists with supply
   pins beyond their read-back in the placer and the timer.
 
-In run R40 sign-off noted the following as left out or estimated.
+In run R42 sign-off noted the following as left out or estimated.
 Equivalence and the RTL check compare the netlists with ``scan_en`` at 0
 and leave out the scan outputs. Power leaves out glitches, since the
 activity comes from a run without cell delays, and the top counts each
@@ -601,11 +613,12 @@ views, and the project's flat timing covers the flat netlist. The
 extraction rules are nominal only, and the slow and fast corners scale
 their capacitance by 1.12 and 0.88, as the flow's final timing and the
 block's views do. The router's checker skips some LEF58_ENCLOSURE rules,
-and nets on a non-default rule were held to the LEF's spacing. The crossing check is structural and does not search the
-shift mode. The twelve bench runs took 61 s at each level, over the 40 s
-that the command advises.
+and nets on a non-default rule were held to the LEF's spacing. The
+crossing check is structural and does not search the shift mode. The
+twelve bench runs took 74 s in the partition's sign-off and 91 s in the
+top's, over the 40 s that the command advises.
 
 The generated list below gives what sign-off noted as left out or
-estimated in run R40 (layout L21).
+estimated in run R42 (layout L22).
 
 .. include:: tables/int_not_run.rst

@@ -168,17 +168,17 @@ more wire capacitance than sign-off's on layout L19 (217.8 against
 flow's slow setup slack of the partition reads below sign-off's. The top's worst setup path in the flow starts at
 ``scan_en``, which the flow's constraints leave free and sign-off's
 functional mode holds at 0. The table below sets the flow's figures of
-layout L21 against sign-off's timing of the same layout (ns, run R40).
+layout L22 against sign-off's timing of the same layout (ns, run R42).
 Sign-off's setup figures are the worse of the paths between registers
 and those to the outputs.
 
 =========== ================ ==================== ========== ==============
 Slack       Partition, flow  Partition, sign-off  Top, flow  Top, sign-off
 =========== ================ ==================== ========== ==============
-slow setup  +1.039           +1.110               +0.506     +1.015
-slow hold   +0.284           +0.275               +0.366     +0.390
-fast setup  +2.924           +2.931               +2.588     +2.951
-fast hold   +0.128           +0.129               +0.129     +0.127
+slow setup  +1.039           +1.110               +0.444     +0.964
+slow hold   +0.284           +0.275               +0.300     +0.320
+fast setup  +2.924           +2.931               +2.555     +2.938
+fast hold   +0.128           +0.129               +0.128     +0.133
 =========== ================ ==================== ========== ==============
 
 4.2 Fill
@@ -244,23 +244,23 @@ the 20% once kept there was needed by no figure (run R17).
 estimate against the extracted slack and fails where the estimate less the
 margin is better. It also fails on a final timing that was not read from
 the extraction scaled to max RC at the slow corner and to min RC at the
-fast one. On layout L21 the check passes at both levels, as the table
-below gives (ns, run R40). The partition's rows are those of layout L20,
-whose partition L21 keeps.
+fast one. On layout L22 the check passes at both levels, as the table
+below gives (ns, run R42). The partition's rows are those of layout L20,
+whose partition L22 keeps.
 
 ===================== ========== ========= ========= ========= ======
 Stage                 Level      Estimate  Extracted Less fill Needs
 ===================== ========== ========= ========= ========= ======
 detailed placement    partition  +1.113    +1.039    +0.699    0.414
-detailed placement    top        +0.568    +0.506    +0.166    0.402
+detailed placement    top        +0.335    +0.444    +0.104    0.231
 clock tree            partition  +1.075    +1.039    +0.699    0.376
-clock tree            top        +0.378    +0.506    +0.166    0.212
+clock tree            top        +0.385    +0.444    +0.104    0.281
 global routing        partition  +1.119    +1.039    +0.699    0.420
-global routing        top        +0.311    +0.506    +0.166    0.145
+global routing        top        +0.309    +0.444    +0.104    0.205
 detailed routing      partition  +1.150    +1.039    +0.699    0.451
-detailed routing      top        +0.561    +0.506    +0.166    0.395
+detailed routing      top        +0.505    +0.444    +0.104    0.401
 ===================== ========== ========= ========= ========= ======
 
-The generated table below gives run R40 (layout L21).
+The generated table below gives run R42 (layout L22).
 
 .. include:: tables/tech_margins.rst
