@@ -120,8 +120,14 @@ R42    the stopped-clock step of ``first_v2`` on releases 1.4 and 1.5, and the
 1.5 Views
 ---------
 
-The partition's views are byte for byte those of release 1.4. The top's
-views change with layout L22 (integration notes, section 3).
+The partition's LEF, Liberty, netlists and SDC are byte for byte those
+of release 1.4, and its GDS and SPEF files differ only in the dates they
+carry. The top's views change with layout L22. Its LEF keeps release
+1.4's outline, obstructions and the place and shape of all 291 pins, and
+only the antenna figures of 141 signal pins differ, so the chip can take
+release 1.5's top LEF in place of release 1.4's with no change to its
+routes. Both levels were compared with release 1.4's views rebuilt from
+its commit 8dd22d9 (integration notes, section 2).
 
 1.6 Open items
 --------------

@@ -156,8 +156,10 @@ lengthen three of its own chains to 761, 762 and 186 flops (726, 726 and
 unchanged.
 The top has 96 spare cells in 8 islands (84 on L21).
 
-The partition's views are byte for byte those of release 1.4. Its
-sign-off figures are those of R40. The mutants that survive are the same
+The partition's LEF, Liberty, netlists and SDC are byte for byte those of
+release 1.4, and its GDS and SPEF files differ only in their dates (a
+comparison with release 1.4's views rebuilt from commit 8dd22d9, made
+outside this run). Its sign-off figures are those of R40. The mutants that survive are the same
 five in the partition and two at the top. Coverage is 97.07% of lines
 and 96.98% of branches in the partition, and 98.76% and 98.12% at the
 top.
