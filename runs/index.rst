@@ -71,6 +71,8 @@ R41    2026-12-21 part     release         +1.110    0        +0.129  0         
 R41    2026-12-21 top      release         +1.015    0        +0.127  0          0     10,336    193,225 (cells), L21
 R42    2026-12-22 part     sign-off        +1.110    0        +0.129  0          0     16,206    348,006 (cells), L22
 R42    2026-12-22 top      sign-off        +0.964    0        +0.133  0          0     10,465    201,524 (cells), L22
+R43    2026-12-22 part     release         +1.110    0        +0.129  0          0     16,206    348,006 (cells), L22
+R43    2026-12-22 top      release         +0.964    0        +0.133  0          0     10,465    201,524 (cells), L22
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -157,3 +159,5 @@ Records:
   clone
 * ``r42_record_l22.rst``: release 1.5's bench step on releases 1.4 and
   1.5, layout L22 and its record sign-off of both levels
+* ``r43_release_1_5.rst``: the release run of release 1.5 on a clean
+  clone
