@@ -17,6 +17,15 @@ which gave SIGNOFF PASS for ``ceu_part`` (30 checks) and ``ceu_top``
 (31 checks), with every project script passing and releases 1.0 and 1.1
 rebuilt equal.
 
+Release 1.5 is **signed off** by the release run R43, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of commit 3c06afa with an empty
+build folder (47 min 12 s). It gave SIGNOFF PASS for ``ceu_part`` (31
+checks) and ``ceu_top`` (32 checks) under the release bars, every project
+script passed, and releases 1.0 and 1.1 rebuilt equal to their records.
+Its layout is L22 byte for byte (the routed DEFs have the digests that
+run record R42 gives). The commits after 3c06afa change documents and run
+records only.
+
 1.1 Fault fixed
 ---------------
 
@@ -115,6 +124,7 @@ Run    Content
 ====== =============================================================================
 R42    the stopped-clock step of ``first_v2`` on releases 1.4 and 1.5, and the
        record run of layout L22
+R43    the release run
 ====== =============================================================================
 
 1.5 Views
