@@ -23,8 +23,9 @@ build folder (47 min 12 s). It gave SIGNOFF PASS for ``ceu_part`` (31
 checks) and ``ceu_top`` (32 checks) under the release bars, every project
 script passed, and releases 1.0 and 1.1 rebuilt equal to their records.
 Its layout is L22 byte for byte (the routed DEFs have the digests that
-run record R42 gives). The commits after 3c06afa change documents and run
-records only.
+run record R42 gives). CI (``bash .ci/run`` on a clean clone with an
+empty ``HOME``) passed in 16 min 9 s at commit a6d1024. The commits after
+3c06afa change documents and run records only.
 
 1.1 Fault fixed
 ---------------
