@@ -38,7 +38,8 @@ ci-signoff-top:
 
 # Own checks seen to fail on their bad inputs
 ci-check-bad-inputs: floorplan-check-fails spare-check-fails model-check bench-fault \
-                     hold-census-fails power-breakdown-fails gate-activity-fails release-rtl-equiv-fails
+                     hold-census-fails power-breakdown-fails gate-activity-fails release-rtl-equiv-fails \
+                     wide-space-fails
 
 ci-early: $(PART_PLACED_DEF) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/ceu_part.toml -j 4 --early $(PART_PLACED_DEF) --out $(BUILD)/ci/early_part

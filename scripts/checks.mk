@@ -93,7 +93,7 @@ reset-xcheck-part: $(PART_CHECK_NETLIST)
 reset-xcheck-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 	@$(call reset_xcheck,top,top,$(CHECK_RTL_DIR)/common/ceu_pkg.sv $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST),$(RESET_NETLIST_SIM_FLAGS))
 
-checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top fill-keepout
+checks: scan-shift-part scan-shift-top reset-xcheck-rtl reset-xcheck-part reset-xcheck-top fill-keepout wide-space
 
 # ================================================================
 # Antennas with diodes counted per metal level
@@ -236,3 +236,50 @@ fill-extraction:
 	  --level top build/top/13_final.def $(FILL_RC_DIR)/top_fill.spef $(RC_TOP_TABLE)
 	-@$(MAKE) --no-print-directory flat-timing TIMING_THREADS=$(FILL_TIMING_THREADS) FLAT_DIR=$(FILL_RC_DIR)/flat \
 	  TIMING_PART_SPEF=$(FILL_RC_DIR)/part_fill.spef TIMING_TOP_SPEF=$(FILL_RC_DIR)/top_fill.spef
+
+# ================================================================
+# Space beside wide TopMetal2 lines
+# ================================================================
+
+# The kit's rule TM2.bR: 5 um of space beside a TopMetal2 line wider than
+# 5 um, where the two run side by side for more than 50 um. The top's GDS
+# holds the partitions, so it is judged whole.
+WIDE_SPACE_GDS      ?= build/top/14_filled.gds
+WIDE_SPACE_CASE_DIR  = $(CHECKS_DIR)/wide_space_case
+
+# $(call wide_space,GDS,TOP,REPORT)
+wide_space = $(STREAM_PYTHON) scripts/wide_space.py --gds $(1) --top $(2) --layer 134/0 --rule TM2.bR \
+	--width 5.0 --space 5.0 --run 50.0 --report $(3)
+
+.PHONY: wide-space wide-space-fails
+
+wide-space:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call wide_space,$(WIDE_SPACE_GDS),ceu_top,$(CHECKS_DIR)/wide_space_top.rpt)
+
+# Three layouts that break the rule and a missing file must fail, each for
+# its own reason; three that keep it must pass.
+# $(call wide_space_case,NAME,EXPECT,TEXT)
+define wide_space_case
+	@if $(call wide_space,$(WIDE_SPACE_CASE_DIR)/$(1).gds,wide_space_case,$(WIDE_SPACE_CASE_DIR)/$(1).rpt) \
+	    > $(WIDE_SPACE_CASE_DIR)/$(1).out 2>&1; then result=pass; else result=fail; fi; \
+	if [ $$result != $(2) ]; then \
+	  echo "wide-space-fails: FAIL, $(1) should $(2) but did not"; cat $(WIDE_SPACE_CASE_DIR)/$(1).out; exit 1; \
+	elif ! grep -q "$(3)" $(WIDE_SPACE_CASE_DIR)/$(1).out; then \
+	  echo "wide-space-fails: FAIL, $(1) gave no '$(3)'"; cat $(WIDE_SPACE_CASE_DIR)/$(1).out; exit 1; \
+	else \
+	  printf '%-16s %-5s %s\n' "$(1)" "$$result" "$$(head -1 $(WIDE_SPACE_CASE_DIR)/$(1).out | cut -c1-110)"; \
+	fi
+endef
+
+wide-space-fails:
+	@rm -rf $(WIDE_SPACE_CASE_DIR) && mkdir -p $(WIDE_SPACE_CASE_DIR)
+	@$(STREAM_PYTHON) scripts/wide_space_case.py --out $(WIDE_SPACE_CASE_DIR)
+	$(call wide_space_case,wide_close,fail,1 of .* at (50.00, 9.50))
+	$(call wide_space_case,narrow_by_wide,fail,1 of .* at (50.00, 10.17))
+	$(call wide_space_case,notch,fail,1 of .* at (50.00, 9.50))
+	$(call wide_space_case,missing,fail,cannot run)
+	$(call wide_space_case,at_space,pass,no marker)
+	$(call wide_space_case,short_run,pass,no marker)
+	$(call wide_space_case,narrow_pair,pass,no marker)
+	@echo "wide-space-fails: PASS, the check fails on each bad layout and on a missing file, and passes the three good ones"
