@@ -89,12 +89,15 @@ pdngen
 # ----------------------------------------------------------------
 
 # The core's edge cuts the last strap of the mesh to a narrow one that
-# stands closer than 5 um to the full strap beside it, which the deck's
-# wide-line spacing rule (TM2.bR) forbids. It still carries the margin's
-# rails, so it is moved off to 5 um and widened towards the die edge.
+# stands closer than 5 um to a full strap beside it, which the deck's
+# wide-line spacing rule (TM2.bR: 5 um beside a line wider than 5 um over
+# a run of more than 50 um) forbids. It still carries the margin's rails,
+# so it is kept 5 um from the full straps on both sides and widened into
+# the room between them, up to a full strap's width.
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 set full_width [expr {round($mesh_width * $dbu)}]
 set wide_space [expr {round(5.0 * $dbu)}]
+set min_width  [expr {round(2.0 * $dbu)}]
 set die_top    [expr {[[$block getDieArea] yMax] - round(1.0 * $dbu)}]
 set die_bottom [expr {[[$block getDieArea] yMin] + round(1.0 * $dbu)}]
 set full {}
@@ -123,29 +126,31 @@ foreach name {VDD VSS} {
         lassign $item wire box
         set bottom [$box yMin]
         set top    [$box yMax]
-        set below  ""
-        set above  ""
+        # The room between the nearest full straps below and above, each
+        # kept 5 um off
+        set low  $die_bottom
+        set high $die_top
         foreach strap $full {
             lassign $strap strap_bottom strap_top
-            if {$strap_top <= $bottom && $bottom - $strap_top < $wide_space} {
-                set below $strap_top
+            if {$strap_top <= $bottom} {
+                set low [expr {max($low, $strap_top + $wide_space)}]
             }
-            if {$strap_bottom >= $top && $strap_bottom - $top < $wide_space} {
-                set above $strap_bottom
+            if {$strap_bottom >= $top} {
+                set high [expr {min($high, $strap_bottom - $wide_space)}]
             }
         }
-        if {$below eq "" && $above eq ""} {
+        if {$bottom >= $low && $top <= $high} {
             continue
         }
-        if {$below ne ""} {
-            set bottom [expr {$below + $wide_space}]
-            set top    [expr {max($top, min($die_top, $bottom + $full_width))}]
+        set bottom [expr {max($bottom, $low)}]
+        set top    [expr {min($top, $high)}]
+        if {[$box yMin] < $low} {
+            set top    [expr {min($high, max($top, $bottom + $full_width))}]
         }
-        if {$above ne ""} {
-            set top    [expr {$above - $wide_space}]
-            set bottom [expr {min($bottom, max($die_bottom, $top - $full_width))}]
+        if {[$box yMax] > $high} {
+            set bottom [expr {max($low, min($bottom, $top - $full_width))}]
         }
-        if {$top - $bottom < round(2.0 * $dbu)} {
+        if {$top - $bottom < $min_width} {
             error "power_grid: no room for the cut TopMetal2 strap of $name at [expr {[$box yMin] / double($dbu)}] um"
         }
         odb::dbSBox_create $wire $top_metal2 [$box xMin] $bottom [$box xMax] $top STRIPE
