@@ -89,7 +89,8 @@ clean:
 # Pictures for the README and the run records
 # ----------------------------------------------------------------
 PICTURES = runs/img/ceu_part_placed.png runs/img/ceu_top_placed.png \
-           runs/img/ceu_part_routed.png runs/img/ceu_top_routed.png
+           runs/img/ceu_part_routed.png runs/img/ceu_top_routed.png \
+           runs/img/ceu_top_north_strap.png
 
 .PHONY: pictures
 pictures: part-picture top-picture part-final top-final
@@ -97,3 +98,5 @@ pictures: part-picture top-picture part-final top-final
 	convert build/top/6_detail_place.png  -resize 900x -colors 64 runs/img/ceu_top_placed.png
 	convert build/part/13_final.png       -resize 500x -colors 64 runs/img/ceu_part_routed.png
 	convert build/top/13_final.png        -resize 900x -colors 64 runs/img/ceu_top_routed.png
+	$(STREAM_PYTHON) scripts/strap_picture.py --gds build/top/14_filled.gds --window 1990 1280 2140 1332 \
+	  --out runs/img/ceu_top_north_strap.png
