@@ -14,14 +14,15 @@ hard block with three asynchronous clocks, three resets, a register port,
 given in the Bankside-CEU interface and register map, and its formats and
 physical plan in the Bankside-CEU specification.
 
-Release 1.5 is laid out as layout L22 in an outline of 4127.04 by
-1330.56 um (3.10:1), that of releases 1.2 to 1.4. The four partitions, each
+Release 1.6 is laid out as layout L23 in an outline of 4127.04 by
+1330.56 um (3.10:1), that of releases 1.2 to 1.5. The four partitions, each
 999.36 by 1099.98 um, stand in a row along the north edge, and the top's
 logic and its pointer SRAM lie in a strip along the south edge
-(specification, sections 6.1 and 6.3). Layout L22 holds the partition of
-layout L20 and a top laid out again from the floorplan, pin places and
-settings of layout L21. The table below gives the places on layout L22
-(run R42, the record run of that layout).
+(specification, sections 6.1 and 6.3). Layout L23 is layout L22 with the
+top's power grid built again: one TopMetal2 strap of the north margin is
+6 um wide in place of 8 um (section 4), and the cells, nets and signal
+routes are those of L22. The table below gives the places on layout L23
+(run R44, the record run of that layout).
 
 ====================================== ===============================================
 Item                                   Place
@@ -36,8 +37,8 @@ cells placed in each partition         16,206
 ====================================== ===============================================
 
 The tables that ``make doc-tables`` generates from a run's reports, here
-and in every later section, give run R42 (layout L22), and each says so
-in its own text. The rest of this note gives release 1.5 from the same
+and in every later section, give run R44 (layout L23), and each says so
+in its own text. The rest of this note gives release 1.6 from the same
 run, and names any other source.
 
 .. include:: tables/int_outline.rst
@@ -70,28 +71,32 @@ extraction scaled by 1.12 and 0.88, as sign-off scales it, and the typical
 view on the nominal extraction. Each corner is timed in a session of its
 own (technology set-up, section 4.1).
 
-In release 1.5 the partition's views are those of release 1.4, and the
-top's views change with layout L22. Both were compared with release 1.4's
-views rebuilt from its commit 8dd22d9, outside run R42. The partition's
-LEF, Liberty, netlists and SDC are byte for byte the same, and its GDS and
-SPEF files differ only in the dates that they carry. The top's LEF is the
-same line for line except for its antenna lines. The outline (4127.04 by
-1330.56 um), the seven obstructions (Metal1 to TopMetal2, each over the
-whole outline) and the name, direction, use, place and shape of all 291
-pins (289 signal pins, VDD and VSS) are unchanged. The antenna figures
-differ on 141 of the signal pins and are the same on the other 148, and
-the supply pins carry none. The chip's antenna check at the block's pins
-must therefore read release 1.5's LEF.
+In release 1.6 the partition's views are those of release 1.5, and the
+top's views change with layout L23. Both were compared with release 1.5's
+views rebuilt from commit 36c9b48, outside run R44. The partition's LEF,
+Liberty, netlists and SDC are byte for byte the same, its GDS holds the
+same cells and shapes, and its GDS and SPEF files differ only in the
+dates that they carry. The top's Liberty, netlists and SDC are byte for
+byte the same, and its SPEF files differ only in their dates. Its LEF
+differs in two lines only, the west and east pin shapes of the VSS strap
+that the core's north edge cuts: ``RECT 0.96 1309.34 8.96 1315.34`` and
+``RECT 4118.08 1309.34 4126.08 1315.34``, where release 1.5 had 1307.34
+for 1309.34 (section 4). Its GDS differs only in the same 2 um band of
+that strap, on TopMetal2 and its pin layer. The outline, the seven
+obstructions, every signal pin with its antenna figures and the other 84
+supply pin shapes are unchanged, so the chip can take release 1.6's top
+LEF in place of release 1.5's with no change to its signal routes, and
+feeds that strap 1 um higher at its centre.
 
 Release 1.1's views are built by ``make release-compare`` from commit
 03f5bf7 in ``build/releases/1.1/build/views_eco/``, equal by content to
-those of its release run R27 (runs R28 and R42).
+those of its release run R27 (runs R28 and R44).
 
 The read-back script times the block from its views alone, in each mode
 and at each corner, and compares the worst setup and hold slack with those
 of sign-off. It fails where the two differ by more than 1% of the clock's
 period, which is 0.087 ns for ``core_clk`` at 115 MHz and 0.40 ns for
-every clock in shift. In run R42 every view was read back, and no slack
+every clock in shift. In run R44 every view was read back, and no slack
 differed from sign-off's by more than 0.0018 ns.
 
 3 Outline, pins and routing
@@ -108,13 +113,13 @@ Telecom Bus enters on the west edge beside the south strip. ``core_clk``
 and ``core_rst_n`` stand at the southwest corner, the register port and
 the test ports on the south edge, and each tributary output on the north
 edge straight above the partition pin that drives it. The generated table
-below gives every signal pin of run R42 (layout L22).
+below gives every signal pin of run R44 (layout L23).
 
 .. include:: tables/int_pins.rst
 
-The pins of layout L22 are given below by group (run R42). Every pin
-stands where it stood on layouts L20 and L21, so a chip routed to the LEF
-of release 1.3 or 1.4 meets release 1.5's. Layout L20 moved the Telecom
+The pins of layout L23 are given below by group (run R44). Every signal
+pin stands where it stood on layouts L20 to L22, so a chip routed to the
+LEF of release 1.3, 1.4 or 1.5 meets release 1.6's. Layout L20 moved the Telecom
 Bus and register port pins and ``scan_in[8]``, ``scan_out[8]`` and
 ``scan_out[9]`` within their groups against layout L19 (``tbus_fp`` at
 y = 36.12 in place of 36.96 um, for example), so a chip routed to release
@@ -157,13 +162,19 @@ pitch of 64 um per rail, each running from 0.96 um inside the west edge to
 0.96 um inside the east edge. The straps that cross the partitions, the
 lanes, join each partition's TopMetal1 supply straps with a TopVia2 array
 at every crossing. The others cross the south strip and the north margin.
-On layout L22, VDD runs on 21 straps and VSS on 22 (run R42), as on
-layouts L19 to L21.
+The last VSS strap of the north margin, which the core's edge cuts, is 6
+um wide, from y = 1309.34 to 1315.34 um, so that it stands 5 um from the
+VSS strap below it and the VDD strap above it, as the kit's rule TM2.bR
+asks beside a line wider than 5 um. On layout L23, VDD runs on 21 straps
+and VSS on 22 (run R44), as on layouts L19 to L22.
 
 The supply pins are the ends of the straps. Each strap has a pin shape at
 its west end and one at its east end, 8 um long and as wide as the strap,
 each a port of its own, so the LEF gives 42 pin shapes for VDD and 44 for
-VSS. The rest of each strap lies under the LEF's TopMetal2 obstruction.
+VSS. The two pin shapes of the 6 um VSS strap are 6 um wide. In release
+1.5 that strap and its pins were 8 um wide, from y = 1307.34 um, and
+stood 3 um from the VSS strap below; releases 1.2 to 1.4 feed that strap
+at the same height. The rest of each strap lies under the LEF's TopMetal2 obstruction.
 No layer lies above TopMetal2, so the chip's TopMetal2 straps meet these
 pins on the same tracks at the west and east edges (section 3.2), and the
 chip should feed every one of them. ``make views-supply-check`` holds the LEF to the
@@ -172,8 +183,8 @@ DEF and on drawn TopMetal2 in the GDS, equal a pin shape of both and stand
 at the end of a strap, and every strap must reach both edges with a pin at
 each end. The top's sign-off feeds each rail at the centre of every pin
 shape, from ``signoff/ceu_top_power.toml``, which ``scripts/supply_pins.py``
-generates from the LEF (run R30). In run R42 the supply pin check passed
-on layout L22, and that file equalled the feed points of its LEF.
+generates from the LEF (run R30). In run R44 the supply pin check passed
+on layout L23, and that file equalled the feed points of its LEF.
 
 Releases 1.0 and 1.1 had other pins. Their LEF gave the straps of the
 south strip and the north margin whole and the lanes as stubs of 21.76 um
@@ -186,7 +197,7 @@ but its LEF kept release 1.0's pins.
 
 Power at the workload was found by sign-off from the bench's ``workload``
 run at the typical corner, and each rail carries it as current. In run
-R42 each partition draws 19.64 mW and the block 84.79 mW with the four
+R44 each partition draws 19.64 mW and the block 84.79 mW with the four
 copies, about 71 mA per rail at 1.20 V, against 25.47 and 112.66 mW in
 release 1.1 (run R27). Of the block's power, the top's own cells and its
 pointer SRAM draw 6.23 mW (``make power-breakdown``, which splits each
@@ -198,8 +209,8 @@ to 1.5% each (specification, section 7), and the block's drop is the sum
 of the two. The partition is measured from its TopMetal1 straps, which the
 top meets at every lane. Fed at those crossings alone it drops 0.004 mV
 more (run R30). The drop of the chip's own grid up to the block's edges
-comes on top and is the chip team's to budget. The drops of release 1.5
-are given below (run R42).
+comes on top and is the chip team's to budget. The drops of release 1.6
+are given below (run R44).
 
 ======== ================== ============ ===================
 Rail     Partition          Top          Block
@@ -208,7 +219,7 @@ VDD      0.027%             0.179%       0.207%
 VSS      0.025%             0.178%       0.203%
 ======== ================== ============ ===================
 
-The generated table below gives the drops of run R42 (layout L22), with
+The generated table below gives the drops of run R44 (layout L23), with
 the top fed at its pin shapes, the ends of the
 straps where the chip meets them. Release 1.0's sign-off fed stubs that
 the chip cannot reach (0.47% and 0.50%, run R22), and release 1.1's fed
@@ -231,10 +242,10 @@ centre that is matched to the partitions' mean register arrival
 
 .. include:: tables/int_clock.rst
 
-On layout L22 the latest register sees ``core_clk`` 3.737 ns after the
+On layout L23 the latest register sees ``core_clk`` 3.737 ns after the
 pin at the slow corner and 1.644 ns at the fast one, the mean of all
 registers 3.416 and 1.489 ns, and the skew over all registers, those
-behind the clock gates included, is 0.310 and 0.144 ns (run R42, ``make
+behind the clock gates included, is 0.310 and 0.144 ns (run R44, ``make
 clock-check``). The latest partition register sits 1.480 ns behind its
 clock pin at the slow corner.
 
@@ -324,9 +335,9 @@ ports' budgets of section 5.2 count from the mean arrival of each chain's
 own clock, so the tester drives all three clocks. A load of the longest
 chain takes as many shift cycles as it has flops.
 
-The chains of layout L22 are given below. The scan shift check shifted a
+The chains of layout L23 are given below. The scan shift check shifted a
 pattern through every chain of the routed netlists in 1,924 cycles of
-40 ns, and every chain passed (run R42).
+40 ns, and every chain passed (run R44).
 
 ========== ============== ========================== ========
 Chains     Clock          Flops in                   Flops
@@ -337,7 +348,7 @@ Chains     Clock          Flops in                   Flops
 11         ``reg_clk``    top                        83
 ========== ============== ========================== ========
 
-The generated table below gives the chains of run R42 (layout L22).
+The generated table below gives the chains of run R44 (layout L23).
 Chains 8, 9 and 10 held 726, 726 and 185 flops in releases 1.3 and 1.4
 (runs R38 and R40), and chains 8 and 9 held 720 flops each in release 1.2
 (run R35) and 716 and 717 after release 1.1's ECO (run R27).
@@ -352,7 +363,7 @@ Most registers of the block load through an integrated clock gate
 section 8.4). Synthesis infers a gate wherever four to eight registers load
 on one enable, and five gates written in the RTL stay. Every gate is on
 ``core_clk``, and no register of ``tbus_clk`` or ``reg_clk`` is gated. The
-registers behind a gate on the routed netlists of run R42 are given below
+registers behind a gate on the routed netlists of run R44 are given below
 by unit (``make hold-census``).
 
 ====================== ======= ======== ============= ========
@@ -405,7 +416,7 @@ checked.
 Each level carries islands of spare cells for metal-only fixes
 (specification, section 9.2). An island holds twelve spares and the tie
 cells that hold their inputs. The table below gives the kinds and the
-counts on layout L22 (run R42), where each copy of the partition has its
+counts on layout L23 (run R44), where each copy of the partition has its
 own.
 
 =========== ====================== ============ ============= =============
@@ -431,7 +442,7 @@ strip, where its logic is. ``make spare-list`` writes every spare of both
 routed levels, with its name, master, place and island, to
 ``build/spares/part.txt`` and ``build/spares/top.txt``, and fails unless
 every spare that the stage placed is still in the routed DEF with its
-master. In run R42 it listed 204 cells in the partition and 136 at the
+master. In run R44 it listed 204 cells in the partition and 136 at the
 top, tie cells included, and found every one kept. Each spare is named
 ``spare_ISLAND_KIND_INDEX`` (``spare_03_nand2_1``, for example).
 
@@ -519,7 +530,7 @@ decided is given in the interface, sections 6.3 and 6.5. The bench
 measured the worst at -1,646 ppm for E1 after a path event (47 recentres
 in the ``sdh`` run) and 1,821 ppm for DS1 after a loss of frame (53 in
 the ``workload`` run), with the later multiframes within 901 ppm (run
-R42). A probe over directed runs measured up to 2,440 ppm in the first
+R44). A probe over directed runs measured up to 2,440 ppm in the first
 multiframe and 964 ppm in the later ones on release 1.0's RTL (run R19).
 
 10.4 Narrower loop
@@ -545,7 +556,7 @@ the narrower loop measured on the same runs.
 Each level's GDS carries metal and active fill in its own top cell, on
 the kit's filler datatypes, and the top adds none over a partition
 (specification, section 9.2). Sign-off runs the kit's density rules at
-both levels, and they passed in run R42. The partition's
+both levels, and they passed in run R44. The partition's
 abstract obstructs TopMetal2 between the lanes of the top's mesh, where
 its own TopMetal2 fill lies, so a chip that routes TopMetal2 over the block
 must keep to those lanes. No extraction of the project sees the fill.
@@ -570,9 +581,9 @@ gate area taken from the block's LEF abstract.
 .. include:: tables/int_port_cells.rst
 
 Inside the block, sign-off found no net that breaks an antenna rule at
-either level (run R42). The strict check, which counts a diode only from
+either level (run R44). The strict check, which counts a diode only from
 the metal level that joins it, found no marker at either level of layout
-L22 (run R42).
+L23 (run R44).
 At the top a diode stands beside each partition input and beside each
 gate that a partition output drives, since the partition's abstract
 carries no antenna values for the router.
@@ -581,7 +592,7 @@ carries no antenna values for the router.
 -------------------
 
 The checks below were not run, or a tool could not make them, on layout
-L22 (run R42).
+L23 (run R44).
 
 * Capture of scan patterns. The scan check proves only the shift, the
   equivalence checks compare the netlists with ``scan_en`` at 0, and no
@@ -592,7 +603,7 @@ L22 (run R42).
 * The duty of the top's 160 gates on the workload. The gate activity run
   measures the partitions' gates, with the top as RTL.
 * Tests for the mutants that survive sign-off's mutant check, five in the
-  partition and two at the top as in releases 1.1 to 1.4, and for the
+  partition and two at the top as in releases 1.1 to 1.5, and for the
   guard that keeps a refill off a parked fill offset, which no bench run
   reaches (runs R19 and R20).
 * The fill's effect on extraction with the fill floating. It was measured
@@ -601,8 +612,15 @@ L22 (run R42).
   delays.
 * A check of the partition's LEF abstract and of the netlists with supply
   pins beyond their read-back in the placer and the timer.
+* The kit's rule TM2.bR (5 um of space beside a TopMetal2 line wider
+  than 5 um over a run of more than 50 um) in the sign-off DRC. The kit's
+  deck, which sign-off runs, did not report the 3 um gap of layout L22's
+  north margin, nor did its TopMetal2 rules run alone in deep or flat
+  mode. The project's ``make wide-space`` checks that rule on the top's
+  GDS, partitions included, and passed on layout L23 (run R44). No such
+  check of the project covers the other layers' wide-line rules.
 
-In run R42 sign-off noted the following as left out or estimated.
+In run R44 sign-off noted the following as left out or estimated.
 Equivalence and the RTL check compare the netlists with ``scan_en`` at 0
 and leave out the scan outputs. Power leaves out glitches, since the
 activity comes from a run without cell delays, and the top counts each
@@ -615,10 +633,10 @@ their capacitance by 1.12 and 0.88, as the flow's final timing and the
 block's views do. The router's checker skips some LEF58_ENCLOSURE rules,
 and nets on a non-default rule were held to the LEF's spacing. The
 crossing check is structural and does not search the shift mode. The
-twelve bench runs took 74 s in the partition's sign-off and 91 s in the
+twelve bench runs took 68 s in the partition's sign-off and 90 s in the
 top's, over the 40 s that the command advises.
 
 The generated list below gives what sign-off noted as left out or
-estimated in run R42 (layout L22).
+estimated in run R44 (layout L23).
 
 .. include:: tables/int_not_run.rst

@@ -2,7 +2,136 @@
 Bankside-CEU release notes
 ===========================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 moves one TopMetal2 supply strap of the top, to keep the
+kit's rule TM2.bR, and changes nothing else: no RTL, no constraint, no
+cell, net or signal route. The partition is unchanged. The top's power
+grid stage and the stages after it ran again with release 1.5's
+floorplan, pin places and settings, and give layout L23: layout L22 with
+that strap 6 um wide in place of 8 um.
+
+The figures of this section come from run R44, the record run of layout
+L23 (``make signoff SIGNOFF_ARGS=--record`` at commit e620483 on the
+project's own build, 47 min 15 s), which gave SIGNOFF PASS for
+``ceu_part`` (30 checks) and ``ceu_top`` (31 checks), with every project
+script passing, ``make wide-space`` among them, and releases 1.0 and 1.1
+rebuilt equal.
+
+Release 1.6 is signed off only by a release run, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone with an empty build folder,
+run R45, which this section gives once it has run.
+
+1.1 Fault fixed
+---------------
+
+The fault is given below as it was reported against commit 36c9b48, with
+the fix (commit e620483) and its check (commit 1d74fbe).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Fault of release 1.5
+     - Fix
+     - Check
+   * - ``ceu_top:drc:rule/TM2.bR: 1 of 'Min. space beside a line wider
+       than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at
+       (2063.52, 1305.84) in ceu_top``. The VSS strap that the core's
+       north edge cuts stood from y = 1307.34 to 1315.34 um, 3 um above
+       the 8 um VSS strap that ends at 1304.34 um, over the block's whole
+       width. Sign-off's DRC did not report it
+     - the power grid stage keeps a cut strap 5 um from the full straps
+       below and above it and widens it only into the room between them.
+       The strap now runs from 1309.34 to 1315.34 um, 5.00 um from the
+       VSS strap below and the VDD strap above (``flow/top/power_grid.tcl``)
+     - ``make wide-space`` on the top's GDS, in ``make checks``: one
+       marker at (2063.52, 1305.84), space 3.00 um, on layout L22; none
+       on L23 (run R44). ``make wide-space-fails`` in CI
+
+The kit's deck that sign-off's DRC runs passes both layouts. So do its
+TopMetal2 rules run alone (``run_drc.py`` with the table ``topmetal2``,
+the recommended rules on), in deep and in flat mode, on layout L22: its
+TM2.bR is a separation check between TopMetal2 and its own wide part,
+which does not report this pair of straps. ``scripts/wide_space.py``
+merges TopMetal2, takes the wide part by an opening of half the width,
+and reports every pair of facing edges closer than 5 um, between shapes
+or in a notch, with a projection over 50 um and one edge on a wide part.
+It fails on three small layouts that break the rule and on a missing
+file, and passes three that keep it (``make wide-space-fails``).
+
+1.2 Layout
+----------
+
+The routed DEF of the top differs from layout L22's in the strap and its
+two pin shapes alone, and its components, nets and signal routes are the
+same line for line. The partition's routed DEF is L22's byte for byte.
+The two DEFs have these digests (SHA-256), given in run record R44::
+
+    8624865ea6aeebaa7a4c2efd1d7b5becb328677be4ff564d2a7d8aff06e5cebd  build/part/13_final.def
+    243b8eb6b304e850070a1dc7097a9fc4b02e3596a16adcd3c7299ef60628067a  build/top/13_final.def
+
+The top's feed points for sign-off's drop check move with the two pin
+shapes, from y = 1311.34 to 1312.34 um (``make supply-sources-commit``).
+
+1.3 Figures
+-----------
+
+Every figure that sign-off records (``runs/signoff.csv``) is the same in
+run R44 as in release 1.5's record run R42, at both levels, and so are
+the flat timing, clock, margin, spare, scan and drop figures of the
+project's scripts. The main ones are below (slow corner unless stated).
+
+======================================= ================================
+Figure                                  Releases 1.5 and 1.6
+======================================= ================================
+top setup slack, worst mode and corner  +0.964 ns
+top hold slack, fast corner             +0.133 ns
+partition setup and hold slack          +1.110 ns, +0.129 ns
+flat setup, slow corner                 +0.829 ns
+flat hold, fast corner                  +0.052 ns
+clock insertion and skew                3.737 ns, 0.310 ns
+static drop, top, worst rail            0.179%
+power at the workload, partition, top   19.64 mW, 84.79 mW
+======================================= ================================
+
+The twelve bench runs took 68 s in the partition's sign-off and 90 s in
+the top's (74 s and 91 s in run R42).
+
+1.4 Runs
+--------
+
+====== =============================================================================
+Run    Content
+====== =============================================================================
+R44    the record run of layout L23, with ``make wide-space`` on L22 and L23
+R45    the release run
+====== =============================================================================
+
+1.5 Views
+---------
+
+The partition's views are those of release 1.5: LEF, Liberty, netlists
+and SDC byte for byte, the GDS with the same cells and shapes, and the GDS
+and SPEF files differing only in their dates. The top's Liberty,
+netlists and SDC are byte for byte release 1.5's, and its SPEF files
+differ only in their dates. Its LEF differs in the two pin shapes of the
+strap, and its GDS in that strap's band from 1307.34 to 1309.34 um. Both
+levels were compared with release 1.5's views rebuilt from commit
+36c9b48 (integration notes, section 2). The chip can take release 1.6's
+top LEF in place of release 1.5's with no change to its signal routes.
+
+1.6 Open items
+--------------
+
+* The project checks the kit's wide-line space rule on TopMetal2 only.
+  The kit's deck that sign-off runs missed one case of TM2.bR, and no own
+  check looks for a like case of the other metals' wide-line rules.
+* The open items of release 1.5 (section 2.6) stand, since release 1.6
+  changes no RTL, bench or other layout.
+
+2 Release 1.5
 =============
 
 Release 1.5 fixes one fault of release 1.4's recentre rule, in the top's
@@ -27,7 +156,7 @@ run record R42 gives). CI (``bash .ci/run`` on a clean clone with an
 empty ``HOME``) passed in 16 min 9 s at commit a6d1024. The commits after
 3c06afa change documents and run records only.
 
-1.1 Fault fixed
+2.1 Fault fixed
 ---------------
 
 The fault is given below with the fix (commit 02c38e3). The bench run
@@ -68,7 +197,7 @@ The cases of F2 and F4 and both faults of release 1.4 still pass (runs
 ``jump_phase`` and ``lof_adjust``, and the first two steps of
 ``first_v2``), and no existing step was changed.
 
-1.2 Layout
+2.2 Layout
 ----------
 
 The top is laid out again with every stage, setting, margin and pin
@@ -77,7 +206,7 @@ better than the extracted slack less the fill allowance at both levels.
 The top's largest need is 0.401 ns against 0.50 at detailed routing (run
 R42).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 1.5 (run R42) are set against release 1.4's
@@ -114,7 +243,7 @@ last flop of one of the top's own chains, which the new flops lengthen
 from 726 to 761 flops. The same five mutants survive in the partition and
 two at the top.
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of release 1.5 are listed below, with their records in
@@ -128,7 +257,7 @@ R42    the stopped-clock step of ``first_v2`` on releases 1.4 and 1.5, and the
 R43    the release run
 ====== =============================================================================
 
-1.5 Views
+2.5 Views
 ---------
 
 The partition's LEF, Liberty, netlists and SDC are byte for byte those
@@ -140,9 +269,18 @@ release 1.5's top LEF in place of release 1.4's with no change to its
 routes. Both levels were compared with release 1.4's views rebuilt from
 its commit 8dd22d9 (integration notes, section 2).
 
-1.6 Open items
+2.6 Open items
 --------------
 
+* Known issue, found after the release and fixed in release 1.6 (section
+  1.1): ``ceu_top:drc:rule/TM2.bR: 1 of 'Min. space beside a line wider
+  than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (2063.52,
+  1305.84) in ceu_top``. Layout L22's top breaks the kit's rule TM2.bR
+  with a gap of 3.00 um between two VSS straps of its north margin, which
+  runs R42 and R43 did not report. Releases 1.2 to 1.4 were built by the
+  same power grid stage and feed that strap at the same height (y =
+  1311.34 um in their feed points), so layouts L19 to L21 very likely hold
+  the same gap; they were not checked.
 * The sign-off bench takes at most 12 runs, so the faults of releases 1.4
   and 1.5 share ``first_v2``. The SONET form of the stopped clock, where a
   partition spans two paths, and a V2 row cut short by the stop are not
@@ -159,7 +297,7 @@ its commit 8dd22d9 (integration notes, section 2).
   new pointer after a path event (design review, section 5, G3).
 * Fault G2 of the design review, section 5, stays open as stated in the
   interface.
-* The open items of release 1.2 (section 4.7) stand where releases 1.3
+* The open items of release 1.2 (section 5.7) stand where releases 1.3
   to 1.5 do not change them: the power aim of 30%, the ungated registers
   of ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
   release 1.1 without an answer, the same five and two surviving mutants,
@@ -167,7 +305,7 @@ its commit 8dd22d9 (integration notes, section 2).
   gates, scan capture patterns, glitch power and the fill extracted only
   as a grounded net.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 fixes two faults of release 1.3's recentre rule after a path
@@ -195,7 +333,7 @@ commit 411f0c4. The commits after
 default run, and one comment of ``ceu_tu_ptr``, after which synthesis
 writes the same netlist byte for byte.
 
-2.1 Faults fixed
+3.1 Faults fixed
 ----------------
 
 The faults are listed below with the fix (commit 3a5b861). The bench run
@@ -247,7 +385,7 @@ The ports now behave as below where release 1.3 differed.
 The cases of F2 and F4 still pass (runs ``jump_phase`` and
 ``lof_adjust``), and no existing step was changed.
 
-2.2 Layout
+3.2 Layout
 ----------
 
 The top's Telecom Bus, register and test pins are placed from the places
@@ -259,7 +397,7 @@ stage's estimate less its margin is no better than the extracted slack
 less the fill allowance at both levels. The top's largest need is 0.402
 ns against 0.60 at detailed placement (run R40).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of release 1.4 (run R40) are set against release 1.3's
@@ -292,7 +430,7 @@ to ``scan_out[1]``, and its worst path between registers runs from the
 core reset synchronizer to ``u_part0/core_rst_n`` (+1.086 ns). The same
 five mutants survive in the partition and two at the top.
 
-2.4 Runs
+3.4 Runs
 --------
 
 The runs of release 1.4 are listed below, with their records in
@@ -306,7 +444,7 @@ R40    the bench run ``first_v2`` on releases 1.3 and 1.4, and the record run of
 R41    the release run
 ====== =============================================================================
 
-2.5 Views
+3.5 Views
 ---------
 
 The partition's views are byte for byte those of release 1.3. The top's
@@ -316,7 +454,7 @@ antenna figures differ, so the chip can take release 1.4's top LEF in
 place of release 1.3's with no change to its routes (integration notes,
 section 3).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 * The sign-off bench takes at most 12 runs, so both faults share
@@ -331,7 +469,7 @@ section 3).
   new pointer after a path event (design review, section 5, G3).
 * Fault G2 of the design review, section 5, stays open as stated in the
   interface.
-* The open items of release 1.2 (section 4.7) stand where releases 1.3
+* The open items of release 1.2 (section 5.7) stand where releases 1.3
   and 1.4 do not change them: the power aim of 30%, the ungated registers
   of ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
   release 1.1 without an answer, the same five and two surviving mutants,
@@ -339,7 +477,7 @@ section 3).
   gates, scan capture patterns, glitch power and the fill extracted only
   as a grounded net.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 fixes four faults at the ports of release 1.2 and judges the
@@ -365,7 +503,7 @@ run, and in 12 min 6 s at commit 8a729c8. The commits after a389f70
 change documents, run records, the generated tables and their default run
 only.
 
-3.1 Faults fixed
+4.1 Faults fixed
 ----------------
 
 The faults are listed below with the bench run that fails on release 1.2
@@ -422,7 +560,7 @@ for the phase check, and the kept-again step of ``recentre_e1`` repeats
 its H4 after the phase is confirmed (commit b470839, run R36). Their
 checks are unchanged.
 
-3.2 Flow
+4.2 Flow
 --------
 
 The flow's final timing, the margin check and the partition's views read
@@ -453,7 +591,7 @@ The crossing entry of ``u_rst_ctrl.tbus_ready`` in the top's sign-off
 configuration gives its own reason, the Telecom Bus reset indication
 synchronized into ``core_clk`` (commit 39c58c9).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of release 1.3 (run R38) are set against release 1.2's
@@ -491,7 +629,7 @@ top placed 278 cells more, 62 of them from synthesis. Laid out on release
 1.2's RTL with the same margins it placed 10,250 (run R37), so most of the
 rest came with the repair of the new pointer logic.
 
-3.4 Runs
+4.4 Runs
 --------
 
 The runs of release 1.3 are listed below, with their records in
@@ -507,7 +645,7 @@ R38    the record run of layout L20
 R39    the release run: SIGNOFF PASS at both levels, every step passed
 ====== =============================================================================
 
-3.5 Views
+4.5 Views
 ---------
 
 The partition's slow and fast views are timed on the scaled extraction,
@@ -521,7 +659,7 @@ place of 36.96, ``reg_*`` from x = 2117.76 to 2247.36 um in place of
 2617.92 um, so the chip must take release 1.3's LEF (integration notes,
 section 3).
 
-3.6 Open items
+4.6 Open items
 --------------
 
 * The bench's eleven runs take 62 s together in sign-off, and up to 96 s
@@ -536,7 +674,7 @@ section 3).
   and no bench step measures that bound.
 * Fault G2 of the design review, section 5, stays open as stated in the
   interface.
-* The open items of release 1.2 (section 4.7) stand where release 1.3
+* The open items of release 1.2 (section 5.7) stand where release 1.3
   does not change them: the power aim of 30%, the ungated registers of
   ``tbus_clk`` and ``reg_clk`` (K5), the partition's proof against
   release 1.1 without an answer, the same five and two surviving mutants,
@@ -544,7 +682,7 @@ section 3).
   gates, scan capture patterns, glitch power and the fill extracted only
   as a grounded net.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 lays out release 1.1's function again, as a new base, with
@@ -579,7 +717,7 @@ which failed on the spare gates' open outputs (fixed in 75901d9). CI
 17 min 20 s at commit e0e8d41, and the later commits change documents,
 run records and the generated tables' default run only.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below with their reason and the commits and runs
@@ -644,9 +782,9 @@ The findings K1 to K9 are those of the design review, section 6. The
 RTL changes are commit 61e05fd and a comment (e0771d1). Each register that
 a new load enable holds keeps a value that release 1.1 overwrote with one
 that nothing read, so the ports behave as in release 1.1. Run R33 sets
-out to prove that against release 1.1's RTL (section 3.6).
+out to prove that against release 1.1's RTL (section 5.6).
 
-4.2 Power
+5.2 Power
 ---------
 
 Sign-off finds power at the workload from the bench's ``workload`` run at
@@ -673,7 +811,7 @@ top total                               112.662      84.148       -25.3%
 Leakage is within every group, and comes to 0.005 mW in the partition in
 both releases. The goals are 20.37 mW for the partition and 90.12 mW for
 the top, 20% below release 1.1, and both hold, with 0.73 and 5.97 mW to
-spare. The aim of 30% (17.83 and 78.86 mW) is not reached (section 4.7).
+spare. The aim of 30% (17.83 and 78.86 mW) is not reached (section 5.7).
 
 ``make power-breakdown`` splits each level's power by kind of cell from
 sign-off's per-instance table. The partition's classes are given below,
@@ -716,7 +854,7 @@ Every register of the top was free in release 1.1, and 1,092 of its
 1,708 are now behind a gate. The 592 of ``u_dealer`` are the stages that
 commit 61e05fd loads only when they are read.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of release 1.2 are set against releases 1.1 and 1.0
@@ -764,11 +902,11 @@ SRAM's read stage to the next stage in ``u_tu_ptr`` (``s5_entry`` to
 the register port's ``cfg_address`` to ``scan_out[8]``, is the least hold
 margin of the three releases (+0.046 and +0.047 ns before). The top's
 drop is that of the drop check alone, fed at its supply pins at both ends
-of every strap (section 3.1), as release 1.1's was fed at the strap ends.
+of every strap (section 5.1), as release 1.1's was fed at the strap ends.
 Release 1.0's drop was fed at pin shapes that the chip cannot reach (run
 R23).
 
-4.4 Runs
+5.4 Runs
 --------
 
 The runs of release 1.2 are listed below, with their records in
@@ -792,7 +930,7 @@ R34    the first release run, which failed only in the views' read-back
 R35    the release run: SIGNOFF PASS at both levels, every step passed
 ====== =============================================================================
 
-4.5 Views
+5.5 Views
 ---------
 
 Every view of both levels changes, since both are laid out again. ``make
@@ -819,7 +957,7 @@ SDC, func and shift                         written again, from the constraints 
 The views of releases 1.0 and 1.1 are rebuilt from their own commits by
 ``make release-compare`` (run R28).
 
-4.6 Proofs against release 1.1
+5.6 Proofs against release 1.1
 ------------------------------
 
 ``make release-rtl-equiv`` proves release 1.2's RTL against release 1.1's,
@@ -838,7 +976,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
 ``scan_en`` at 0, and a copy with one gate held open is told apart
 (``make top-equiv-fails``, commit 7518782).
 
-4.7 Open items
+5.7 Open items
 --------------
 
 * In the record run R32 the top failed its static drop check only, since
@@ -866,7 +1004,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
   unchecked: scan capture, the timing at capture of ``scan_en`` to the
   gates' test enables, and glitch power.
 * The partition's proof against release 1.1 ends without an answer (run
-  R33, section 3.6), and R33's record is not yet in ``runs/``.
+  R33, section 5.6), and R33's record is not yet in ``runs/``.
 * The partition's mutants that survive are the same five as in release
   1.1 (``ceu_dpll`` line 105, ``ceu_just`` line 48 and ``ceu_leak`` line
   132 of all mutants, ``ceu_part_regs`` line 243 and ``ceu_wheel`` line 43
@@ -897,7 +1035,7 @@ top equal to its own RTL with its 160 gates, the partitions boxed and
   fill's effect extracted only as a grounded net, and no scan capture
   patterns.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 fixes three faults of the recentre rule that release 1.0 left
@@ -917,7 +1055,7 @@ configuration and bench) passed on a clean clone with an empty ``HOME`` in
 sources, and ``make release-compare`` rebuilds release 1.1 from 03f5bf7
 equal to run R27 by content (run R28).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The table lists each change of behaviour, its reason and the bench step
@@ -956,7 +1094,7 @@ east edges, where the chip meets them, and the top dropped 5.5% fed there
 (run R23). Release 1.1 carries them out to the edges and drops 0.31% fed at
 both ends of every strap (runs R26 and R27).
 
-5.2 The ECO
+6.2 The ECO
 -----------
 
 The ECO added 245 cells in the netlist update (18 of them registers), 5
@@ -988,7 +1126,7 @@ R27, which agree with run R26. The partition's figures are unchanged. The
 rate probe of the steady state gave the same reports on release 1.1's RTL
 as on release 1.0's.
 
-5.3 Views
+6.3 Views
 ---------
 
 At commit 03f5bf7, ``make views`` built release 1.0's views into
@@ -1001,7 +1139,7 @@ Liberty at the three corners and its SPEF at the three extraction corners
 changed, and its SDC files in the reference pin of the ``reg_clk`` scan
 ports' delays. All were read back against run R27's sign-off.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 * F2, F4 and G2 stay open with their limits stated in the interface. A
@@ -1030,7 +1168,7 @@ ports' delays. All were read back against run R27's sign-off.
   The chip must meet every lane at the edges (integration notes, section
   4), and pins along the lanes need a new layout.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the block at commit 460a35c (layout L16), handed to chip
@@ -1073,7 +1211,7 @@ The partition's figures are those of each of the four copies.
 
 The RTL was frozen at commit 918c604. Each later change came from a
 failing test, a review or a report, and its run record names it. Release
-1.1's changes are listed in section 5.1.
+1.1's changes are listed in section 6.1.
 
 ================== ============================================================== =====
 Commit             Change and reason                                              Run

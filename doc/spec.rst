@@ -746,8 +746,9 @@ count calls for another value.
 
 The partition grid uses Metal5 and TopMetal1, with its supply pins on
 TopMetal1, and the top's grid carries power on TopMetal2. Widths, gaps and
-pitches are whole routing pitches of their layers, and the straps are
-snapped to the track grid.
+pitches are whole routing pitches of their layers, but for one cut strap
+(below), and the straps are snapped to the track grid, but for the top's
+TopMetal2 straps, which are placed from the partitions' lower edge.
 
 ============ ============ ================= ========= ========= ========= ===============================
 Level        Layer        Direction         Width     Gap       Pitch     Extent
@@ -768,7 +769,9 @@ partitions' TopMetal1 pins and the strip's TopMetal1 straps. Its straps
 stand at fixed heights above the partitions' lower edge, in lanes that
 every copy leaves free: the partition's abstract obstructs TopMetal2
 between the lanes, where the partition places its own TopMetal2 fill
-(section 9.2). The static
+(section 9.2). The TopMetal2 strap that the core's north edge cuts is
+kept 5 um from the straps on both sides, as the kit's rule TM2.bR asks
+beside a line wider than 5 um, and is 6 um wide. The static
 IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% in
 the top.
 

@@ -103,12 +103,20 @@ apply at both levels.
 
 The grid of each level is built by ``flow/part/power_grid.tcl`` and
 ``flow/top/power_grid.tcl``. Every width, gap and pitch is a whole number
-of routing pitches of its layer, and the straps are snapped to the tracks:
+of routing pitches of its layer, but for the one cut strap below:
 TopMetal1 takes 2, 4 and 20 pitches, TopMetal2 2, 4 and 16, and the Metal5
-straps over the SRAMs 4, 8 and 40. The SRAMs' own supply pins run upright
+straps over the SRAMs 4, 8 and 40. The straps are snapped to the tracks,
+except the top's TopMetal2 straps, which are placed from the partitions'
+lower edge so that they cross every partition in its lanes. The SRAMs' own supply pins run upright
 on Metal4 and are joined by the Metal5 straps, which rise to TopMetal1. At
 the top, TopMetal2 joins the partitions' TopMetal1 pins and the straps of
-the south strip and the north margin.
+the south strip and the north margin. The TopMetal2 straps are 8 um wide,
+over the 5 um above which the kit's rule TM2.bR asks 5 um of space beside
+a line that runs alongside for more than 50 um. The strap that the core's
+north edge cuts is therefore kept 5 um from the full straps on both sides
+and widened only into the room between them (6 um on layout L23), and
+``make wide-space`` checks the rule on the top's GDS, since the sign-off
+DRC does not report this case (README, sign-off).
 
 .. include:: tables/tech_power_grid.rst
 
@@ -168,7 +176,7 @@ more wire capacitance than sign-off's on layout L19 (217.8 against
 flow's slow setup slack of the partition reads below sign-off's. The top's worst setup path in the flow starts at
 ``scan_en``, which the flow's constraints leave free and sign-off's
 functional mode holds at 0. The table below sets the flow's figures of
-layout L22 against sign-off's timing of the same layout (ns, run R42).
+layout L23 against sign-off's timing of the same layout (ns, run R44).
 Sign-off's setup figures are the worse of the paths between registers
 and those to the outputs.
 
@@ -244,9 +252,9 @@ the 20% once kept there was needed by no figure (run R17).
 estimate against the extracted slack and fails where the estimate less the
 margin is better. It also fails on a final timing that was not read from
 the extraction scaled to max RC at the slow corner and to min RC at the
-fast one. On layout L22 the check passes at both levels, as the table
-below gives (ns, run R42). The partition's rows are those of layout L20,
-whose partition L22 keeps.
+fast one. On layout L23 the check passes at both levels, as the table
+below gives (ns, run R44). The partition's rows are those of layout L20,
+whose partition L23 keeps.
 
 ===================== ========== ========= ========= ========= ======
 Stage                 Level      Estimate  Extracted Less fill Needs
@@ -261,6 +269,6 @@ detailed routing      partition  +1.150    +1.039    +0.699    0.451
 detailed routing      top        +0.505    +0.444    +0.104    0.401
 ===================== ========== ========= ========= ========= ======
 
-The generated table below gives run R42 (layout L22).
+The generated table below gives run R44 (layout L23).
 
 .. include:: tables/tech_margins.rst

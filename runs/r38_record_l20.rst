@@ -81,4 +81,4 @@ partition, 98.3% and 96.9% at the top.
 
 The gate activity run measured the partitions' 352 gates; the top's 160
 gates were not measured. No scan capture patterns exist. The bench runs
-took longer than sign-off's advice of 40 s (release notes, section 2.6).
+took longer than sign-off's advice of 40 s (release notes, release 1.3, open items).

@@ -8,8 +8,8 @@ DOC_THREADS     = 2
 
 # The run and layout that the reports below come from. Rerun with the
 # final run's name once its record is in runs/index.rst.
-DOC_RUN        ?= R42
-DOC_LAYOUT     ?= L22
+DOC_RUN        ?= R44
+DOC_LAYOUT     ?= L23
 
 # ================================================================
 # Output rate of the loop, measured on the bench
