@@ -258,7 +258,7 @@ wide-space:
 	@$(call wide_space,$(WIDE_SPACE_GDS),ceu_top,$(CHECKS_DIR)/wide_space_top.rpt)
 
 # Three layouts that break the rule and a missing file must fail, each for
-# its own reason; three that keep it must pass.
+# its own reason; four that keep it must pass.
 # $(call wide_space_case,NAME,EXPECT,TEXT)
 define wide_space_case
 	@if $(call wide_space,$(WIDE_SPACE_CASE_DIR)/$(1).gds,wide_space_case,$(WIDE_SPACE_CASE_DIR)/$(1).rpt) \
@@ -282,4 +282,5 @@ wide-space-fails:
 	$(call wide_space_case,at_space,pass,no marker)
 	$(call wide_space_case,short_run,pass,no marker)
 	$(call wide_space_case,narrow_pair,pass,no marker)
-	@echo "wide-space-fails: PASS, the check fails on each bad layout and on a missing file, and passes the three good ones"
+	$(call wide_space_case,wide_end,pass,no marker)
+	@echo "wide-space-fails: PASS, the check fails on each bad layout and on a missing file, and passes the four good ones"

@@ -7,9 +7,9 @@
 # shape stands at least SPACE um from a line wider than WIDTH um wherever
 # the two run side by side for more than RUN um. The layer's drawn shapes
 # of the whole hierarchy are merged; the wide part is what an opening by
-# half of WIDTH keeps. Every pair of facing edges closer than SPACE, with
-# a projection of more than RUN and with at least one edge on the wide
-# part, is a marker, placed at the middle of the pair.
+# half of WIDTH keeps. Every pair of facing edges closer than SPACE whose
+# part on the boundary of a wide part runs alongside the other edge for
+# more than RUN is a marker, placed at the middle of the pair.
 #
 # A missing file or cell, an empty layer or a layer with no wide line
 # fails: there would be nothing to judge.
@@ -18,6 +18,27 @@ import argparse
 import sys
 
 import klayout.db as db
+
+
+def figure(value):
+    """A length in um with at least one decimal: 5.0, 0.39"""
+    text = f"{value:.3f}".rstrip("0")
+    return text + "0" if text.endswith(".") else text
+
+
+def wide_run(edge, other, wide_edges):
+    """The longest run, in database units, of a part of EDGE that bounds a
+    wide part, projected onto OTHER"""
+    length = other.length()
+    if length == 0:
+        return 0
+    dx, dy = other.dx() / length, other.dy() / length
+    along = lambda point: (point.x - other.p1.x) * dx + (point.y - other.p1.y) * dy
+    longest = 0
+    for part in (db.Edges(edge) & wide_edges).each():
+        low, high = sorted((along(part.p1), along(part.p2)))
+        longest = max(longest, min(high, length) - max(low, 0))
+    return longest
 
 
 def fail(message):
@@ -66,16 +87,18 @@ def main():
     pairs = shapes.space_check(to_dbu(args.space), False, db.Metrics.Projection, None,
                                to_dbu(args.run) + 1, None)
     wide_edges = wide.edges()
+    run = to_dbu(args.run)
     markers = []
     for pair in pairs.each():
-        on_wide = any(not (db.Edges(edge) & wide_edges).is_empty()
-                      for edge in (pair.first, pair.second))
-        if on_wide:
+        # Only the part of an edge that bounds a wide part counts, and only
+        # where it runs alongside the other edge for more than RUN
+        if wide_run(pair.first, pair.second, wide_edges) > run or \
+           wide_run(pair.second, pair.first, wide_edges) > run:
             centre = pair.bbox().center().to_dtype(dbu)
             markers.append((centre.x, centre.y, pair.distance() * dbu))
 
-    text = (f"Min. space beside a line wider than {args.width:.1f} um, "
-            f"over a run of more than {args.run:.1f} um, is {args.space:.1f} um")
+    text = (f"Min. space beside a line wider than {figure(args.width)} um, "
+            f"over a run of more than {figure(args.run)} um, is {figure(args.space)} um")
     lines = [f"# wide-line space of layer {args.layer} in {args.top} of {args.gds}",
              f"# {shapes.count()} merged shapes, {wide.count()} wide parts, "
              f"{pairs.count()} edge pairs closer than {args.space} um over {args.run} um"]

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------
 #
 # Each case is a cell of TopMetal2 bars (134/0) in a GDS of its own. The
-# first three break the rule and must fail; the last three keep it and
+# first three break the rule and must fail; the last four keep it and
 # must pass, so that the check is seen to tell the two apart.
 #   wide_close        two 8 um bars 3 um apart over 100 um
 #   narrow_by_wide    a 4 um bar 4.34 um from an 8 um bar over 100 um
@@ -14,6 +14,9 @@
 #   short_run         two 8 um bars 3 um apart over 40 um
 #   narrow_pair       two 4 um bars 3 um apart over 100 um, and an 8 um
 #                     bar 20 um away
+#   wide_end          two 3 um bars 3 um apart over 100 um, one with an
+#                     8 um square at its end, which faces the other over
+#                     8 um only
 
 import argparse
 import os
@@ -27,6 +30,7 @@ CASES = {
     "at_space":       [(0, 0, 100, 8), (0, 13, 100, 21)],
     "short_run":      [(0, 0, 40, 8), (0, 11, 40, 19)],
     "narrow_pair":    [(0, 0, 100, 4), (0, 7, 100, 11), (0, 31, 100, 39)],
+    "wide_end":       [(0, 0, 3, 100), (-5, 0, 3, 8), (6, 0, 9, 100)],
 }
 
 
