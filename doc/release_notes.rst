@@ -26,8 +26,8 @@ run R45, which this section gives once it has run.
 1.1 Fault fixed
 ---------------
 
-The fault is given below as it was reported against commit 36c9b48, with
-the fix (commit e620483) and its check (commit 1d74fbe).
+The fault is given below by its name on a clean checkout of commit
+36c9b48, with the fix (commit e620483) and its check (commit 1d74fbe).
 
 .. list-table::
    :header-rows: 1
@@ -50,16 +50,19 @@ the fix (commit e620483) and its check (commit 1d74fbe).
        marker at (2063.52, 1305.84), space 3.00 um, on layout L22; none
        on L23 (run R44). ``make wide-space-fails`` in CI
 
-The kit's deck that sign-off's DRC runs passes both layouts. So do its
-TopMetal2 rules run alone (``run_drc.py`` with the table ``topmetal2``,
-the recommended rules on), in deep and in flat mode, on layout L22: its
-TM2.bR is a separation check between TopMetal2 and its own wide part,
-which does not report this pair of straps. ``scripts/wide_space.py``
+Sign-off's DRC, which runs the kit's deck, passes both layouts. So do
+the deck's TopMetal2 rules run alone (``run_drc.py`` with the table ``topmetal2``,
+the recommended rules on), in deep and in flat mode, on layout L22. Its
+TM2.bR is a separation check between TopMetal2 and its own wide part;
+the same construct, run on the small layouts of ``make
+wide-space-fails``, reports a narrow bar beside a wide one but neither
+two wide bars 3 um apart nor a notch of 3 um. ``scripts/wide_space.py``
 merges TopMetal2, takes the wide part by an opening of half the width,
 and reports every pair of facing edges closer than 5 um, between shapes
-or in a notch, with a projection over 50 um and one edge on a wide part.
-It fails on three small layouts that break the rule and on a missing
-file, and passes three that keep it (``make wide-space-fails``).
+or in a notch, where the part of an edge that bounds a wide part runs
+alongside the other edge for more than 50 um. It fails on three small
+layouts that break the rule and on a missing file, and passes four that
+keep it (``make wide-space-fails``).
 
 1.2 Layout
 ----------

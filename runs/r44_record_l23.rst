@@ -23,13 +23,26 @@ with the partitions. On L22's GDS it gave::
     run of more than 50.0 um, is 5.0 um' at (2063.52, 1305.84) in ceu_top
     rule/TM2.bR at (2063.52, 1305.84) space 3.00 um
 
+After R44 the check was corrected to count only the part of an edge
+that bounds a wide part, and only where that part runs alongside the
+other edge for over 50 um; before, a pair counted once either edge
+touched a wide part anywhere, so a narrow line with a short wide end beside
+another narrow line was a false marker. The corrected check gives the
+same result on L22 (the one marker above) and on L23 (none), and the case
+of such a wide end, which the first form failed, now passes. The figures
+below of ``make wide-space-fails`` are those of the corrected check.
+
 The kit's deck, run alone on L22's GDS with only its TopMetal2 rules and
 the recommended rules on, reported no marker in deep mode (19 s) or in
 flat mode (214 s), and sign-off's DRC had passed L22 in runs R42 and R43.
 ``make wide-space-fails`` passes: the check fails on two wide bars 3 um
 apart, on a 4 um bar 4.34 um from a wide one, on a notch of 3 um and on a
-missing file, and passes bars exactly 5 um apart, a run of 40 um and two
-narrow bars.
+missing file, and passes bars exactly 5 um apart, a run of 40 um, two
+narrow bars, and two narrow bars of which one ends in a wide square that
+faces the other over 8 um only. The kit's construct for TM2.bR, a
+separation check between TopMetal2 and its own wide part, run on the same
+small layouts, reports the narrow bar beside the wide one but not the two
+wide bars or the notch.
 
 The top was laid out again from its power grid stage, with the settings
 and thread count of L22, as layout L23. Its routed DEF differs from
