@@ -19,9 +19,16 @@ project's own build, 47 min 15 s), which gave SIGNOFF PASS for
 script passing, ``make wide-space`` among them, and releases 1.0 and 1.1
 rebuilt equal.
 
-Release 1.6 is signed off only by a release run, ``make signoff
-SIGNOFF_ARGS=--release`` on a clean clone with an empty build folder,
-run R45, which this section gives once it has run.
+Release 1.6 is **signed off** by the release run R45, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of commit e9fb9b8 with an empty
+build folder (59 min 20 s). It gave SIGNOFF PASS for ``ceu_part`` (31
+checks) and ``ceu_top`` (32 checks) under the release bars, every project
+script passed, ``make wide-space`` among them, and releases 1.0 and 1.1
+rebuilt equal to their records. Its layout is L23 byte for byte (the
+routed DEFs have the digests that run record R44 gives). Commits 33f6881
+and e9fb9b8, after R44, correct the wide-line space check and the
+documents; the check gives the same result on L22 and L23 in both forms
+(section 1.1).
 
 1.1 Fault fixed
 ---------------
@@ -129,8 +136,15 @@ top LEF in place of release 1.5's with no change to its signal routes.
 --------------
 
 * The project checks the kit's wide-line space rule on TopMetal2 only.
-  The kit's deck that sign-off runs missed one case of TM2.bR, and no own
-  check looks for a like case of the other metals' wide-line rules.
+  The kit's deck builds its wide-line rules of Metal1 to Metal5 (M1.e,
+  M1.f, Mn.e and Mn.f) with the same separation check as TM2.bR, so two
+  wide lines too close on those metals may go unreported as well. A probe
+  of ``scripts/wide_space.py`` with Mn.e's values (0.24 um beside a line
+  wider than 0.39 um over more than 1 um) on layout L23's top GDS,
+  partitions included, found no marker on Metal4 (185 s) or Metal5 (575
+  s). On Metal2 and Metal3 it did not finish within its 50 min limit, and
+  Metal1 (M1.e) and the .f rules were not probed, so those stay
+  unchecked. The probe is not part of ``make signoff``.
 * The open items of release 1.5 (section 2.6) stand, since release 1.6
   changes no RTL, bench or other layout.
 

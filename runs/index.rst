@@ -75,6 +75,8 @@ R43    2026-12-22 part     release         +1.110    0        +0.129  0         
 R43    2026-12-22 top      release         +0.964    0        +0.133  0          0     10,465    201,524 (cells), L22
 R44    2026-12-24 part     sign-off        +1.110    0        +0.129  0          0     16,206    348,006 (cells), L23
 R44    2026-12-24 top      sign-off        +0.964    0        +0.133  0          0     10,465    201,524 (cells), L23
+R45    2026-12-24 part     release         +1.110    0        +0.129  0          0     16,206    348,006 (cells), L23
+R45    2026-12-24 top      release         +0.964    0        +0.133  0          0     10,465    201,524 (cells), L23
 ====== ========== ======== =============== ========= ======== ======= ========== ===== ========= ============================
 
 Records:
@@ -166,3 +168,5 @@ Records:
 * ``r44_record_l23.rst``: the TopMetal2 strap of the north margin moved
   for TM2.bR, the own check of that rule on layouts L22 and L23, and the
   record sign-off of L23
+* ``r45_release_1_6.rst``: the release run of release 1.6 on a clean
+  clone
