@@ -28,7 +28,9 @@ rebuilt equal to their records. Its layout is L23 byte for byte (the
 routed DEFs have the digests that run record R44 gives). Commits 33f6881
 and e9fb9b8, after R44, correct the wide-line space check and the
 documents; the check gives the same result on L22 and L23 in both forms
-(section 1.1).
+(section 1.1). CI (``bash .ci/run`` on a clean clone with an empty
+``HOME``) passed in 18 min 49 s at commit e9fb9b8. The commits after
+e9fb9b8 change documents and run records only.
 
 1.1 Fault fixed
 ---------------
